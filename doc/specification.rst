@@ -1,0 +1,476 @@
+Pienzara-C2C specification
+==========================
+
+Pienzara-C2C is the lattice cell-to-cell comparator of a wafer-inspection
+image processor. It takes a 4,000-pixel line from a TDI camera as four sensor
+taps of two 8-bit pixels per cycle, compares every pixel with four
+interpolated neighbors on the wafer's cell lattice, and sends a 64-bit record
+for every run of defect pixels to the classifier over AXI4-Stream. The host
+loads recipes over AXI4-Lite.
+
+The block is built in IHP SG13G2 at 150 MHz. The top level ``pienzara_c2c``
+places one hardened partition, ``c2c_strip``, four times. Every strip keeps
+eight lines in four single-port SRAMs, and the top keeps the record queue in
+two more, for 18 SRAMs in all.
+
+This document is the specification that the RTL, the reference model, the
+testbench and the constraints follow. Ports and registers are listed in the
+interface description (Pienzara-C2C interface). Where this document says
+"cycle", it means a cycle of ``clk``.
+
+
+Data flow
+---------
+
+Strips and the tap order
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Strip k (k = 0 to 3, west to east) owns global columns 1000k to 1000k+999 and
+is fed by tap k. Taps 0 and 2 read their columns west to east, and taps 1
+and 3 read east to west. The columns on both sides of every strip boundary
+therefore arrive together: boundary 1|2 at the start of a line, boundaries
+0|1 and 2|3 at its end. This tap order is a premise of the design. With every
+tap reading west to east, the west overlap of a strip would arrive after the
+columns that need it, and the strip would need a ninth stored line that the
+four SRAMs cannot hold.
+
+Each strip sees its line in its own reading order as one stream of 1,024
+pixels, numbered by the stream index p = 0 to 1023:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - stream index p
+     - source
+   * - lead overlap
+     - 0 to 11
+     - the first 12 pixels read by the neighbor on the lead side, reversed
+   * - own
+     - 12 to 1011
+     - own pixel j = p - 12 of tap k, in the tap's reading order
+   * - trail overlap
+     - 1012 to 1023
+     - the last 12 pixels read by the neighbor on the trail side, reversed
+
+The lead side of strips 0 and 2 is west, of strips 1 and 3 east. The lead
+sides of strips 0 and 3 are the image edges. There the top sends 12 zero
+pixels as the lead overlap and holds ``edge_lead`` high. Every trail side has
+a neighbor. For own pixel j of strip k, the global column is 1000k + j for
+k = 0 and 2, and 1000k + 999 - j for k = 1 and 3.
+
+The stream moves two pixels a cycle as pairs. Pair q (q = 0 to 511) holds
+pixels p = 2q (in bits 7:0) and 2q + 1 (in bits 15:8). At the partition's
+ports the 512 pairs of a line arrive on 512 consecutive cycles: pairs 0 to 5
+on ``lead_data`` with ``lead_valid``, pairs 6 to 505 on ``tap_data`` with
+``tap_valid``, and pairs 506 to 511 on ``trail_data`` with ``trail_valid``.
+``tap_sol`` is high with pair 6, and ``tap_sof`` and ``tap_commit`` can be
+high only with ``tap_sol``. At most one of the three valid inputs is high in
+any cycle.
+
+Lines and scans
+~~~~~~~~~~~~~~~
+
+A line start is the cycle in which ``tap_sol`` is high. A scan is a run of
+lines that starts with a line start that carries ``tap_sof``.
+
+Line starts at the top's pins must lie at least 520 cycles apart. The top
+accepts a line start 520 or more cycles after the previous accepted one, and
+the first after a reset. An earlier one is discarded with its whole line:
+none of its pairs reach a strip, the discard counter advances, and a
+``tap_sof`` or a pending recipe commit that it would have carried passes to
+the next accepted line start. A line lasts 512 cycles in a strip, and at
+280 kHz a line lasts 535.7 cycles, so the limit leaves eight cycles of
+blanking between lines at least.
+
+The strip applies the same rule to the line starts that reach it. With the
+top in front of it no line start is ever early. If one is, the strip pulses
+``stat_overrun`` for one cycle, ignores the line (no SRAM write and no flag),
+and treats the next accepted line as the first after a reset.
+
+Rows, the center line and inspection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each strip numbers the lines that it accepts. While live line n streams in,
+the strip computes the flags of center line c = n - 4 from rows c - 4 to
+c + 4, which are lines n - 8 to n. The eight older lines come from the SRAMs,
+and line n itself is the live row.
+
+A line is inspected only when all nine rows belong to the same scan and were
+all received in full since the last reset. Let m be the number of accepted
+lines received in full since the later of the last reset and the last scan
+start, the live line included. A line start with ``tap_sof`` sets m to 1, and
+any other accepted line start adds one to m. Live line n is inspected when
+m is 9 or more. The first four and the last four lines of every scan, and the
+first eight lines after a reset, are therefore never inspected, and no flag
+depends on an SRAM word that was not written in the current scan.
+
+Flags
+~~~~~
+
+For every accepted live line the strip sends 500 flag pairs, one for each
+own pair, in reading order. Flag pair i (i = 0 to 499) belongs to center
+pixels x = 12 + 2i and x + 1, which are own pixels j = 2i and 2i + 1.
+``flag_hit[0]`` and ``flag_diff[7:0]`` belong to pixel x, and
+``flag_hit[1]`` and ``flag_diff[15:8]`` to pixel x + 1. ``flag_eol`` is high
+with flag pair 499.
+
+For a pixel of an inspected line, ``flag_diff`` carries the smallest of the
+four absolute differences, and ``flag_hit`` is 1 when that value is strictly
+greater than the threshold. For a pixel of a line that is not inspected, and
+for own pixels j = 0 to 11 of a strip whose ``edge_lead`` is high, both are 0.
+
+Neighbors and offsets
+~~~~~~~~~~~~~~~~~~~~~
+
+Each strip holds two lattice vectors in its own reading order, v1 = (dx1,
+dy1) and v2 = (dx2, dy2), with dx in pixels along the line and dy in lines
+across it. Row c + r is line n - 4 + r, so a positive dy points to newer
+lines and a positive dx to later pixels in reading order. The four neighbors
+of a pixel are at +v1, -v1, +v2 and -v2.
+
+Each of the four components has a start value S and an increment D, loaded
+as the recipe:
+
+* S is a signed 16-bit value in units of 1/1024 pixel (or line).
+* D is a signed 16-bit value in units of 2^-20 pixel per pixel.
+
+For own pixel j of a line, the component's raw offset in units of 2^-20 is
+``o(j) = S * 1024 + j * D``. It fits a signed 28-bit value for every S, D and
+j, so no step can overflow. The accumulators in the strip hold o(j) exactly
+and advance by 2D every cycle.
+
+The raw offset is rounded to the 1/32 grid, to nearest with ties away from
+zero, as ``r = (o + 2^14 - s) >>> 15``, where s is 1 when o is negative and
+``>>>`` is an arithmetic shift. A mirrored strip therefore samples the same
+place as its neighbor. r is then clamped to -383 to +383 for dx (-12 + 1/32
+to 11 + 31/32 pixels) and to -127 to +127 for dy (-4 + 1/32 to 3 + 31/32
+lines). The neighbor at -v uses -r of the clamped value.
+
+``stat_clamp`` is high from the first pixel of an inspected line at which a
+clamp changed a value, until the next line start that carries
+``tap_commit``. Offsets of lines that are not inspected never set it.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For a neighbor with clamped offsets rx and ry of center pixel x on row c,
+write ix = rx >>> 5, fx = rx & 31, iy = ry >>> 5 and fy = ry & 31, so that
+ix runs from -12 to 11 and iy from -4 to 3. With I[r][p] the pixel at row r
+and stream index p, the four taps are::
+
+    a = I[c + iy][x + ix]        b = I[c + iy][x + ix + 1]
+    d = I[c + iy + 1][x + ix]    e = I[c + iy + 1][x + ix + 1]
+
+and the neighbor's value is computed exactly and rounded once::
+
+    h0 = a * (32 - fx) + b * fx
+    h1 = d * (32 - fx) + e * fx
+    v  = h0 * (32 - fy) + h1 * fy
+    N  = (v + 512) >> 10
+
+N is an integer from 0 to 255. For pixel x the taps lie in rows c - 4 to
+c + 4 and stream indices x - 12 to x + 12, and for the pair (x, x + 1) in
+x - 12 to x + 13. These are the rows and columns that a flag can depend on.
+
+Difference and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each neighbor the difference is ``|I[c][x] - N|``, from 0 to 255. The
+pixel's value is the smallest of its four differences, and the pixel is a
+defect when that value is strictly greater than the threshold T (8 bits).
+With T = 255 no pixel is a defect, which is the value after reset.
+
+Latency
+~~~~~~~
+
+The requirements bound the time from the last pixel that a flag depends on to
+the flag. A flag's dependency set is read as every pixel that the offset
+limits allow: rows c - 4 to c + 4 and stream indices x - 12 to x + 13 for the
+pair (x, x + 1). The newest of these is always the live row's pair
+(x + 12, x + 13), stream pair q = x/2 + 6, which for the last pairs of a line
+is a trail pair. The latency of a flag pair is the number of cycles from the
+cycle in which pair q is valid at the strip's ports to the cycle in which the
+flag pair is valid at its outputs. It is exactly 11 for every flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - port register
+     - 1
+   * - window entry
+     - 1
+   * - tap select
+     - 2
+   * - horizontal and vertical interpolation
+     - 4
+   * - difference, minimum, threshold
+     - 2
+   * - output register
+     - 1
+   * - total (limit 12)
+     - 11
+
+The offsets depend on no pixel, so the accumulators run two cycles ahead of
+the window and reach the tap select as registered selects.
+
+
+Records
+-------
+
+Runs
+~~~~
+
+The top turns each strip's flags into runs. A run is a maximal sequence of
+defect pixels of one center line of one strip that are adjacent in reading
+order. A run ends at the first pixel that is not a defect or at the end of
+the line. Runs never join across strips.
+
+Two runs can end in one flag pair only at the end of a line (own pixel 997 a
+defect, 998 not, 999 a defect). The run still open at ``flag_eol`` is closed
+in the cycle after, which is always blanking, so a strip closes at most one
+run a cycle.
+
+Record format
+~~~~~~~~~~~~~
+
+Each run gives one 64-bit record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 11:0
+     - column
+     - the run's first global column, its westmost pixel
+   * - 21:12
+     - length
+     - number of pixels in the run, less one (0 to 999)
+   * - 29:22
+     - peak
+     - largest ``flag_diff`` value in the run
+   * - 31:30
+     - strip
+     - strip index k
+   * - 55:32
+     - line
+     - the center line's number in its scan (24 bits, wraps)
+   * - 63:56
+     - scan
+     - the scan's number (8 bits, wraps)
+
+A scan's number counts the accepted scan starts since reset, and lines before
+the first scan start belong to scan 0. A line's number counts accepted line
+starts since the scan start (the scan start's line is 0) or since reset, and
+a center line's number is its live line's number less 4. The first record of
+a scan can therefore carry line 4 at the earliest.
+
+Record queue
+~~~~~~~~~~~~
+
+Each strip has a record FIFO of four entries. A record that finds its strip's
+FIFO full is dropped, and the drop counter advances. A round-robin merge
+moves up to two records a cycle from the FIFOs into the queue, in FIFO order
+within a strip, and the order between strips is free. The queue holds 512
+records in two single-port SRAMs, even entries in one and odd entries in the
+other. Records leave it in the order they entered. Queue writes take
+priority over reads, since the camera cannot be stalled while the classifier
+can.
+
+Records leave on the AXI4-Stream interface, one record a transfer. Each
+record is a packet of its own, so ``rec_tlast`` is high with every transfer.
+``rec_tready`` acts in the cycle it is seen, so a transfer takes place in
+every cycle in which ``rec_tvalid`` and ``rec_tready`` are both high.
+
+
+Recipes
+-------
+
+Each strip has its own four vector components (its start values and
+increments in its own reading order) and shares one threshold. For strips 1
+and 3 the host gives dx start values and dy increments the opposite sign of
+the global ones, since those strips read east to west.
+
+The host writes the recipe registers on AXI4-Lite and then writes 1 to
+``CTRL.COMMIT``. The commit then proceeds in the core domain:
+
+1. When no earlier commit is in flight, all recipe registers and the
+   threshold are copied into core registers in one cycle.
+2. The copy is written to every strip's shadow registers over ``cfg_*``.
+3. The next accepted line start carries ``tap_commit``. It reaches all four
+   strips on the same cycle through tap staging of equal latency, and each
+   strip copies its shadow registers to its active registers there.
+4. ``CTRL.COMMIT`` reads 1 from the write until the strips have switched.
+
+A line start whose ``tap_sol`` is sampled at the top's pins 16 or more cycles
+after the commit write's data handshake carries the commit, unless an
+earlier commit is still in flight. One sampled less than 8 cycles after never
+does. A commit written while an earlier one is in flight waits until the
+strips have switched to the earlier one, and is then carried out as above.
+Writes to ``COMMIT`` while a commit waits in the AXI domain merge with it.
+Recipe register writes after the copy change only the AXI registers, as does
+an AXI reset.
+
+The strips switch recipe only at a line start that carries ``tap_commit``.
+The recipe of live line n is used for every flag computed while line n
+streams in, which are those of center line n - 4.
+
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 6.6667 ns (150 MHz)
+     - 40 ns (25 MHz)
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 13.3333 ns (75 MHz)
+     - 40 ns, in phase with ``clk``
+
+``axi_clk`` is divided from the core clock outside the block, and every
+rising edge of ``axi_clk`` comes with a rising edge of ``clk``. At the block's
+ports an ``axi_clk`` edge may lag its ``clk`` edge by 0 to 0.3 ns, and never
+lead it. The constraints carry this as an early and a late source latency of
+``axi_clk`` (0 and 0.3 ns), so that both ends of the range are timed in both
+directions, and the clock trees are balanced for the middle of the range.
+Values pass between the two domains as ordinary synchronous paths.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
+low-active and passes through one two-stage ``c2c_sync`` synchronizer in the
+top, on its assertion as well as its release, so that every register of a
+domain enters and leaves reset on a clock edge of that domain. No register
+read by the other domain can then change between clock edges. The
+synchronized core reset reaches the top's core logic and the four strips'
+``rst_n`` ports after the same number of register stages, so the whole core
+domain leaves reset on one cycle.
+
+Each reset must be held low for at least 4 cycles of its own clock (4 cycles
+of ``clk`` for ``rst_n``, 4 cycles of ``axi_clk`` for ``axi_rst_n``). Its
+domain is in reset from at most 3 cycles of that clock after the pin is
+sampled low until 3 cycles after it is sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it leaves
+   * - ``rst_n`` alone
+     - line and scan counters, strips' recipes (threshold 255), flag and
+       record pipelines, FIFOs, the record queue (its records are lost),
+       counters of drops and discards, a commit in progress
+     - AXI registers; a commit already in the AXI domain starts again after
+       the reset
+   * - ``axi_rst_n`` alone
+     - AXI registers (recipe registers 0, threshold 255), a commit not yet
+       copied, an AXI transfer in progress
+     - the strips' recipes, the flag and record paths, a copy already made
+       (which completes)
+
+While the core domain is in reset the top ignores the taps and
+``rec_tvalid`` is low. While the AXI
+domain is in reset ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A transfer may start in the
+first cycle after a reset ends.
+
+Modes
+~~~~~
+
+``func`` is the mission mode. In ``shift`` mode ``scan_en`` and ``test_mode``
+are 1, both clock ports carry the 25 MHz shift clock, ``test_mode`` bypasses
+the reset synchronizers, and every clock gate is forced on. The strip has 8
+scan chains and the top 4 of its own, so the top's 36 chains are its own
+chains 0 to 3 and chains 4 + 8k to 11 + 8k of strip k. A chain stays in one
+clock domain, or has a lockup latch where it changes.
+
+Clock gating
+~~~~~~~~~~~~
+
+The window advances only with a valid pair, and its clock is gated by that.
+The tap select, interpolation and compare registers are gated off when no
+flag pair is in flight, which is every blanking cycle once the last flag of
+a line has left.
+
+
+Throughput and line rate
+------------------------
+
+Each strip takes two pixels a cycle, so the four strips take eight. A line
+occupies 512 cycles of a strip and needs 8 cycles of blanking at least, so
+the shortest line period is 520 cycles (288 kHz) against the required
+535.7 cycles (280 kHz).
+
+``PIXELS_PER_CYCLE`` is the sizing parameter of ``c2c_strip``. The design is
+built at 2, the planned value. A strip at 1 would take a pair at most every
+other cycle (lines up to 140 kHz) and miss the throughput target; it is not
+built.
+
+
+Physical plan
+-------------
+
+Partition
+~~~~~~~~~
+
+Each strip keeps eight lines of 1,024 pixels in four single-port
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros, two lines a macro and eight
+pixels a 64-bit word, so a line is 128 words. Line n is written to slot
+n mod 8, in place of line n - 8 as its words leave the window. Slot s is
+words 128(s mod 2) to 128(s mod 2) + 127 of macro s/2. At two pixels a cycle
+a stored row needs one word every four cycles, so in every four-cycle group
+a macro reads one word for each of its two lines and may write one word of
+the live line: 75% busy at most.
+
+An SRAM gives read data 5.2 ns after its clock at the slow corner, so each
+read word is captured by flops at the macro's pin edge with no logic in
+between.
+
+The macros form two back-to-back pairs. From north to south: a logic band,
+SRAM 0 (MX, pins up), SRAM 1 (R0, pins down), the center band, SRAM 2 (MX),
+SRAM 3 (R0), and a logic band. Each macro is 784.48 um by 118.78 um and
+blocks Metal1 to Metal4, so the column beside the macros carries the traffic
+between bands. The window and datapath sit in the center band.
+
+The partition routes signals on Metal1 to Metal5 and has its grid on Metal5
+and TopMetal1, with Metal5 straps crossing the SRAMs' Metal4 supply pins.
+
+Top
+~~~
+
+The four strips stand in a row, strip 0 at the west. Strips 0 and 2 are
+placed R0 and strips 1 and 3 MY, so channel 1|2 carries the lead links and
+channels 0|1 and 2|3 the trail links, each between facing edges. Channels
+are 30 um wide at most. The north band holds the clock entry and tap staging,
+with the reversing buffers at each channel's head. The south band holds the
+flag pipes, the recipe bus, the record builder and the queue SRAMs, which
+stand at its east end, placed MX with their pins facing north, beside the
+record pins. ``axi_regs`` sits at the west end of the south band. The top
+routes signals on Metal1 to Metal5 and adds TopMetal2 for power. TopMetal2
+lines wider than 5 um keep 5 um apart where they run side by side for over
+50 um. The 3% static drop is shared as 1.5% in the partition and 1.5% in the
+top.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The outline and die are derived from the trial synthesis in the run records
+and fixed at RTL freeze; until then the plan's estimates hold: a partition
+of about 1,210 um by 1,170 um and a die of about 4,970 um by 1,420 um.
