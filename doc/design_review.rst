@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan of Pienzara-C2C was reviewed before design work began, against the
+requirements alone, by working concrete cases through it: ordinary operation,
+limits and mode changes, and the budgets. A second review of the plan added
+the cases S1 to S5. Every finding below was checked against the plan, and the
+plan was changed where the finding held. No requirement was eased.
+
+The "covered by" column names the testbench run (``strip:`` for the
+partition's testbench, ``top:`` for the top's) or the run record that shows
+the case. Its status is given in the testbench description and the run
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - After reset and at every scan start, center lines were computed from
+       SRAM words that were never written or belong to the previous scan, so
+       flags went unknown and records mixed scans.
+     - ``tap_sof`` port. Rows across a scan start are treated like columns
+       across the image edge, and no flag is raised before eight lines of the
+       current scan are stored. The first and last four lines of a scan are
+       not inspected.
+     - top: ``scans`` (two scans back to back, core reset in mid-scan, no
+       unknown output); strip: ``inspection``; the four-state reset run
+   * - R2
+     - serious
+     - Latency counted from a flag's actual last dependency fails for most
+       recipes (16 to 17 cycles with v2 = (0.5, 3.5), over 535 with every
+       dy under 3).
+     - A flag's dependency set is the window that the offset limits allow,
+       and latency counts from its newest pixel, the live row's pair
+       (x + 12, x + 13). The specification states this reading.
+     - strip: latency asserted on every flag in every run,
+       ``FIGURE flag_latency_cycles`` in ``workload``
+   * - R3
+     - serious
+     - A commit near a line start let strips switch on different lines, a
+       line start inside a multi-word copy gave a half-new recipe, and an AXI
+       write or reset during the copy corrupted it.
+     - One-cycle copy into core registers, then the shadow writes. Strips
+       switch only on ``tap_commit``, which rides with ``tap_sol`` through
+       tap staging of equal latency.
+     - top: ``commit_sweep``
+   * - R4
+     - serious
+     - Five core reset synchronizers could release a cycle apart, and a
+       ``cfg_*`` write in the first cycle after release was lost in a strip
+       still in reset.
+     - One synchronizer per domain, in the top. The strips take the
+       synchronized reset as a timed input after the same number of register
+       stages as the top's own logic.
+     - top: ``resets``; recovery and removal in flat timing
+   * - R5
+     - serious
+     - Four strips can end one run a cycle each against two queue writes a
+       cycle, so a burst lost records and the overflow count disagreed with
+       "drop when full".
+     - A four-entry record FIFO per strip and a round-robin merge. A record
+       is dropped and counted only when its strip's FIFO is full.
+     - top: ``burst``
+   * - R6
+     - serious
+     - An outline of 1,124 um by 1,067 um leaves about 18 um2 a cell at 62%,
+       while this kit's scan flop with reset alone is 63.5 um2.
+     - The outline is derived from the trial synthesis at 62%, with
+       utilization measured by the project's own script, and fixed at RTL
+       freeze.
+     - trial synthesis and placement records in the run table
+   * - R7
+     - minor
+     - A ready input sampled into a register first makes the master advance
+       on last cycle's ready, so one record is lost and one sent twice.
+     - Ready inputs act in the cycle they are seen, behind a skid buffer
+       where the path is long.
+     - top: ``backpressure``
+   * - R8
+     - minor
+     - At ``PIXELS_PER_CYCLE`` = 1 a tap still brings 1,000 pixels in 500
+       cycles, and the tap delay and line-start threshold assume two.
+     - At 1 a tap brings its pair at most every other cycle and the delays
+       follow the parameter. The design is built at 2 only, and the variant
+       at 1 is not built.
+     - none: the variant is not built (listed as open)
+   * - R9
+     - minor
+     - Truncating offsets to 1/32 samples a mirrored strip at a different
+       place (5 + 3.5/32 becomes 5 + 3/32 in one strip and 5 + 4/32 in its
+       mirror).
+     - Rounding to nearest with ties away from zero.
+     - top: ``mirror``
+   * - R10
+     - minor
+     - A tap delay of 12 leaves no spare cycle, and one more register on the
+       lead path makes the last lead pair meet the first own pair.
+     - The delay is the lead path's latency plus six (13 with the reversing
+       buffer's output registered), equal for every strip.
+     - strip: every run checks the stream order at the ports; top: records at
+       the lead edge in ``workload`` and ``mirror``
+   * - R11
+     - minor
+     - The overlap buffers (about 260 flops a channel) would fill a 30 um
+       channel.
+     - The reversing buffers sit at each channel's head in the north band,
+       and only the lead and trail registers stand in the channel.
+     - the floorplan check script
+   * - R12
+     - minor
+     - Sign-off's utilization counts macros, so 62% held to it would leave
+       12.8 um2 a cell.
+     - Partition utilization is standard-cell area over the core area outside
+       the SRAMs and their halos, measured by the floorplan check script.
+     - the floorplan check script in CI
+   * - R13
+     - minor
+     - With aligned clocks, an offset from the outside divider is not timed,
+       and a ``clk`` to ``axi_clk`` hold check reads too kind.
+     - The specification states the offset range, and the constraints carry
+       it as source latency of ``axi_clk`` (see S4).
+     - sign-off timing in both modes at both corners
+   * - R14
+     - minor
+     - With every tap reading west to east, a strip needs a ninth stored line
+       that does not fit.
+     - The tap order is a premise, stated in the specification and the
+       integration notes with its reason.
+     - none: an interface premise
+   * - R15
+     - minor
+     - Strips 0 and 3 do not inspect their outer 12 columns, which leaves 24
+       columns uninspected at each inner chip boundary of the camera.
+     - The integration notes require adjacent chips to overlap by 24 columns
+       at least.
+     - none: an integration note
+   * - R16
+     - not a fault
+     - The size bar was read as 1.5 times the estimate, and the sizing rule
+       can pick 1 and miss the throughput target.
+     - The limit ``cells`` is twice the estimate. Choosing 1 would put the
+       throughput target on the pending list.
+     - cell counts at the first synthesis in the run table
+   * - S1
+     - serious
+     - A second commit overwrote the shadow registers while the first
+       ``tap_commit`` was still on its way to the strips, so a line ran with
+       a mixture of two recipes.
+     - A commit waits until the strips have switched to the previous one
+       before any ``cfg_*`` write.
+     - top: ``commit_inflight``, ``commit_sweep``
+   * - S2
+     - serious
+     - An asynchronous AXI reset changed AXI registers between clock edges
+       while the core domain copied them.
+     - Both resets are synchronized on assertion as well as release, so
+       registers read by the other domain change only on clock edges. The
+       reset length allows for the synchronizer.
+     - top: ``commit_sweep``, ``resets``; the crossing check of sign-off
+   * - S3
+     - serious
+     - Two runs can end in the last flag pair of a line, and a builder made
+       for one record a cycle lost one.
+     - The run still open at ``flag_eol`` is closed in the following
+       blanking cycle.
+     - top: ``eol_runs``
+   * - S4
+     - minor
+     - A single source latency on ``axi_clk`` times only one end of the
+       offset range between the clocks, so hold is unchecked at the other.
+     - The specification gives the range 0 to 0.3 ns, set as early and late
+       source latency of ``axi_clk``, with the trees balanced for the middle.
+     - sign-off timing in both modes at both corners
+   * - S5
+     - serious
+     - A line start refused as an overrun lost the recipe commit or scan
+       start that it carried.
+     - The top checks line spacing once and discards an early line before
+       tap staging. Its scan start and a pending commit pass to the next
+       accepted line, and discarded lines do not count in line numbers.
+     - top: ``early_line``
