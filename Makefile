@@ -1,0 +1,102 @@
+# Pienzara-C2C implementation
+
+SHELL   := /bin/bash
+THREADS ?= 8
+export THREADS
+export TMPDIR := /tmp
+
+# Kit
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+export PLATFORM
+export KIT_TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export KIT_CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export KIT_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export KIT_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export KIT_TYP_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export KIT_GDS      := $(PLATFORM)/gds/sg13g2_stdcell.gds
+export KIT_LYT      := $(PLATFORM)/sg13g2.lyt
+export KIT_RC       := $(PLATFORM)/setRC.tcl
+export KIT_RCX      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Macro views of a level: kit SRAMs by name, hardened levels from their abstract
+sram_corner = $(if $(filter slow,$(2)),slow_1p08V_125C,$(if $(filter fast,$(2)),fast_1p32V_m55C,typ_1p20V_25C))
+macro_libs  = $(foreach m,$(MACROS_$(1)),build/kit/$(m)_$(call sram_corner,$(1),$(2)).lib) \
+              $(foreach b,$(BLOCKS_$(1)),build/$(b)/abstract/block_$(2).lib)
+macro_lefs  = $(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) \
+              $(foreach b,$(BLOCKS_$(1)),build/$(b)/abstract/block.lef)
+macro_gds   = $(foreach m,$(MACROS_$(1)),$(PLATFORM)/gds/$(m).gds) \
+              $(foreach b,$(BLOCKS_$(1)),build/$(b)/finish/final.gds)
+
+# Run-time copies of the SRAM timing views
+# The kit's SRAM views give the output capacitance limit in farads under a
+# picofarad unit (6.4e-14), which no wire can meet; the copies state it as
+# 0.064 pF, the largest load of their tables.
+build/kit/%.lib: $(PLATFORM)/lib/%.lib
+	mkdir -p build/kit
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+
+# Levels
+include $(wildcard flow/*/level.mk)
+include tools/tools.mk
+-include tools/sim.mk
+
+LIB := $(wildcard flow/lib/*.tcl) $(wildcard scripts/*.tcl)
+level_files = $(wildcard flow/$(1)/*.tcl) $(SDC_$(1))
+
+.PHONY: all clean-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: $(foreach l,$(LEVELS),finish-$(l))
+
+synth-%: build/%/synth/netlist.v ;
+floorplan-%: build/%/floorplan/floorplan.odb ;
+place-%: build/%/place/place.odb ;
+cts-%: build/%/cts/cts.odb ;
+route-%: build/%/route/route.odb ;
+finish-%: build/%/finish/final.odb ;
+abstract-%: build/%/abstract/block.lef build/%/abstract/block_slow.lib build/%/abstract/block_typ.lib build/%/abstract/block_fast.lib ;
+
+# Synthesis
+build/%/synth/netlist.v: $$(RTL_$$*) $$(SDC_$$*) $$(call macro_libs,$$*,slow) tools/synth.tcl tools/tools.mk
+	$(call synthesize,$*,build/$*/synth)
+
+# Layout stages, each from the database of the one before
+build/%/floorplan/floorplan.odb: build/%/synth/netlist.v $(LIB) $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
+	$(call layout,flow/lib/floorplan.tcl,$*,floorplan,build/$*/floorplan/floorplan.log)
+
+build/%/place/place.odb: build/%/floorplan/floorplan.odb $(LIB) $$(call level_files,$$*)
+	$(call layout,flow/lib/place.tcl,$*,place,build/$*/place/place.log)
+
+build/%/cts/cts.odb: build/%/place/place.odb $(LIB) $$(call level_files,$$*)
+	$(call layout,flow/lib/cts.tcl,$*,cts,build/$*/cts/cts.log)
+
+build/%/route/route.odb: build/%/cts/cts.odb $(LIB) $$(call level_files,$$*)
+	$(call layout,flow/lib/route.tcl,$*,route,build/$*/route/route.log)
+
+build/%/finish/final.odb: build/%/route/route.odb $(LIB) $$(call level_files,$$*)
+	$(call layout,flow/lib/finish.tcl,$*,finish,build/$*/finish/finish.log)
+
+# Partition views
+build/%/abstract/block.lef: build/%/finish/final.odb $(LIB) $$(call level_files,$$*)
+	$(call layout,flow/lib/abstract.tcl,$*,abstract,build/$*/abstract/lef.log)
+
+# One session for each corner, since a view written with several corners
+# loaded takes the slow clock-to-output at every corner
+build/%/abstract/block_slow.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*)
+	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/slow.log,CORNER=slow)
+
+build/%/abstract/block_typ.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*)
+	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/typ.log,CORNER=typ)
+
+build/%/abstract/block_fast.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*)
+	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/fast.log,CORNER=fast)
+
+# Floorplan and scan check
+check-%: build/%/place/place.odb scripts/check_floorplan.tcl
+	$(call layout,scripts/check_floorplan.tcl,$*,check,build/$*/check/check.log)
+	cat build/$*/check/check.log
+
+clean-%:
+	rm -rf build/$*

@@ -1,0 +1,55 @@
+# c2c_strip settings
+
+set top c2c_strip
+set sdc_files {constraints/c2c_strip.sdc constraints/c2c_strip_drive.sdc}
+
+# Outline, derived in the floorplan guide
+set die_width  1212.96
+set die_height 1171.80
+set core_margin {11.34 11.34 10.08 10.08}
+
+# Macros
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_grid_cells [list $sram_master]
+set macro_halo {10.08 11.34}
+
+# Layers
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# Cells that no step may choose
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_antennanp}
+
+# Placement
+set place_density 0.66
+
+# Scan
+set scan_chains 8
+set scan_enable scan_en
+set scan_in_format {scan_in[%d]}
+set scan_out_format {scan_out[%d]}
+set scan_domains {clk}
+set scan_avoid_last {}
+
+# Power grid
+set grid_strap_width 2.2
+set grid_strap_pitch 72.96
+set macro_strap_width 2.0
+set macro_strap_pitch 19.32
+
+# Clock tree
+set clock_fanout 8
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set clock_useful_skew 0.3
+
+# Repair margins
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Share of each layer that global routing keeps free
+set route_layer_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

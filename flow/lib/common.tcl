@@ -1,0 +1,110 @@
+# Flow library: session set-up
+
+set level  $::env(LEVEL)
+set stage  $::env(STAGE)
+set build  build/$level
+set stage_dir $build/$stage
+file mkdir $stage_dir
+puts "flow: $level, stage $stage"
+
+set_thread_count $::env(THREADS)
+
+# Read the kit and the macros at the slow and fast corners
+define_corners slow fast
+read_liberty -corner slow $::env(KIT_SLOW_LIB)
+read_liberty -corner fast $::env(KIT_FAST_LIB)
+foreach lib $::env(MACRO_SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(MACRO_FAST_LIBS) { read_liberty -corner fast $lib }
+read_lef $::env(KIT_TECH_LEF)
+read_lef $::env(KIT_CELL_LEF)
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+
+# Level settings
+source flow/$level/setup.tcl
+
+# Read the level's constraints
+# Once the clock tree stands, the port budgets follow its mean arrival,
+# so every stage from the tree on reads them with the tree built.
+proc read_constraints {{tree_built 0}} {
+    set ::clock_tree_built $tree_built
+    foreach sdc $::sdc_files { read_sdc $sdc }
+}
+
+# Settings that every layout stage shares
+proc stage_settings {} {
+    source $::env(KIT_RC)
+    set_dont_use $::dont_use_cells
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Open the database of an earlier stage
+proc open_stage {name {tree_built 0}} {
+    global build
+    read_db $build/$name/$name.odb
+    read_constraints $tree_built
+    stage_settings
+}
+
+# Save a stage as database and as DEF, for tools that read no database
+proc save_stage {name} {
+    global build
+    write_db $build/$name/$name.odb.tmp
+    write_def $build/$name/$name.def
+    file rename -force $build/$name/$name.odb.tmp $build/$name/$name.odb
+    puts "flow: saved $build/$name/$name.odb"
+}
+
+# Report timing, area and checks of a step into the stage's folder
+proc report_stage {label} {
+    set base $::stage_dir/$label
+    set worst_setup [sta::worst_slack -max]
+    set worst_hold [sta::worst_slack -min]
+    set lines [list \
+        [format "step %s" $label] \
+        [format "setup_wns_ns %.3f" [expr {min(0.0, $worst_setup)}]] \
+        [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]] \
+        [format "hold_worst_ns %.3f" $worst_hold] \
+        [format "hold_tns_ns %.3f" [sta::total_negative_slack -min]] \
+        [format "cell_area_um2 %.0f" [cell_area]] \
+        [format "instances %d" [llength [[ord::get_db_block] getInsts]]]]
+    set out [open $base.txt w]
+    puts $out [join $lines \n]
+    close $out
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $base.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $base.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.electrical.rpt
+    puts "flow: [join $lines {, }]"
+}
+
+# Standard-cell area, without macros and filler
+proc cell_area {} {
+    set area 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    expr {$area / double($dbu * $dbu)}
+}
+
+# Instances of a master, sorted by name
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Run a level's own step after a stage, if its ECO file has one
+proc run_hook {name} {
+    global level
+    if {[info procs eco_$name] eq "" && [file exists flow/$level/eco.tcl]} {
+        source flow/$level/eco.tcl
+    }
+    if {[info procs eco_$name] ne ""} {
+        puts "flow: running the step eco_$name of $level"
+        eco_$name
+    }
+}

@@ -1,0 +1,29 @@
+# Flow library: placement and scan stitching
+
+source flow/lib/common.tcl
+source scripts/scan_insert.tcl
+open_stage floorplan
+
+# Place for wire length alone, to find where the scan flops lie
+global_placement -density $place_density
+
+# Stitch the chains by location
+scan_stitch $scan_chains $scan_in_format $scan_out_format $scan_domains $scan_avoid_last 40
+
+# Give every port a buffer of its own
+buffer_ports
+set_opt_config -keep_port_buffers 1
+
+# Place again for timing, with chains, clock gates and port buffers in
+global_placement -timing_driven -density $place_density
+run_hook place
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+save_stage place

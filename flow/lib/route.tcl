@@ -1,0 +1,38 @@
+# Flow library: global and detailed routing
+
+source flow/lib/common.tcl
+open_stage cts 1
+
+# Route globally
+# Metal1 carries the cell pins and Metal2 most of their access, so the
+# router is given less of both; the upper layers keep most of theirs.
+foreach {layer share} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
+
+# Repair timing on the global routes, then route again around the changes
+estimate_parasitics -global_routing
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_stage global_route
+run_hook global_route
+
+# Protect gates from long wires
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement
+
+# Route in detail
+detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+set violations [detailed_route_num_drvs]
+puts "flow: $violations router violations"
+
+check_antennas -report_file $stage_dir/antenna.rpt
+estimate_parasitics -global_routing
+report_stage route
+run_hook route
+save_stage route
