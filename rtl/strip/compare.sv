@@ -1,0 +1,44 @@
+// Difference, minimum and threshold
+
+module compare (
+  input  logic            clk,
+  input  logic [7:0][7:0] neighbor,
+  input  logic [1:0][7:0] center,
+  input  logic [7:0]      threshold,
+  input  logic            zero_flags,
+  output logic [1:0]      hit,
+  output logic [1:0][7:0] diff
+);
+
+  localparam int NEIGHBORS = 8;
+
+  logic [NEIGHBORS-1:0][7:0] distance;
+  logic [1:0][7:0]           smallest;
+
+  function automatic logic [7:0] smaller(input logic [7:0] first, input logic [7:0] second);
+    return (second < first) ? second : first;
+  endfunction
+
+  // Stage 1: absolute difference to each neighbor
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NEIGHBORS; k++) begin
+      distance[k] <= (center[k/4] > neighbor[k]) ? center[k/4] - neighbor[k] : neighbor[k] - center[k/4];
+    end
+  end
+
+  // Stage 2: smallest of the four
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      smallest[p] <= smaller(smaller(distance[4*p], distance[4*p+1]), smaller(distance[4*p+2], distance[4*p+3]));
+    end
+  end
+
+  // Stage 3: threshold, with flags forced to zero where the line or pixel is not inspected
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      hit[p]  <= ~zero_flags & (smallest[p] > threshold);
+      diff[p] <= zero_flags ? 8'd0 : smallest[p];
+    end
+  end
+
+endmodule

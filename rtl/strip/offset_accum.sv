@@ -1,0 +1,115 @@
+// Offset accumulators
+
+module offset_accum (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 pair_valid,
+  input  logic [8:0]           pair_index,
+  input  logic                 flag_entry,
+  input  logic [2:0]           line_slot,
+  input  logic                 line_inspected,
+  input  logic                 line_commit,
+  input  logic [3:0][15:0]     start_value,
+  input  logic [3:0][15:0]     increment,
+  output logic [7:0][3:0]      column_high,
+  output logic [7:0]           column_low,
+  output logic [7:0][2:0]      upper_slot,
+  output logic [7:0][2:0]      lower_slot,
+  output logic [7:0]           lower_live,
+  output logic [2:0]           center_slot,
+  output logic [1:0][3:0][4:0] fraction,
+  output logic                 stat_clamp
+);
+
+  localparam int LOAD_PAIR = 10;
+  localparam int DX_LIMIT  = 383;
+  localparam int DY_LIMIT  = 127;
+
+  logic                        offset_clk;
+  logic [3:0][27:0]            offset;
+  logic [1:0][3:0][9:0]        rounded;
+  logic [1:0][3:0]             clamped;
+  logic                        clamp_seen;
+
+  c2c_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  // Load S * 1024 two pairs ahead of the first flag pair, then advance by two pixels a pair
+  always_ff @(posedge offset_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (pair_index == 9'(LOAD_PAIR)) begin
+        offset[c] <= {{2{start_value[c][15]}}, start_value[c], 10'd0};
+      end else begin
+        offset[c] <= offset[c] + {{11{increment[c][15]}}, increment[c], 1'b0};
+      end
+    end
+  end
+
+  // Round both pixels of the pair to the 1/32 grid and clamp them
+  always_ff @(posedge offset_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 4; c++) begin
+        logic signed [27:0] raw;
+        logic signed [12:0] grid;
+        logic signed [12:0] limit;
+        raw   = offset[c] + (p == 1 ? 28'(signed'(increment[c])) : 28'sd0);
+        grid  = 13'((raw + (raw < 0 ? 28'sd16383 : 28'sd16384)) >>> 15);
+        limit = c[0] ? 13'(DY_LIMIT) : 13'(DX_LIMIT);
+        if (grid > limit) begin
+          rounded[p][c] <= 10'(limit);
+          clamped[p][c] <= 1'b1;
+        end else if (grid < -limit) begin
+          rounded[p][c] <= 10'(-limit);
+          clamped[p][c] <= 1'b1;
+        end else begin
+          rounded[p][c] <= grid[9:0];
+          clamped[p][c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Turn the offsets of the four neighbors into selects, with the rows rotated onto the slots
+  always_ff @(posedge offset_clk) begin
+    center_slot <= line_slot + 3'd4;
+    for (int p = 0; p < 2; p++) begin
+      for (int n = 0; n < 4; n++) begin
+        logic signed [4:0] column;
+        logic signed [4:0] row;
+        logic [4:0]        position;
+        logic [2:0]        row_index;
+        column    = 5'(signed'(n[0] ? -rounded[p][n & 2] : rounded[p][n & 2]) >>> 5);
+        row       = 5'(signed'(n[0] ? -rounded[p][(n & 2) + 1] : rounded[p][(n & 2) + 1]) >>> 5);
+        position  = 5'(column + 5'sd12);
+        row_index = 3'(row + 5'sd4);
+        column_high[4*p+n] <= position[4:1];
+        column_low[4*p+n]  <= position[0];
+        upper_slot[4*p+n]  <= line_slot + row_index;
+        lower_slot[4*p+n]  <= line_slot + row_index + 3'd1;
+        lower_live[4*p+n]  <= row == 5'sd3;
+      end
+      for (int c = 0; c < 4; c++) begin
+        fraction[p][c] <= rounded[p][c][4:0];
+      end
+    end
+  end
+
+  // Hold the clamp status from the first clamped pixel of an inspected line until the next recipe switch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_seen <= 1'b0;
+    end else if (line_commit) begin
+      clamp_seen <= 1'b0;
+    end else if (flag_entry & line_inspected & (|clamped)) begin
+      clamp_seen <= 1'b1;
+    end
+  end
+
+  assign stat_clamp = clamp_seen;
+
+endmodule
