@@ -158,13 +158,22 @@ module recipe_bus (
     end
   end
 
-  // Saturating counters
+  // Count the drops of a cycle before adding them
   logic [2:0]  drop_count;
   logic [32:0] drops_sum;
 
-  assign drop_count = 3'(record_drop[0]) + 3'(record_drop[1])
-                    + 3'(record_drop[2]) + 3'(record_drop[3]);
-  assign drops_sum  = {1'b0, drops} + 33'(drop_count);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= 3'(record_drop[0]) + 3'(record_drop[1])
+                  + 3'(record_drop[2]) + 3'(record_drop[3]);
+    end
+  end
+
+  assign drops_sum = {1'b0, drops} + 33'(drop_count);
+
+  // Saturating counters
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -187,6 +187,16 @@ module record_queue (
     assign spare[i] = value;
   end
 
+  logic [63:0] spare_head;
+
+  always_comb begin
+    case (spare_read_ptr)
+      2'd1:    spare_head = spare[1];
+      2'd2:    spare_head = spare[2];
+      default: spare_head = spare[0];
+    endcase
+  end
+
   // Output register; the ready input acts in the cycle it is seen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,7 +208,7 @@ module record_queue (
 
   always_ff @(posedge clk) begin
     if (from_spare) begin
-      rec_tdata <= spare[spare_read_ptr];
+      rec_tdata <= spare_head;
     end else if (out_free && read_2) begin
       rec_tdata <= arriving;
     end
