@@ -20,10 +20,13 @@ export KIT_RCX      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rc
 
 # Macro views of a level: kit SRAMs by name, hardened levels from their abstract
 sram_corner = $(if $(filter slow,$(2)),slow_1p08V_125C,$(if $(filter fast,$(2)),fast_1p32V_m55C,typ_1p20V_25C))
+# VIEWS_<block> can point a block's LEF and Liberty at other views, such as
+# early ones from its placed stage.
+block_views = $(or $(VIEWS_$(1)),build/$(1)/abstract)
 macro_libs  = $(foreach m,$(MACROS_$(1)),build/kit/$(m)_$(call sram_corner,$(1),$(2)).lib) \
-              $(foreach b,$(BLOCKS_$(1)),build/$(b)/abstract/block_$(2).lib)
+              $(foreach b,$(BLOCKS_$(1)),$(call block_views,$(b))/block_$(2).lib)
 macro_lefs  = $(foreach m,$(MACROS_$(1)),$(PLATFORM)/lef/$(m).lef) \
-              $(foreach b,$(BLOCKS_$(1)),build/$(b)/abstract/block.lef)
+              $(foreach b,$(BLOCKS_$(1)),$(call block_views,$(b))/block.lef)
 macro_gds   = $(foreach m,$(MACROS_$(1)),$(PLATFORM)/gds/$(m).gds) \
               $(foreach b,$(BLOCKS_$(1)),build/$(b)/finish/final.gds)
 
