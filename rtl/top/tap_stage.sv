@@ -237,18 +237,18 @@ module tap_stage (
   end
 
   // Delay line, 13 stages a tap
-  logic [DELAY:1][15:0] data_s [4];
-
   for (genvar k = 0; k < 4; k++) begin : g_lane
+    logic [DELAY:1][15:0] stage;
+
     always_ff @(posedge lane_clk[k]) begin
-      data_s[k][1] <= in_data[16*k +: 16];
+      stage[1] <= in_data[16*k +: 16];
       for (int j = 2; j <= DELAY; j++) begin
-        data_s[k][j] <= data_s[k][j-1];
+        stage[j] <= stage[j-1];
       end
     end
 
-    assign strip_data[16*k +: 16] = data_s[k][DELAY];
-    assign trail_feed[16*k +: 16] = data_s[k][DELAY-1];
+    assign strip_data[16*k +: 16] = stage[DELAY];
+    assign trail_feed[16*k +: 16] = stage[DELAY-1];
   end
 
   // Feed the lead buffers straight from the input registers
