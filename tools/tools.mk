@@ -27,3 +27,7 @@ define layout
 	MACRO_GDS="$(call macro_gds,$(2))" \
 	laypnr -exit $(1) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 endef
+
+# The same as one shell command, for use inside a test
+# $(call layout_command,SCRIPT,LEVEL,STAGE,LOG,ENV)
+layout_command = LEVEL=$(2) STAGE=$(3) $(5) MACRO_LEFS="$(call macro_lefs,$(2))" laypnr -exit $(1) > $(4) 2>&1
