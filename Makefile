@@ -46,7 +46,7 @@ include tools/tools.mk
 LIB := $(wildcard flow/lib/*.tcl) $(wildcard scripts/*.tcl)
 level_files = $(wildcard flow/$(1)/*.tcl) $(SDC_$(1))
 
-.PHONY: all clean-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
+.PHONY: all FORCE check-bad-floorplan clean-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -61,8 +61,12 @@ route-%: build/%/route/route.odb ;
 finish-%: build/%/finish/final.odb ;
 abstract-%: build/%/abstract/block.lef build/%/abstract/block_slow.lib build/%/abstract/block_typ.lib build/%/abstract/block_fast.lib ;
 
-# Synthesis
-build/%/synth/netlist.v: $$(RTL_$$*) $$(SDC_$$*) $$(call macro_libs,$$*,slow) tools/synth.tcl tools/tools.mk
+# Synthesis, again whenever the list of sources changes
+build/%/synth/sources.txt: FORCE
+	mkdir -p $(dir $@)
+	echo "$(RTL_$*)" | cmp -s - $@ || echo "$(RTL_$*)" > $@
+
+build/%/synth/netlist.v: build/%/synth/sources.txt $$(RTL_$$*) $$(SDC_$$*) $$(call macro_libs,$$*,slow) tools/synth.tcl tools/tools.mk
 	$(call synthesize,$*,build/$*/synth)
 
 # Layout stages, each from the database of the one before
@@ -96,10 +100,18 @@ build/%/abstract/block_typ.lib: build/%/finish/final.odb $(LIB) $$(call level_fi
 build/%/abstract/block_fast.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/fast.log,CORNER=fast)
 
-# Floorplan and scan check
+# Floorplan and scan check of the placed layout
 check-%: build/%/place/place.odb scripts/check_floorplan.tcl
-	$(call layout,scripts/check_floorplan.tcl,$*,check,build/$*/check/check.log)
-	cat build/$*/check/check.log
+	$(call layout,scripts/check_floorplan.tcl,$*,check,build/$*/check/check.log,DEF=build/$*/place/place.def)
+	grep "^check:" build/$*/check/check.log
+
+# The same check must fail on a floorplan that breaks the targets
+check-bad-floorplan: scripts/check_floorplan.tcl tests/cases/c2c_strip_bad_floorplan.def
+	mkdir -p build/c2c_strip/check
+	if $(call layout_command,scripts/check_floorplan.tcl,c2c_strip,check,build/c2c_strip/check/bad.log,DEF=tests/cases/c2c_strip_bad_floorplan.def); then \
+	  echo "check-bad-floorplan: the check passed a bad floorplan"; exit 1; fi
+	grep "^check:" build/c2c_strip/check/bad.log
+	grep -q "^check: FAIL" build/c2c_strip/check/bad.log
 
 clean-%:
 	rm -rf build/$*

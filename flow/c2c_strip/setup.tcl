@@ -4,8 +4,8 @@ set top c2c_strip
 set sdc_files {constraints/c2c_strip.sdc constraints/c2c_strip_drive.sdc}
 
 # Outline, derived in the floorplan guide
-set die_width  1212.96
-set die_height 1171.80
+set die_width  1267.68
+set die_height 1224.72
 set core_margin {11.34 11.34 10.08 10.08}
 
 # Macros
@@ -53,3 +53,16 @@ set hold_margin 0.05
 
 # Share of each layer that global routing keeps free
 set route_layer_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Targets held by the floorplan check
+set utilization_target 62
+set utilization_tolerance 3
+set macro_orientations {MX R0 MX R0}
+set planned_signal_layers Metal1-Metal5
+set planned_supply_pin_layers TopMetal1
+set pin_sides {
+    clk north  tap_* north
+    lead_* west  edge_lead west
+    trail_* east
+    rst_n south  cfg_* south  flag_* south  stat_* south  scan_* south  test_mode south
+}

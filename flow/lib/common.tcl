@@ -48,9 +48,9 @@ proc open_stage {name {tree_built 0}} {
 # Save a stage as database and as DEF, for tools that read no database
 proc save_stage {name} {
     global build
-    write_db $build/$name/$name.odb.tmp
+    write_db $build/$name/$name.odb.[pid]
     write_def $build/$name/$name.def
-    file rename -force $build/$name/$name.odb.tmp $build/$name/$name.odb
+    file rename -force $build/$name/$name.odb.[pid] $build/$name/$name.odb
     puts "flow: saved $build/$name/$name.odb"
 }
 

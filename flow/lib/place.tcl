@@ -18,9 +18,10 @@ set_opt_config -keep_port_buffers 1
 global_placement -timing_driven -density $place_density
 run_hook place
 
-# Repair slew, load and fanout, then legalize
+# Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
