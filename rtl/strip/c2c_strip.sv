@@ -56,15 +56,17 @@ module c2c_strip #(
   logic [7:0][15:0]      slot_pairs;
   logic [2:0][15:0]      recent_pairs;
   logic [8:0][25:0][7:0] window;
-  logic [7:0][3:0]       column_high;
-  logic [7:0]            column_low;
+  logic [7:0][3:0]       even_column;
+  logic [7:0][3:0]       odd_column;
+  logic [7:0]            odd_first;
   logic [7:0][2:0]       upper_slot;
   logic [7:0][2:0]       lower_slot;
   logic [7:0]            lower_live;
   logic [2:0]            center_slot;
-  logic [1:0][3:0][4:0]  window_fraction;
-  logic [1:0][3:0][4:0]  tap_fraction;
+  logic [1:0][3:0][4:0]  fraction;
   logic [7:0][3:0][7:0]  taps;
+  logic [7:0][5:0]       along_weight;
+  logic [7:0][4:0]       across_weight;
   logic [1:0][7:0]       tap_center;
   logic [7:0][7:0]       neighbor;
   logic [1:0][7:0]       neighbor_center;
@@ -150,13 +152,14 @@ module c2c_strip #(
     .line_commit    (line_commit),
     .start_value    (start_value),
     .increment      (increment),
-    .column_high    (column_high),
-    .column_low     (column_low),
+    .even_column    (even_column),
+    .odd_column     (odd_column),
+    .odd_first      (odd_first),
     .upper_slot     (upper_slot),
     .lower_slot     (lower_slot),
     .lower_live     (lower_live),
     .center_slot    (center_slot),
-    .fraction       (window_fraction),
+    .fraction       (fraction),
     .stat_clamp     (stat_clamp)
   );
 
@@ -181,27 +184,30 @@ module c2c_strip #(
   );
 
   tap_select u_taps (
-    .clk          (pipe_clk),
-    .window       (window),
-    .column_high  (column_high),
-    .column_low   (column_low),
-    .upper_slot   (upper_slot),
-    .lower_slot   (lower_slot),
-    .lower_live   (lower_live),
-    .center_slot  (center_slot),
-    .fraction_in  (window_fraction),
-    .taps         (taps),
-    .fraction_out (tap_fraction),
-    .center_out   (tap_center)
+    .clk           (pipe_clk),
+    .window        (window),
+    .even_column   (even_column),
+    .odd_column    (odd_column),
+    .odd_first     (odd_first),
+    .upper_slot    (upper_slot),
+    .lower_slot    (lower_slot),
+    .lower_live    (lower_live),
+    .center_slot   (center_slot),
+    .fraction      (fraction),
+    .taps          (taps),
+    .along_weight  (along_weight),
+    .across_weight (across_weight),
+    .center        (tap_center)
   );
 
   bilinear u_bilinear (
-    .clk        (pipe_clk),
-    .taps       (taps),
-    .fraction   (tap_fraction),
-    .center_in  (tap_center),
-    .neighbor   (neighbor),
-    .center_out (neighbor_center)
+    .clk           (pipe_clk),
+    .taps          (taps),
+    .along_weight  (along_weight),
+    .across_weight (across_weight),
+    .center_in     (tap_center),
+    .neighbor      (neighbor),
+    .center_out    (neighbor_center)
   );
 
   compare u_compare (

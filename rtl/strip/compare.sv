@@ -13,6 +13,7 @@ module compare (
   localparam int NEIGHBORS = 8;
 
   logic [NEIGHBORS-1:0][7:0] distance;
+  logic [3:0][7:0]           pair_smallest;
   logic [1:0][7:0]           smallest;
 
   function automatic logic [7:0] smaller(input logic [7:0] first, input logic [7:0] second);
@@ -26,14 +27,21 @@ module compare (
     end
   end
 
-  // Stage 2: smallest of the four
+  // Stage 2: smaller of each vector's two neighbors
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      smallest[p] <= smaller(smaller(distance[4*p], distance[4*p+1]), smaller(distance[4*p+2], distance[4*p+3]));
+    for (int j = 0; j < 4; j++) begin
+      pair_smallest[j] <= smaller(distance[2*j], distance[2*j+1]);
     end
   end
 
-  // Stage 3: threshold, with flags forced to zero where the line or pixel is not inspected
+  // Stage 3: smallest of the four
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      smallest[p] <= smaller(pair_smallest[2*p], pair_smallest[2*p+1]);
+    end
+  end
+
+  // Stage 4: threshold, with flags forced to zero where the line or pixel is not inspected
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       hit[p]  <= ~zero_flags & (smallest[p] > threshold);

@@ -12,8 +12,9 @@ module offset_accum (
   input  logic                 line_commit,
   input  logic [3:0][15:0]     start_value,
   input  logic [3:0][15:0]     increment,
-  output logic [7:0][3:0]      column_high,
-  output logic [7:0]           column_low,
+  output logic [7:0][3:0]      even_column,
+  output logic [7:0][3:0]      odd_column,
+  output logic [7:0]           odd_first,
   output logic [7:0][2:0]      upper_slot,
   output logic [7:0][2:0]      lower_slot,
   output logic [7:0]           lower_live,
@@ -29,7 +30,7 @@ module offset_accum (
   logic                        offset_clk;
   logic [3:0][27:0]            offset;
   logic [1:0][3:0][9:0]        rounded;
-  logic [1:0][3:0]             clamped;
+  logic                        clamped;
   logic                        clamp_seen;
 
   c2c_clock_gate u_gate (
@@ -52,6 +53,8 @@ module offset_accum (
 
   // Round both pixels of the pair to the 1/32 grid and clamp them
   always_ff @(posedge offset_clk) begin
+    logic any_clamped;
+    any_clamped = 1'b0;
     for (int p = 0; p < 2; p++) begin
       for (int c = 0; c < 4; c++) begin
         logic signed [27:0] raw;
@@ -62,16 +65,16 @@ module offset_accum (
         limit = c[0] ? 13'(DY_LIMIT) : 13'(DX_LIMIT);
         if (grid > limit) begin
           rounded[p][c] <= 10'(limit);
-          clamped[p][c] <= 1'b1;
+          any_clamped   = 1'b1;
         end else if (grid < -limit) begin
           rounded[p][c] <= 10'(-limit);
-          clamped[p][c] <= 1'b1;
+          any_clamped   = 1'b1;
         end else begin
           rounded[p][c] <= grid[9:0];
-          clamped[p][c] <= 1'b0;
         end
       end
     end
+    clamped <= any_clamped;
   end
 
   // Turn the offsets of the four neighbors into selects, with the rows rotated onto the slots
@@ -85,10 +88,11 @@ module offset_accum (
         logic [2:0]        row_index;
         column    = 5'(signed'(n[0] ? -rounded[p][n & 2] : rounded[p][n & 2]) >>> 5);
         row       = 5'(signed'(n[0] ? -rounded[p][(n & 2) + 1] : rounded[p][(n & 2) + 1]) >>> 5);
-        position  = 5'(column + 5'sd12);
+        position  = 5'(column + 5'sd12 + 5'(p));
         row_index = 3'(row + 5'sd4);
-        column_high[4*p+n] <= position[4:1];
-        column_low[4*p+n]  <= position[0];
+        even_column[4*p+n] <= 4'((position + 5'd1) >> 1);
+        odd_column[4*p+n]  <= position[4:1];
+        odd_first[4*p+n]   <= position[0];
         upper_slot[4*p+n]  <= line_slot + row_index;
         lower_slot[4*p+n]  <= line_slot + row_index + 3'd1;
         lower_live[4*p+n]  <= row == 5'sd3;
@@ -105,7 +109,7 @@ module offset_accum (
       clamp_seen <= 1'b0;
     end else if (line_commit) begin
       clamp_seen <= 1'b0;
-    end else if (flag_entry & line_inspected & (|clamped)) begin
+    end else if (flag_entry & line_inspected & clamped) begin
       clamp_seen <= 1'b1;
     end
   end

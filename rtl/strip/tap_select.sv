@@ -3,75 +3,70 @@
 module tap_select (
   input  logic                  clk,
   input  logic [8:0][25:0][7:0] window,
-  input  logic [7:0][3:0]       column_high,
-  input  logic [7:0]            column_low,
+  input  logic [7:0][3:0]       even_column,
+  input  logic [7:0][3:0]       odd_column,
+  input  logic [7:0]            odd_first,
   input  logic [7:0][2:0]       upper_slot,
   input  logic [7:0][2:0]       lower_slot,
   input  logic [7:0]            lower_live,
   input  logic [2:0]            center_slot,
-  input  logic [1:0][3:0][4:0]  fraction_in,
+  input  logic [1:0][3:0][4:0]  fraction,
   output logic [7:0][3:0][7:0]  taps,
-  output logic [1:0][3:0][4:0]  fraction_out,
-  output logic [1:0][7:0]       center_out
+  output logic [7:0][5:0]       along_weight,
+  output logic [7:0][4:0]       across_weight,
+  output logic [1:0][7:0]       center
 );
 
   localparam int NEIGHBORS = 8;
+  localparam int ROWS      = 9;
   localparam int LIVE_ROW  = 8;
+  localparam int POSITIONS = 13;
   localparam int CENTER    = 12;
 
-  logic [NEIGHBORS-1:0][2:0][7:0] upper_candidates;
-  logic [NEIGHBORS-1:0][2:0][7:0] lower_candidates;
-  logic [NEIGHBORS-1:0]           low_held;
-  logic [1:0][3:0][4:0]           fraction_held;
-  logic [1:0][7:0]                center_held;
-
-  // Pick one of twelve column positions two pixels apart, in a mux4 tree
-  function automatic logic [7:0] pick_column(input logic [25:0][7:0] row, input logic [3:0] high, input int offset);
-    logic [2:0][7:0] quarter;
-    for (int g = 0; g < 3; g++) begin
-      quarter[g] = row[8*g + offset + 2*high[1:0]];
+  // Pick one of thirteen columns two pixels apart, as an AND-OR of decoded selects
+  function automatic logic [7:0] pick_column(input logic [25:0][7:0] row, input logic [3:0] index, input int offset);
+    logic [7:0] picked;
+    picked = '0;
+    for (int i = 0; i < POSITIONS; i++) begin
+      if (2*i + offset < 26) begin
+        picked = picked | ({8{index == 4'(i)}} & row[2*i + offset]);
+      end
     end
-    return high[3] ? quarter[2] : (high[2] ? quarter[1] : quarter[0]);
+    return picked;
   endfunction
 
-  // Stage 1: choose the two rows and narrow each to three neighboring columns
-  for (genvar k = 0; k < NEIGHBORS; k++) begin : g_first
-    localparam int PIXEL = k / 4;
-    logic [8:0][2:0][7:0] row_columns;
+  // Choose the even and the odd column of both rows; which of the two comes first only changes the weight
+  for (genvar k = 0; k < NEIGHBORS; k++) begin : g_neighbor
+    logic [ROWS-1:0][7:0] even_pixels;
+    logic [ROWS-1:0][7:0] odd_pixels;
 
     always_comb begin
-      for (int r = 0; r < 9; r++) begin
-        for (int j = 0; j < 3; j++) begin
-          row_columns[r][j] = pick_column(window[r], column_high[k], PIXEL + j);
-        end
+      for (int r = 0; r < ROWS; r++) begin
+        even_pixels[r] = pick_column(window[r], even_column[k], 0);
+        odd_pixels[r]  = pick_column(window[r], odd_column[k], 1);
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int j = 0; j < 3; j++) begin
-        upper_candidates[k][j] <= row_columns[upper_slot[k]][j];
-        lower_candidates[k][j] <= lower_live[k] ? row_columns[LIVE_ROW][j] : row_columns[lower_slot[k]][j];
-      end
-      low_held[k] <= column_low[k];
+      taps[k][0] <= even_pixels[upper_slot[k]];
+      taps[k][1] <= odd_pixels[upper_slot[k]];
+      taps[k][2] <= lower_live[k] ? even_pixels[LIVE_ROW] : even_pixels[lower_slot[k]];
+      taps[k][3] <= lower_live[k] ? odd_pixels[LIVE_ROW] : odd_pixels[lower_slot[k]];
     end
   end
 
-  always_ff @(posedge clk) begin
-    center_held[0] <= window[center_slot][CENTER];
-    center_held[1] <= window[center_slot][CENTER+1];
-    fraction_held  <= fraction_in;
-  end
-
-  // Stage 2: settle the odd column and hand out the four taps
+  // Turn the fractions into the weights of the odd column and of the lower row
   always_ff @(posedge clk) begin
     for (int k = 0; k < NEIGHBORS; k++) begin
-      taps[k][0] <= low_held[k] ? upper_candidates[k][1] : upper_candidates[k][0];
-      taps[k][1] <= low_held[k] ? upper_candidates[k][2] : upper_candidates[k][1];
-      taps[k][2] <= low_held[k] ? lower_candidates[k][1] : lower_candidates[k][0];
-      taps[k][3] <= low_held[k] ? lower_candidates[k][2] : lower_candidates[k][1];
+      logic [4:0] along;
+      logic [4:0] across;
+      along  = k[0] ? 5'(-fraction[k/4][k & 2]) : fraction[k/4][k & 2];
+      across = k[0] ? 5'(-fraction[k/4][(k & 2) + 1]) : fraction[k/4][(k & 2) + 1];
+      along_weight[k]  <= odd_first[k] ? 6'd32 - 6'(along) : 6'(along);
+      across_weight[k] <= across;
     end
-    fraction_out <= fraction_held;
-    center_out   <= center_held;
+    center[0] <= window[center_slot][CENTER];
+    center[1] <= window[center_slot][CENTER+1];
   end
 
 endmodule
