@@ -62,8 +62,12 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # once the grid is built, and the odb swap follows the same order.
 scan_replace_flops $scan_enable
 
-# Build the power grid
-source flow/lib/pdn.tcl
+# Build the power grid, from the level's own script where it has one
+if {[file exists flow/$level/pdn.tcl]} {
+    source flow/$level/pdn.tcl
+} else {
+    source flow/lib/pdn.tcl
+}
 
 report_design_area
 save_stage floorplan
