@@ -383,6 +383,7 @@ module pienzara_c2c (
 
   // Records
   logic [1:0]  queue_room;
+  logic [1:0]  queue_merging;
   logic [1:0]  queue_valid;
   logic [63:0] queue_first;
   logic [63:0] queue_second;
@@ -390,26 +391,28 @@ module pienzara_c2c (
   logic [9:0]  queue_level;
 
   record_builder u_record_builder (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .line_start   (line_start),
-    .line_sof     (line_sof),
-    .flag_valid   (piped_valid),
-    .flag_hit     (piped_hit),
-    .flag_diff    (piped_diff),
-    .flag_eol     (piped_eol),
-    .queue_room   (queue_room),
-    .queue_valid  (queue_valid),
-    .queue_first  (queue_first),
-    .queue_second (queue_second),
-    .record_drop  (record_drop)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .line_start    (line_start),
+    .line_sof      (line_sof),
+    .flag_valid    (piped_valid),
+    .flag_hit      (piped_hit),
+    .flag_diff     (piped_diff),
+    .flag_eol      (piped_eol),
+    .queue_room    (queue_room),
+    .queue_merging (queue_merging),
+    .queue_valid   (queue_valid),
+    .queue_first   (queue_first),
+    .queue_second  (queue_second),
+    .record_drop   (record_drop)
   );
 
   record_queue u_record_queue (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
+    .merging    (queue_merging),
     .in_valid   (queue_valid),
     .in_first   (queue_first),
     .in_second  (queue_second),

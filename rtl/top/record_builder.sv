@@ -14,6 +14,7 @@ module record_builder (
   input  logic [3:0]  flag_eol,
 
   input  logic [1:0]  queue_room,
+  output logic [1:0]  queue_merging,
   output logic [1:0]  queue_valid,
   output logic [63:0] queue_first,
   output logic [63:0] queue_second,
@@ -263,6 +264,8 @@ module record_builder (
       end
     end
   end
+
+  assign queue_merging = granted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,6 +5,7 @@ module record_queue (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  input  logic [1:0]  merging,
   input  logic [1:0]  in_valid,
   input  logic [63:0] in_first,
   input  logic [63:0] in_second,
@@ -20,20 +21,25 @@ module record_queue (
   localparam int CAPACITY = 512;
   localparam int SLOTS    = 4;
 
-  // Records held, counted from the merge register to the stream transfer
+  // Records held, counted from the SRAM write to the stream transfer
   logic       transfer;
   logic [1:0] writes;
+  logic [9:0] level_next;
+  logic [9:0] promised;
 
-  assign transfer = rec_tvalid & rec_tready;
-  assign writes   = 2'(in_valid[0]) + 2'(in_valid[1]);
-  assign in_room  = {level + 10'(writes) <= 10'(CAPACITY - 2),
-                     level + 10'(writes) <= 10'(CAPACITY - 1)};
+  assign transfer   = rec_tvalid & rec_tready;
+  assign writes     = 2'(in_valid[0]) + 2'(in_valid[1]);
+  assign level_next = level + 10'(writes) - 10'(transfer);
+  assign promised   = level_next + 10'(merging);
 
+  // Room for the next merge, counting the records merged in this cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level <= '0;
+      level   <= '0;
+      in_room <= 2'b11;
     end else begin
-      level <= level + 10'(writes) - 10'(transfer);
+      level   <= level_next;
+      in_room <= {promised <= 10'(CAPACITY - 2), promised <= 10'(CAPACITY - 1)};
     end
   end
 
@@ -197,20 +203,25 @@ module record_queue (
     endcase
   end
 
-  // Output register; the ready input acts in the cycle it is seen
+  // Output register; the ready input acts in the cycle it is seen. The next
+  // record is chosen without the ready input, which then only enables the load.
+  logic [63:0] next_record;
+  logic        next_valid;
+
+  assign next_record = (spare_count != 2'd0) ? spare_head : arriving;
+  assign next_valid  = (spare_count != 2'd0) | read_2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (out_free) begin
-      out_valid <= from_spare | read_2;
+      out_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (from_spare) begin
-      rec_tdata <= spare_head;
-    end else if (out_free && read_2) begin
-      rec_tdata <= arriving;
+    if (out_free && next_valid) begin
+      rec_tdata <= next_record;
     end
   end
 
