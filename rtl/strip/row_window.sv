@@ -13,12 +13,13 @@ module row_window (
   localparam int ROWS    = 9;
   localparam int COLUMNS = 26;
 
+  logic [ROWS-1:0][15:0] entering;
+
+  assign entering = {live_pair, slot_pairs};
+
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic                    row_clk;
-    logic [15:0]             entering;
     logic [COLUMNS-1:0][7:0] pixels;
-
-    assign entering = (r == ROWS - 1) ? live_pair : slot_pairs[r % 8];
 
     c2c_clock_gate u_gate (
       .clk         (clk),
@@ -29,7 +30,7 @@ module row_window (
 
     // Shift two pixels in with every valid pair
     always_ff @(posedge row_clk) begin
-      pixels <= {entering, pixels[COLUMNS-1:2]};
+      pixels <= {entering[r], pixels[COLUMNS-1:2]};
     end
 
     assign window[r] = pixels;

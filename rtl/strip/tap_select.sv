@@ -28,9 +28,7 @@ module tap_select (
     logic [7:0] picked;
     picked = '0;
     for (int i = 0; i < POSITIONS; i++) begin
-      if (2*i + offset < 26) begin
-        picked = picked | ({8{index == 4'(i)}} & row[2*i + offset]);
-      end
+      picked = picked | ({8{index == 4'(i)}} & row[2*i + offset]);
     end
     return picked;
   endfunction
