@@ -68,6 +68,7 @@ if {[file exists flow/$level/pdn.tcl]} {
 } else {
     source flow/lib/pdn.tcl
 }
+run_hook floorplan
 
 report_design_area
 save_stage floorplan
