@@ -1,0 +1,40 @@
+# Continuous integration
+
+CI_OUT  := build/ci
+CI_JOBS ?= 8
+
+.PHONY: ci ci-function ci-flow ci-gate ci-early ci-equiv ci-floorplan
+
+ci: ci-function ci-flow ci-gate ci-early ci-equiv ci-floorplan
+	@echo "ci: every step passed"
+
+# Check the lock, the design descriptions, the benches, coverage and mutants
+ci-function:
+	@echo "ci: function checks of c2c_strip"
+	signoff run signoff/c2c_strip.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/c2c_strip_function
+	@echo "ci: function checks of pienzara_c2c"
+	signoff run signoff/pienzara_c2c.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pienzara_c2c_function
+
+# Build both levels at full size through detailed routing
+ci-flow:
+	@echo "ci: flow of c2c_strip"
+	$(MAKE) route-c2c_strip
+	@echo "ci: flow of pienzara_c2c"
+	$(MAKE) route-pienzara_c2c
+
+# Hold the routed levels to slack, router violations and open nets
+ci-gate:
+	tclsh scripts/flow_gate.tcl "c2c_strip pienzara_c2c" route
+	@echo "ci: the flow gate must fail on its bad case"
+	! tclsh scripts/flow_gate.tcl c2c_strip route tests/cases/flow_gate tests/cases/flow_gate/pending
+
+# Judge constraints on the placed layouts
+ci-early:
+	signoff run signoff/c2c_strip.toml --early build/c2c_strip/place/place.def --out $(CI_OUT)/c2c_strip_early
+	signoff run signoff/pienzara_c2c.toml --early build/pienzara_c2c/place/place.def --out $(CI_OUT)/pienzara_c2c_early
+
+# Prove the routed netlists equal to the RTL
+ci-equiv: equiv-c2c_strip equiv-pienzara_c2c
+
+# Hold the placed layouts to the floorplan and scan targets
+ci-floorplan: check-c2c_strip check-pienzara_c2c
