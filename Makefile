@@ -58,7 +58,7 @@ floorplan-%: build/%/floorplan/floorplan.odb ;
 place-%: build/%/place/place.odb ;
 cts-%: build/%/cts/cts.odb ;
 route-%: build/%/route/route.odb ;
-finish-%: build/%/finish/final.odb ;
+finish-%: build/%/finish/final.odb build/%/finish/final.gds ;
 abstract-%: build/%/abstract/block.lef build/%/abstract/block_slow.lib build/%/abstract/block_typ.lib build/%/abstract/block_fast.lib ;
 
 # Synthesis, again whenever the list of sources changes
@@ -84,6 +84,17 @@ build/%/route/route.odb: build/%/cts/cts.odb $(LIB) $$(call level_files,$$*)
 
 build/%/finish/final.odb: build/%/route/route.odb $(LIB) $$(call level_files,$$*)
 	$(call layout,flow/lib/finish.tcl,$*,finish,build/$*/finish/finish.log)
+
+build/%/finish/final.gds: build/%/finish/final.odb scripts/write_gds.py
+	klayout -zz -r scripts/write_gds.py -rd def_file=build/$*/finish/final.def -rd gds=$@ \
+	  -rd lyt=$(KIT_LYT) -rd top=$(TOP_$*) -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call macro_lefs,$*)" \
+	  -rd cells="$(KIT_GDS) $(call macro_gds,$*)" > build/$*/finish/gds.log 2>&1 || { tail build/$*/finish/gds.log; exit 1; }
+	grep "^gds:" build/$*/finish/gds.log
+
+# Layout picture
+build/%/finish/layout.png: build/%/finish/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=build/$*/finish/final.def IMAGE=$@ MACRO_LEFS="$(call macro_lefs,$*)" \
+	  openroad -exit scripts/layout_picture.tcl > build/$*/finish/picture.log 2>&1
 
 # Partition views
 build/%/abstract/block.lef: build/%/finish/final.odb $(LIB) $$(call level_files,$$*)

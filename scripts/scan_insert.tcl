@@ -34,6 +34,9 @@ proc scan_replace_flops {enable_port} {
         if {![dict exists $scan_twins $plain]} continue
         set twin [$db findMaster [dict get $scan_twins $plain]]
         set name [$inst getName]
+        set placed [$inst getPlacementStatus]
+        set location [$inst getLocation]
+        set orient [$inst getOrient]
         set nets {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
@@ -44,6 +47,11 @@ proc scan_replace_flops {enable_port} {
         set scan [odb::dbInst_create $block $twin $name]
         dict for {pin net} $nets { [$scan findITerm $pin] connect $net }
         [$scan findITerm SCE] connect $enable
+        if {$placed ne "NONE"} {
+            $scan setOrient $orient
+            $scan setLocation {*}$location
+            $scan setPlacementStatus $placed
+        }
         incr count
     }
     puts "scan: replaced $count flops by scan flops"

@@ -69,3 +69,53 @@ set south [concat rst_n [port_bits cfg_we] [port_bits cfg_addr*] [port_bits cfg_
     [port_bits flag_valid] [port_bits flag_hit*] [port_bits flag_diff*] [port_bits flag_eol] \
     [port_bits stat_*] [port_bits {scan_en test_mode}] [port_bits scan_in*] [port_bits scan_out*]]
 place_edge_pins $south south 40 $pitch
+
+# Put the SRAM capture flops at the pins of their read data
+# An SRAM gives its read data 5.2 ns after the clock, which leaves no time
+# for a wire. The flops of each data bit stand in the rows in front of the
+# pin edge, two rows for each load of the bit (even and odd bits apart,
+# since a flop is wider than the pin pitch), and are fixed there.
+proc place_level_cells {} {
+    global srams core_margin macro_halo row
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core_bottom [lindex $core_margin 0]
+    set halo_y [lindex $macro_halo 1]
+    set placed 0
+    foreach sram $srams {
+        set box [$sram getBBox]
+        set pins_up [expr {[$sram getOrient] eq "MX"}]
+        if {$pins_up} {
+            set first_row [expr {int(ceil((([$box yMax] / double($dbu)) + $halo_y - $core_bottom) / $row - 1e-6))}]
+            set step 1
+        } else {
+            set first_row [expr {int(floor((([$box yMin] / double($dbu)) - $halo_y - $core_bottom) / $row + 1e-6)) - 1}]
+            set step -1
+        }
+        foreach iterm [$sram getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![regexp {^A_DOUT\[(\d+)\]$} $pin -> bit]} continue
+            set pin_box [$iterm getBBox]
+            set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
+                    lappend loads [$load getInst]
+                }
+            }
+            set index 0
+            foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $loads] {
+                set row_index [expr {$first_row + $step * (2 * $index + $bit % 2)}]
+                set width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
+                set x [expr {round(($pin_x - $width / 2) / 0.48) * 0.48}]
+                set y [expr {$core_bottom + $row_index * $row}]
+                $flop setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
+                $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                $flop setPlacementStatus FIRM
+                incr placed
+                incr index
+            }
+        }
+    }
+    puts "floorplan: placed $placed SRAM capture flops at their pins"
+}

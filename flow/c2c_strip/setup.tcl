@@ -66,3 +66,6 @@ set pin_sides {
     trail_* east
     rst_n south  cfg_* south  flag_* south  stat_* south  scan_* south  test_mode south
 }
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

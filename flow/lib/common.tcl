@@ -33,6 +33,7 @@ proc read_constraints {{tree_built 0}} {
 # Settings that every layout stage shares
 proc stage_settings {} {
     source $::env(KIT_RC)
+    set_extraction_rules_file $::env(KIT_RCX)
     set_dont_use $::dont_use_cells
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

@@ -62,6 +62,11 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # once the grid is built, and the odb swap follows the same order.
 scan_replace_flops $scan_enable
 
+# Place the cells that the level puts by hand, now with their final masters
+if {[info procs place_level_cells] ne ""} {
+    place_level_cells
+}
+
 # Build the power grid, from the level's own script where it has one
 if {[file exists flow/$level/pdn.tcl]} {
     source flow/$level/pdn.tcl

@@ -28,11 +28,15 @@ check_placement
 # Route in detail
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
-set violations [detailed_route_num_drvs]
-puts "flow: $violations router violations"
+puts "flow: [detailed_route_num_drvs] router violations"
+
+# Repair timing on extracted wires, routing each change
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(KIT_RCX)]
+puts "flow: [detailed_route_num_drvs] router violations after repair"
 
 check_antennas -report_file $stage_dir/antenna.rpt
-estimate_parasitics -global_routing
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
 report_stage route
 run_hook route
 save_stage route
