@@ -1,6 +1,10 @@
 # Testbench builds and runs in Verilator
 #
-# Included by the project Makefile and run from the repository root.
+# Included by the project Makefile and run from the repository root. The
+# guard lets tools/sim.mk include it too.
+
+ifndef BENCH_MK
+BENCH_MK := tb/bench.mk
 
 BENCH_DIR     ?= build/bench
 BENCH_THREADS ?= 4
@@ -72,3 +76,5 @@ bench-strip: $(BENCH_DIR)/strip/Vc2c_strip_tb
 
 bench-top: $(BENCH_DIR)/top/Vpienzara_c2c_tb
 	$(call bench_runs,$(BENCH_DIR)/top,$(BENCH_DIR)/top/Vpienzara_c2c_tb,$(TOP_RUNS))
+
+endif
