@@ -1,7 +1,9 @@
 # Four-state testbench runs in Poppy
 #
-# Included after tb/bench.mk, whose file and run lists it uses. Poppy compiles
-# and runs in one call, and exits 1 on $error.
+# Poppy compiles and runs in one call, and exits 1 on $error. The file and
+# run lists come from tb/bench.mk.
+
+include tb/bench.mk
 
 SIM_DIR  ?= $(BENCH_DIR)/sim
 SIM_SEED ?= 1
