@@ -60,7 +60,6 @@ module c2c_strip #(
   logic [7:0][3:0]       odd_column;
   logic [7:0]            odd_first;
   logic [7:0][2:0]       upper_slot;
-  logic [7:0][2:0]       lower_slot;
   logic [7:0]            lower_live;
   logic [2:0]            center_slot;
   logic [1:0][3:0][4:0]  fraction;
@@ -156,7 +155,6 @@ module c2c_strip #(
     .odd_column     (odd_column),
     .odd_first      (odd_first),
     .upper_slot     (upper_slot),
-    .lower_slot     (lower_slot),
     .lower_live     (lower_live),
     .center_slot    (center_slot),
     .fraction       (fraction),
@@ -190,7 +188,6 @@ module c2c_strip #(
     .odd_column    (odd_column),
     .odd_first     (odd_first),
     .upper_slot    (upper_slot),
-    .lower_slot    (lower_slot),
     .lower_live    (lower_live),
     .center_slot   (center_slot),
     .fraction      (fraction),

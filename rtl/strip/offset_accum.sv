@@ -16,7 +16,6 @@ module offset_accum (
   output logic [7:0][3:0]      odd_column,
   output logic [7:0]           odd_first,
   output logic [7:0][2:0]      upper_slot,
-  output logic [7:0][2:0]      lower_slot,
   output logic [7:0]           lower_live,
   output logic [2:0]           center_slot,
   output logic [1:0][3:0][4:0] fraction,
@@ -94,7 +93,6 @@ module offset_accum (
         odd_column[4*p+n]  <= position[4:1];
         odd_first[4*p+n]   <= position[0];
         upper_slot[4*p+n]  <= line_slot + row_index;
-        lower_slot[4*p+n]  <= line_slot + row_index + 3'd1;
         lower_live[4*p+n]  <= row == 5'sd3;
       end
       for (int c = 0; c < 4; c++) begin

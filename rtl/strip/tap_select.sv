@@ -7,7 +7,6 @@ module tap_select (
   input  logic [7:0][3:0]       odd_column,
   input  logic [7:0]            odd_first,
   input  logic [7:0][2:0]       upper_slot,
-  input  logic [7:0][2:0]       lower_slot,
   input  logic [7:0]            lower_live,
   input  logic [2:0]            center_slot,
   input  logic [1:0][3:0][4:0]  fraction,
@@ -37,6 +36,9 @@ module tap_select (
   for (genvar k = 0; k < NEIGHBORS; k++) begin : g_neighbor
     logic [ROWS-1:0][7:0] even_pixels;
     logic [ROWS-1:0][7:0] odd_pixels;
+    logic [2:0]           lower_slot;
+
+    assign lower_slot = upper_slot[k] + 3'd1;
 
     always_comb begin
       for (int r = 0; r < ROWS; r++) begin
@@ -48,8 +50,8 @@ module tap_select (
     always_ff @(posedge clk) begin
       taps[k][0] <= even_pixels[upper_slot[k]];
       taps[k][1] <= odd_pixels[upper_slot[k]];
-      taps[k][2] <= lower_live[k] ? even_pixels[LIVE_ROW] : even_pixels[lower_slot[k]];
-      taps[k][3] <= lower_live[k] ? odd_pixels[LIVE_ROW] : odd_pixels[lower_slot[k]];
+      taps[k][2] <= lower_live[k] ? even_pixels[LIVE_ROW] : even_pixels[lower_slot];
+      taps[k][3] <= lower_live[k] ? odd_pixels[LIVE_ROW] : odd_pixels[lower_slot];
     end
   end
 
