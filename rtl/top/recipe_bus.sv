@@ -159,8 +159,7 @@ module recipe_bus (
   end
 
   // Count the drops of a cycle before adding them
-  logic [2:0]  drop_count;
-  logic [32:0] drops_sum;
+  logic [2:0] drop_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,27 +170,43 @@ module recipe_bus (
     end
   end
 
-  assign drops_sum = {1'b0, drops} + 33'(drop_count);
+  // Saturating drop counter. The low byte adds the drops of a cycle and the
+  // upper bits take an increment prepared a cycle ahead. A carry comes at
+  // most once in 64 cycles, so the prepared value is always current.
+  logic [8:0]  drops_low_sum;
+  logic [23:0] drops_high_next;
+  logic        drops_high_full;
 
-  // Saturating counters
+  assign drops_low_sum = {1'b0, drops[7:0]} + 9'(drop_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drops    <= '0;
-      discards <= '0;
+      drops           <= '0;
+      drops_high_next <= 24'd1;
+      drops_high_full <= 1'b0;
     end else begin
+      drops_high_next <= drops[31:8] + 24'd1;
+      drops_high_full <= &drops[31:8];
       if (drops_clear_now) begin
         drops <= '0;
-      end else if (drops_sum[32]) begin
+      end else if (!drops_low_sum[8]) begin
+        drops[7:0] <= drops_low_sum[7:0];
+      end else if (drops_high_full) begin
         drops <= '1;
       end else begin
-        drops <= drops_sum[31:0];
+        drops <= {drops_high_next, drops_low_sum[7:0]};
       end
-      if (discards_clear_now) begin
-        discards <= '0;
-      end else if (line_discard && discards != '1) begin
-        discards <= discards + 16'd1;
-      end
+    end
+  end
+
+  // Saturating discard counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discards <= '0;
+    end else if (discards_clear_now) begin
+      discards <= '0;
+    end else if (line_discard && discards != '1) begin
+      discards <= discards + 16'd1;
     end
   end
 

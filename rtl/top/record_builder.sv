@@ -40,20 +40,26 @@ module record_builder (
   end
 
   // Count lines as center lines, four behind the live line. After reset the
-  // first accepted line is live line 0.
+  // first accepted line is live line 0. The increment is prepared a cycle
+  // ahead, since accepted line starts lie 520 cycles apart.
   logic [23:0] center_count;
+  logic [23:0] center_next;
   logic [7:0]  scan_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       center_count <= 24'hFFFFFB;
+      center_next  <= 24'hFFFFFC;
       scan_count   <= '0;
-    end else if (start_q[1]) begin
-      if (sof_q[1]) begin
-        center_count <= 24'hFFFFFC;
-        scan_count   <= scan_count + 8'd1;
-      end else begin
-        center_count <= center_count + 24'd1;
+    end else begin
+      center_next <= center_count + 24'd1;
+      if (start_q[1]) begin
+        if (sof_q[1]) begin
+          center_count <= 24'hFFFFFC;
+          scan_count   <= scan_count + 8'd1;
+        end else begin
+          center_count <= center_next;
+        end
       end
     end
   end

@@ -21,25 +21,34 @@ module record_queue (
   localparam int CAPACITY = 512;
   localparam int SLOTS    = 4;
 
-  // Records held, counted from the SRAM write to the stream transfer
+  // Records held, counted from the SRAM write to the stream transfer. The
+  // ready input only selects between sums, which keeps it off the adders.
   logic       transfer;
   logic [1:0] writes;
-  logic [9:0] level_next;
+  logic [9:0] held;
   logic [9:0] promised;
 
-  assign transfer   = rec_tvalid & rec_tready;
-  assign writes     = 2'(in_valid[0]) + 2'(in_valid[1]);
-  assign level_next = level + 10'(writes) - 10'(transfer);
-  assign promised   = level_next + 10'(merging);
+  assign transfer = rec_tvalid & rec_tready;
+  assign writes   = 2'(in_valid[0]) + 2'(in_valid[1]);
+  assign held     = level + 10'(writes);
+  assign promised = held + 10'(merging);
 
   // Room for the next merge, counting the records merged in this cycle
+  logic room_two;
+  logic room_one;
+  logic room_one_more;
+
+  assign room_two      = promised <= 10'(CAPACITY - 2);
+  assign room_one      = promised <= 10'(CAPACITY - 1);
+  assign room_one_more = promised <= 10'(CAPACITY);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level   <= '0;
       in_room <= 2'b11;
     end else begin
-      level   <= level_next;
-      in_room <= {promised <= 10'(CAPACITY - 2), promised <= 10'(CAPACITY - 1)};
+      level   <= transfer ? held - 10'd1 : held;
+      in_room <= transfer ? {room_one, room_one_more} : {room_two, room_one};
     end
   end
 
