@@ -1,0 +1,58 @@
+include = "signoff/pienzara_c2c.limits.toml"
+design = "designs/pienzara_c2c.json"
+patience = 3
+
+[files]
+synth = "build/pienzara_c2c/synth/netlist.v"
+def = "build/pienzara_c2c/finish/final.def"
+gds = "build/pienzara_c2c/finish/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pienzara_c2c.sdc", "constraints/pienzara_c2c_drive.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pienzara_c2c.sdc", "constraints/pienzara_c2c_drive.sdc"]
+
+# Queue SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Strip partition, placed four times
+[[macro]]
+name = "c2c_strip"
+lef = "build/c2c_strip/abstract/block.lef"
+gds = "build/c2c_strip/finish/final.gds"
+lib = { slow = "build/c2c_strip/abstract/block_slow.lib", typical = "build/c2c_strip/abstract/block_typ.lib", fast = "build/c2c_strip/abstract/block_fast.lib" }
+
+# Drivers and loads of the other ports
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each synchronized on assertion and release by its domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset pins around the synchronizers while the chains shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after placement; the partitions' chains pass through"
+
+# Workload for power
+[power]
+workload = "test=workload"
