@@ -1,0 +1,49 @@
+# pienzara_c2c steps after the stock ones
+
+# Make a placement region and put the cells that match into its group
+proc band_group {name boxes patterns} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+        lassign [lmap value $box { expr {int(round($value * $dbu))} }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts "floorplan: group $name holds $count cells"
+    if {$count == 0} { error "floorplan: group $name matches no cell" }
+}
+
+# Fence the channel heads for their link registers, once the scan flops stand
+# The placer keeps every other cell out of a group's boxes, so the rest
+# of the top is guided by its pins and partitions alone and is checked
+# after placement. The fence covers only the top of each channel: link
+# registers further down drew the reversing buffers after them, and the
+# placer then pushed those out of the channel into the south band.
+proc eco_floorplan {} {
+    global partition_top channel_x channel_width link_fence_depth
+    foreach channel {01 12 23} west_x $channel_x {
+        set column [list $west_x [expr {$partition_top - $link_fence_depth}] [expr {$west_x + $channel_width}] $partition_top]
+        band_group links_$channel [list $column] \
+            [list u_overlap$channel.west_link* u_overlap$channel.east_link* u_overlap$channel.link_valid*]
+    }
+}
+
+# Give every load of a tie cell a tie cell of its own
+# Synthesis shares one tie cell of each kind across the die, among them
+# the zero lead pairs of strips 0 and 3 at both ends.
+proc eco_place {} {
+    repair_tie_fanout sg13g2_tielo/L_LO
+    repair_tie_fanout sg13g2_tiehi/L_HI
+}
