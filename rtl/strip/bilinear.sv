@@ -18,7 +18,7 @@ module bilinear (
   logic [NEIGHBORS-1:0][8:0]  weighted;
   logic [2:0][1:0][7:0]       center_held;
 
-  // Stage 1: interpolate along the line, keeping the upper row and the step to the lower row
+  // Interpolate along the line
   always_ff @(posedge clk) begin
     for (int k = 0; k < NEIGHBORS; k++) begin
       logic signed [6:0]  weight;
@@ -38,7 +38,7 @@ module bilinear (
     center_held[0] <= center_in;
   end
 
-  // Stage 2: interpolate across the lines, keeping only the bits that the rounding reads
+  // Interpolate across the lines, keeping bits 17 to 9
   always_ff @(posedge clk) begin
     for (int k = 0; k < NEIGHBORS; k++) begin
       logic signed [5:0]  weight;
@@ -52,7 +52,7 @@ module bilinear (
     center_held[1] <= center_held[0];
   end
 
-  // Stage 3: round once to the pixel grid
+  // Round to the pixel grid
   always_ff @(posedge clk) begin
     for (int k = 0; k < NEIGHBORS; k++) begin
       neighbor[k] <= weighted[k][8:1] + 8'(weighted[k][0]);

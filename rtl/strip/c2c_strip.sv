@@ -34,7 +34,7 @@ module c2c_strip #(
 
   localparam int STAGES = 9;
 
-  // Refuse to elaborate any width but two pixels a cycle, the only one built
+  // Stop elaboration for any width but two pixels, the only one built
   if (PIXELS_PER_CYCLE != 2) begin : g_unsupported
     c2c_strip_builds_two_pixels_per_cycle_only u_unsupported ();
   end
@@ -161,7 +161,7 @@ module c2c_strip #(
     .stat_clamp     (stat_clamp)
   );
 
-  // Track the flag pairs in flight, and clock the datapath only while there are some
+  // Track flag pairs in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -174,6 +174,7 @@ module c2c_strip #(
     end
   end
 
+  // Gate the datapath while no flag pair is in flight
   c2c_clock_gate u_pipe_gate (
     .clk         (clk),
     .enable      (|stage_valid[STAGES-2:0]),
@@ -217,7 +218,7 @@ module c2c_strip #(
     .diff       (compare_diff)
   );
 
-  // Register the flags at the partition's edge
+  // Register the outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_valid <= 1'b0;
@@ -232,7 +233,7 @@ module c2c_strip #(
     end
   end
 
-  // Leave the scan chains to the layout flow, which stitches them
+  // Leave scan to layout
   assign scan_out = '0;
 
 endmodule

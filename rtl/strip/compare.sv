@@ -20,28 +20,28 @@ module compare (
     return (second < first) ? second : first;
   endfunction
 
-  // Stage 1: absolute difference to each neighbor
+  // Take absolute differences
   always_ff @(posedge clk) begin
     for (int k = 0; k < NEIGHBORS; k++) begin
       distance[k] <= (center[k/4] > neighbor[k]) ? center[k/4] - neighbor[k] : neighbor[k] - center[k/4];
     end
   end
 
-  // Stage 2: smaller of each vector's two neighbors
+  // Keep the smaller of each vector
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       pair_smallest[j] <= smaller(distance[2*j], distance[2*j+1]);
     end
   end
 
-  // Stage 3: smallest of the four
+  // Keep the smallest of four
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       smallest[p] <= smaller(pair_smallest[2*p], pair_smallest[2*p+1]);
     end
   end
 
-  // Stage 4: threshold, with flags forced to zero where the line or pixel is not inspected
+  // Apply the threshold and zero uninspected flags
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       hit[p]  <= ~zero_flags & (smallest[p] > threshold);

@@ -32,7 +32,7 @@ module line_store (
   assign word      = pair_index[8:2];
   assign next_word = word + 7'd1;
 
-  // Schedule each group of four pairs: read both slots of every macro ahead, then write the live word
+  // Schedule each group of four pairs
   assign read_first  = pair_valid & (phase == 2'd0);
   assign read_second = pair_valid & (phase == 2'd1);
   assign write_live  = pair_valid & (phase == 2'd3) & line_open;
@@ -43,7 +43,7 @@ module line_store (
     assign sram_addr[m]  = sram_write[m] ? {line_slot[0], word} : {phase[0], next_word};
   end
 
-  // Place two slots in each macro
+  // Place two slots in each SRAM
   c2c_sram_256x64 u_sram0 (
     .clk    (clk),
     .enable (read_first | read_second | sram_write[0]),
@@ -84,7 +84,8 @@ module line_store (
     .rdata  (sram_rdata[3])
   );
 
-  // Capture the first slot in the cycle after its read, and the second slot at the end of the group
+  // Capture the first slot in the cycle after its read, before the second read replaces the SRAM output.
+  // The second slot waits for phase 3, since the output holds until the next read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_captured <= 1'b0;
@@ -126,7 +127,7 @@ module line_store (
       second_word <= sram_rdata[m];
     end
 
-    // Serialize both slots to one pair a cycle
+    // Serialize both slots
     always_comb begin
       case (phase)
         2'd0:    slot_pairs[2*m] = first_word[15:0];

@@ -39,7 +39,7 @@ module offset_accum (
     .gated_clk   (offset_clk)
   );
 
-  // Load S * 1024 two pairs ahead of the first flag pair, then advance by two pixels a pair
+  // Load S * 1024, then advance by 2D
   always_ff @(posedge offset_clk) begin
     for (int c = 0; c < 4; c++) begin
       if (pair_index == 9'(LOAD_PAIR)) begin
@@ -50,7 +50,7 @@ module offset_accum (
     end
   end
 
-  // Round both pixels of the pair to the 1/32 grid and clamp them
+  // Round and clamp both pixels
   always_ff @(posedge offset_clk) begin
     logic any_clamped;
     any_clamped = 1'b0;
@@ -76,7 +76,7 @@ module offset_accum (
     clamped <= any_clamped;
   end
 
-  // Turn the offsets of the four neighbors into selects, with the rows rotated onto the slots
+  // Form selects, with rows rotated onto slots
   always_ff @(posedge offset_clk) begin
     center_slot <= line_slot + 3'd4;
     for (int p = 0; p < 2; p++) begin
@@ -101,7 +101,7 @@ module offset_accum (
     end
   end
 
-  // Hold the clamp status from the first clamped pixel of an inspected line until the next recipe switch
+  // Hold clamp status until a commit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clamp_seen <= 1'b0;

@@ -28,7 +28,7 @@ module row_window (
       .gated_clk   (row_clk)
     );
 
-    // Shift two pixels in with every valid pair
+    // Shift in each valid pair
     always_ff @(posedge row_clk) begin
       pixels <= {entering[r], pixels[COLUMNS-1:2]};
     end
@@ -36,7 +36,7 @@ module row_window (
     assign window[r] = pixels;
   end
 
-  // Hand the three newest live pairs to the line store for its write word
+  // Pass newest live pairs to the write word
   assign recent_pairs[2] = {window[ROWS-1][25], window[ROWS-1][24]};
   assign recent_pairs[1] = {window[ROWS-1][23], window[ROWS-1][22]};
   assign recent_pairs[0] = {window[ROWS-1][21], window[ROWS-1][20]};

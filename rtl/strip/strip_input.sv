@@ -85,13 +85,13 @@ module strip_input (
 
   assign edge_lead_held = edge_lead_q;
 
-  // Merge lead, own and trail pairs into one stream
+  // Merge the three pair ports
   assign pair_valid = lead_valid_q | tap_valid_q | trail_valid_q;
   assign pair_data  = ({16{lead_valid_q}} & lead_data_q)
                     | ({16{tap_valid_q}} & tap_data_q)
                     | ({16{trail_valid_q}} & trail_data_q);
 
-  // Number the pairs from the first lead pair of a line
+  // Number pairs from the first lead pair
   assign first_lead = lead_valid_q & ~lead_valid_before;
   assign pair_index = first_lead ? 9'd0 : next_index;
 
@@ -103,7 +103,7 @@ module strip_input (
     end
   end
 
-  // Count cycles since the last accepted line start, saturating at the line period
+  // Count line start spacing
   assign start_allowed = since_start == 10'(LINE_PERIOD);
   assign open_allowed  = since_start >= 10'(LINE_PERIOD - LEAD_PAIRS);
   assign line_accept   = tap_sol_q & start_allowed;
@@ -120,7 +120,8 @@ module strip_input (
     end
   end
 
-  // Open a line at its first lead pair when its line start will be accepted, and settle it at the line start
+  // Open the line at its first lead pair, six cycles before its line start, so that word 0 is
+  // written only for a line that will be accepted. The line start then settles it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_open <= 1'b0;
@@ -135,7 +136,7 @@ module strip_input (
     end
   end
 
-  // Count the lines of the scan and decide inspection at each accepted line start
+  // Count scan lines and decide inspection
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lines_in_scan  <= '0;
@@ -152,7 +153,7 @@ module strip_input (
     end
   end
 
-  // Pulse the overrun status at a refused line start
+  // Pulse overrun on a refused line start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_overrun <= 1'b0;
@@ -161,7 +162,7 @@ module strip_input (
     end
   end
 
-  // Mark the pairs that complete a flag pair
+  // Mark flag pairs
   assign flag_entry = pair_valid & line_open & (pair_index >= 9'(FIRST_FLAG));
   assign flag_first = pair_index < 9'(FIRST_FLAG + EDGE_PAIRS);
   assign flag_last  = pair_index == 9'(LAST_PAIR);

@@ -38,7 +38,7 @@ module strip_regs (
     cfg_wdata_q <= cfg_wdata;
   end
 
-  // Write the shadow registers
+  // Write shadow registers
   for (genvar c = 0; c < COMPONENTS; c++) begin : g_shadow
     logic        component_clk;
     logic [31:0] written;
@@ -76,7 +76,8 @@ module strip_regs (
     end
   end
 
-  // Copy the shadow registers to the active ones at a line start that carries a commit
+  // Copy shadows to the active registers at a committing line start. A write in the same
+  // cycle reaches its shadow at this edge and waits for the next commit.
   c2c_clock_gate u_active_gate (
     .clk         (clk),
     .enable      (line_commit),

@@ -22,7 +22,7 @@ module tap_select (
   localparam int POSITIONS = 13;
   localparam int CENTER    = 12;
 
-  // Pick one of thirteen columns two pixels apart, as an AND-OR of decoded selects
+  // Pick one of 13 columns as AND-OR
   function automatic logic [7:0] pick_column(input logic [25:0][7:0] row, input logic [3:0] index, input int offset);
     logic [7:0] picked;
     picked = '0;
@@ -32,7 +32,8 @@ module tap_select (
     return picked;
   endfunction
 
-  // Choose the even and the odd column of both rows; which of the two comes first only changes the weight
+  // Take the even and the odd column of both rows. Their order only changes the
+  // column weight, so the taps are never swapped.
   for (genvar k = 0; k < NEIGHBORS; k++) begin : g_neighbor
     logic [ROWS-1:0][7:0] even_pixels;
     logic [ROWS-1:0][7:0] odd_pixels;
@@ -55,7 +56,7 @@ module tap_select (
     end
   end
 
-  // Turn the fractions into the weights of the odd column and of the lower row
+  // Form column and row weights
   always_ff @(posedge clk) begin
     for (int k = 0; k < NEIGHBORS; k++) begin
       logic [4:0] along;
