@@ -200,14 +200,14 @@ flag pair is valid at its outputs. It is exactly 11 for every flag:
      - cycles
    * - port register
      - 1
-   * - window entry
+   * - window entry and selects
      - 1
    * - tap select
-     - 2
+     - 1
    * - horizontal and vertical interpolation
-     - 4
+     - 3
    * - difference, minimum, threshold
-     - 2
+     - 4
    * - output register
      - 1
    * - total (limit 12)

@@ -46,11 +46,10 @@ Pipeline
 
 A pair that is valid at the ports in cycle T gives the flag pair 12 pairs
 older at the outputs in cycle T + 11. The table gives the registers that a
-flag pair passes through. The total matches the latency in the
-Pienzara-C2C specification (Latency), but the split differs from its table.
-The taps are chosen in one cycle and the comparison takes four, because an
-intermediate tap register would cost about 400 registers while the
-comparison stages are narrow.
+flag pair passes through. The total and the split match the latency table of the Pienzara-C2C
+specification (Latency). The taps are chosen in one cycle and the
+comparison takes four, because an intermediate tap register would cost
+about 400 registers while the comparison stages are narrow.
 
 .. list-table::
    :header-rows: 1
