@@ -332,8 +332,8 @@ package c2c_model_pkg;
       end
     endfunction
 
-    // An accepted line start with its 4,000-pixel line.
-    function void line(const ref pixel_t image [LINE_PIXELS], input bit sof, input bit commit);
+    // An accepted line start with its 4,000-pixel line: numbers and rows.
+    function void advance(const ref pixel_t image [LINE_PIXELS], input bit sof);
       pixel_t stream [STREAM_PIXELS];
       if (sof) begin
         scan        = (scan + 1) % 256;
@@ -344,7 +344,16 @@ package c2c_model_pkg;
       next_line = (line_number + 1) % (1 << 24);
       for (int k = 0; k < STRIPS; k++) begin
         stream_of(image, k, stream);
-        strip[k].line(stream, sof, commit);
+        strip[k].accept(stream, sof, 0);
+      end
+    endfunction
+
+    // The same, with the strips' own recipe switch and their records.
+    function void line(const ref pixel_t image [LINE_PIXELS], input bit sof, input bit commit);
+      if (commit) for (int k = 0; k < STRIPS; k++) strip[k].active = strip[k].shadow;
+      advance(image, sof);
+      for (int k = 0; k < STRIPS; k++) begin
+        strip[k].evaluate(strip[k].active);
         strip[k].records(records[k], center_line(), scan);
       end
     endfunction
@@ -353,11 +362,10 @@ package c2c_model_pkg;
       return int'((line_number - 4) % (1 << 24));
     endfunction
 
-    // Records of strip k for the live line under another recipe.
-    function void records_under(int k, recipe_t recipe, output record_t list [$]);
+    // Records of strip k for the live line under a recipe.
+    function void strip_records(int k, recipe_t recipe, output record_t list [$]);
       strip[k].evaluate(recipe);
       strip[k].records(list, center_line(), scan);
-      strip[k].evaluate(strip[k].active);
     endfunction
   endclass
 

@@ -1,0 +1,1219 @@
+// Top testbench
+`timescale 1ns/1ps
+
+module pienzara_c2c_tb;
+  import c2c_model_pkg::*;
+
+  localparam int WATCHDOG_CYCLES = 90000;
+  localparam int NEVER           = 32'h3fffffff;
+  localparam int RESET_REACH     = 3;     // cycles of its own clock for a reset pin to act
+  localparam int COMMIT_SURE     = 16;    // cycles after the data handshake that surely carry a commit
+  localparam int COMMIT_NEVER    = 8;     // cycles after it that never do
+  localparam int SWITCH_SLACK    = 48;    // cycles after a switching line start until COMMIT reads 0
+  localparam int STORED_RECORDS  = QUEUE_DEPTH + STRIPS * FIFO_DEPTH;
+
+  // register map
+  localparam logic [11:0] CTRL      = 12'h000;
+  localparam logic [11:0] STATUS    = 12'h004;
+  localparam logic [11:0] THRESHOLD = 12'h008;
+  localparam logic [11:0] DROPS     = 12'h00C;
+  localparam logic [11:0] DISCARDS  = 12'h010;
+  localparam logic [11:0] QUEUE     = 12'h014;
+  localparam logic [11:0] RECIPE    = 12'h100;
+  localparam logic [1:0]  OKAY      = 2'd0;
+  localparam logic [1:0]  SLVERR    = 2'd2;
+
+  // record check modes
+  localparam int EXACT  = 0;
+  localparam int SUBSET = 1;   // records may be dropped
+  localparam int PREFIX = 2;   // the stream was stalled throughout
+
+  // clocks: axi_clk rises with every other rising edge of clk
+  real  period_ns = 6.6667;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  int   cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      clk   = 1'b1;
+      axi_clk = (cycle % 2 == 0);
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // device under test
+  logic        rst_n = 1'b0;
+  logic [63:0] tap_data = '0;
+  logic        tap_valid = 1'b0;
+  logic        tap_sol = 1'b0;
+  logic        tap_sof = 1'b0;
+  logic        axi_rst_n = 1'b0;
+  logic [11:0] s_axi_awaddr = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+  logic [63:0] rec_tdata;
+  logic        rec_tvalid;
+  logic        rec_tlast;
+  logic        rec_tready = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  pienzara_c2c dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .tap_data      (tap_data),
+    .tap_valid     (tap_valid),
+    .tap_sol       (tap_sol),
+    .tap_sof       (tap_sof),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .rec_tdata     (rec_tdata),
+    .rec_tvalid    (rec_tvalid),
+    .rec_tlast     (rec_tlast),
+    .rec_tready    (rec_tready),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run state
+  string        test_name = "workload";
+  int unsigned  seed = 1;
+  c2c_random    random;
+  c2c_top_model model;
+  int           errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) $display("ERROR [cycle %0d] %s", cycle, text);
+    if (errors == 30) $display("ERROR further errors are counted only");
+  endfunction
+
+  // Recipe sets, one recipe a strip, kept in a table so that lines can name
+  // the sets they may use.
+  typedef struct packed {
+    recipe_t [STRIPS-1:0] strip;
+  } recipe_set_t;
+
+  recipe_set_t recipe_table [$];
+
+  function automatic int recipe_id(recipe_set_t set);
+    foreach (recipe_table[i]) if (recipe_table[i] == set) return i;
+    recipe_table.push_back(set);
+    return recipe_table.size() - 1;
+  endfunction
+
+  function automatic recipe_set_t reset_set();
+    recipe_set_t set;
+    for (int k = 0; k < STRIPS; k++) set.strip[k] = reset_recipe();
+    return set;
+  endfunction
+
+  // Recipe in each strip's own reading order from global vectors: strips 1
+  // and 3 take dx start values and dy increments with the opposite sign.
+  function automatic recipe_set_t lattice_set(real dx1, real dy1, real dx2, real dy2, int threshold,
+                                              int dx_inc = 0, int dy_inc = 0);
+    recipe_set_t set;
+    for (int k = 0; k < STRIPS; k++) begin
+      int sign;
+      sign = (k % 2 == 0) ? 1 : -1;
+      set.strip[k].component[DX1] = component_word(sign * int'(dx1 * 1024.0), dx_inc);
+      set.strip[k].component[DY1] = component_word(int'(dy1 * 1024.0), sign * dy_inc);
+      set.strip[k].component[DX2] = component_word(sign * int'(dx2 * 1024.0), -dx_inc);
+      set.strip[k].component[DY2] = component_word(int'(dy2 * 1024.0), -sign * dy_inc);
+      set.strip[k].threshold      = 8'(threshold);
+    end
+    return set;
+  endfunction
+
+  function automatic recipe_set_t with_threshold(recipe_set_t set, int threshold);
+    for (int k = 0; k < STRIPS; k++) set.strip[k].threshold = 8'(threshold);
+    return set;
+  endfunction
+
+  // reset bookkeeping, in clk cycles; a pin change is sampled at `*_low`
+  // and `*_high`
+  int core_low [$];
+  int core_high [$];
+  int axi_low [$];
+  int axi_high [$];
+  int epoch = 0;
+  bit core_pin_low = 1;
+  bit axi_pin_low = 1;
+
+  // 0: out of reset, 1: in reset, 2: either
+  function automatic int reset_state(const ref int low [$], const ref int high [$], input int at,
+                                     input int reach);
+    int state;
+    state = 0;
+    foreach (low[i]) begin
+      int released;
+      released = (i < high.size()) ? high[i] : NEVER;
+      if (at >= low[i] && at < low[i] + reach) state = 2;
+      else if (at >= low[i] + reach && at < released) state = 1;
+      else if (at >= released && at <= released + reach) state = 2;
+    end
+    return state;
+  endfunction
+
+  function automatic int core_state(int at);
+    return reset_state(core_low, core_high, at, RESET_REACH);
+  endfunction
+
+  function automatic int axi_state(int at);
+    return reset_state(axi_low, axi_high, at, 2 * RESET_REACH);
+  endfunction
+
+  // commit tracking
+  logic [31:0]  axi_recipe [16];
+  logic [31:0]  axi_recipe_before [16];
+  int           axi_recipe_changed [16];
+  logic [7:0]   axi_threshold;
+  logic [7:0]   axi_threshold_before;
+  int           axi_threshold_changed;
+
+  int  active_ids [$];        // sets the strips may hold
+  bit  inflight = 0;
+  int  inflight_from;         // the cycle from which the 16-cycle rule counts
+  int  inflight_ids [$];
+  bit  inflight_open = 0;     // the copy may still take later writes
+  bit  inflight_in_reset = 0; // written while the core domain was in reset
+  bit  waiting = 0;
+  int  ctrl_one_from = NEVER;
+  int  ctrl_one_until = NEVER;
+  int  ctrl_zero_from = 0;
+  bit  ctrl_known = 1;
+  int  commits_written = 0;
+  int  switch_lines = 0;
+
+  function automatic recipe_set_t axi_set();
+    recipe_set_t set;
+    for (int k = 0; k < STRIPS; k++) begin
+      for (int i = 0; i < 4; i++) set.strip[k].component[i] = axi_recipe[4 * k + i];
+      set.strip[k].threshold = axi_threshold;
+    end
+    return set;
+  endfunction
+
+  function automatic void add_id(ref int list [$], input int id);
+    foreach (list[i]) if (list[i] == id) return;
+    list.push_back(id);
+  endfunction
+
+  function automatic void commit_written(int at);
+    commits_written++;
+    if (!ctrl_known || ctrl_one_from == NEVER || ctrl_zero_from <= at) ctrl_one_from = at + 2;
+    ctrl_one_until = NEVER;
+    ctrl_zero_from = NEVER;
+    if (inflight) begin
+      waiting = 1;
+      $display("[%0d] commit written while one is in flight: it waits", at);
+      return;
+    end
+    inflight          = 1;
+    inflight_from     = at;
+    inflight_open     = 1;
+    inflight_in_reset = core_state(at) != 0;
+    inflight_ids      = {recipe_id(axi_set())};
+  endfunction
+
+  // A recipe write may still reach a copy that is not surely made.
+  function automatic void recipe_written(int at);
+    if (inflight && inflight_open && at - inflight_from < COMMIT_SURE) add_id(inflight_ids, recipe_id(axi_set()));
+  endfunction
+
+  // Sets that an accepted line start may use; advances the commit state.
+  function automatic void line_recipes(int at, output int ids [$], output bit commit_line);
+    int since;
+    ids         = active_ids;
+    commit_line = 0;
+    if (!inflight) return;
+    since = at - inflight_from;
+    if (since < COMMIT_NEVER && !inflight_in_reset) return;
+    if (since < COMMIT_SURE) begin
+      // either this line or the next carries it
+      foreach (inflight_ids[i]) add_id(ids, inflight_ids[i]);
+      active_ids     = inflight_ids;
+      inflight_from  = at - COMMIT_SURE;
+      inflight_open  = 0;
+      ctrl_one_until = at;
+      return;
+    end
+    ids         = inflight_ids;
+    active_ids  = inflight_ids;
+    commit_line = 1;
+    inflight    = 0;
+    switch_lines++;
+    ctrl_one_until = at;
+    if (waiting) begin
+      // the waiting commit is copied once the strips have switched
+      waiting           = 0;
+      inflight          = 1;
+      inflight_from     = at + 1;
+      inflight_open     = 1;
+      inflight_in_reset = 0;
+      inflight_ids      = {recipe_id(axi_set())};
+      ctrl_one_until    = NEVER;
+    end else begin
+      ctrl_zero_from = at + SWITCH_SLACK;
+    end
+  endfunction
+
+  // 0 or 1, or 2 where either is allowed
+  function automatic int ctrl_expectation(int at);
+    if (!ctrl_known) return 2;
+    if (at >= ctrl_zero_from) return 0;
+    if (at >= ctrl_one_from && at <= ctrl_one_until) return 1;
+    return 2;
+  endfunction
+
+  // sticky status and counters
+  bit [3:0] clamp_must = '0;
+  bit [3:0] clamp_may = '0;
+  bit [3:0] clamp_since_commit = '0;
+  bit       status_unknown = 0;
+  int       discards = 0;
+  int       discards_since_clear = 0;
+
+  // scoreboard
+  typedef struct {
+    int               epoch;
+    int               scan;
+    int               line;
+    int               candidates;
+    logic [3:0][31:0] id;
+    logic [3:0][31:0] first;
+    logic [3:0][31:0] count;
+  } entry_t;
+
+  typedef struct {
+    record_t record;
+    int      at;
+    int      epoch;
+  } received_t;
+
+  entry_t    entries [STRIPS][$];
+  record_t   expected_store [STRIPS][$];
+  received_t received [STRIPS][$];
+  int        expected_total = 0;
+  int        received_total = 0;
+
+  // tap driver
+  pixel_t image [LINE_PIXELS];
+  int     last_accepted = -1;
+  bit     pending_sof = 0;
+  int     lines_sent = 0;
+  int     lines_accepted = 0;
+  int     lines_inspected = 0;
+  int     line_period_min = NEVER;
+  bit     abort_line = 0;
+
+  function automatic longint line_key(int line_epoch, int scan, int line);
+    return (longint'(line_epoch) << 40) | (longint'(scan) << 24) | longint'(line);
+  endfunction
+
+  // An accepted line start: numbers, candidate recipes and records.
+  function automatic void line_start(bit sof);
+    int at;
+    int ids [$];
+    bit commit_line;
+    bit inspected;
+    at = cycle + 1;
+    lines_sent++;
+    case (core_state(at))
+      1: return;
+      2: begin
+           fail("bench: line start sampled while a core reset may act");
+           return;
+         end
+      default: ;
+    endcase
+    if (last_accepted >= 0 && at - last_accepted < MIN_LINE_PERIOD) begin
+      discards++;
+      discards_since_clear++;
+      pending_sof |= sof;
+      $display("[%0d] line start %0d cycles after the last accepted one: discarded%s", at,
+               at - last_accepted, sof ? ", its scan start passes on" : "");
+      return;
+    end
+    if (last_accepted >= 0 && at - last_accepted < line_period_min) line_period_min = at - last_accepted;
+    last_accepted = at;
+    sof |= pending_sof;
+    pending_sof = 0;
+    line_recipes(at, ids, commit_line);
+    model.advance(image, sof);
+    lines_accepted++;
+    inspected = model.strip[0].lines_in_scan >= ROWS;
+    if (inspected) lines_inspected++;
+    if (commit_line) clamp_since_commit = '0;
+    for (int k = 0; k < STRIPS; k++) begin
+      entry_t entry;
+      bit     all_clamp, any_clamp;
+      entry.epoch      = epoch;
+      entry.scan       = model.scan;
+      entry.line       = model.center_line();
+      entry.candidates = ids.size();
+      all_clamp        = 1;
+      any_clamp        = 0;
+      for (int c = 0; c < ids.size(); c++) begin
+        record_t list [$];
+        model.strip_records(k, recipe_table[ids[c]].strip[k], list);
+        entry.id[c]    = ids[c];
+        entry.first[c] = expected_store[k].size();
+        entry.count[c] = list.size();
+        foreach (list[i]) expected_store[k].push_back(list[i]);
+        if (c == 0) expected_total += list.size();
+        if (model.strip[k].clamp_first >= 0) any_clamp = 1;
+        if ((model.strip[k].edge_lead ? model.strip[k].clamp_first_inner : model.strip[k].clamp_first) < 0)
+          all_clamp = 0;
+      end
+      if (all_clamp) clamp_must[k] = 1;
+      if (any_clamp) begin
+        clamp_may[k]          = 1;
+        clamp_since_commit[k] = 1;
+      end
+      entries[k].push_back(entry);
+    end
+    if (lines_accepted % 4 == 1 || sof || ids.size() > 1 || commit_line) begin
+      string notes;
+      notes = "";
+      if (sof) notes = {notes, ", scan start"};
+      if (commit_line) notes = {notes, ", commit"};
+      if (ids.size() > 1) notes = {notes, $sformatf(", %0d recipes possible", ids.size())};
+      if (!inspected) notes = {notes, ", not inspected"};
+      $display("[%0d] line %0d of scan %0d accepted%s, %0d records expected so far",
+               at, model.line_number, model.scan, notes, expected_total);
+    end
+  endfunction
+
+  task automatic tap_cycle();
+    @(negedge clk);
+    tap_valid = 1'b0;
+    tap_sol   = 1'b0;
+    tap_sof   = 1'b0;
+    tap_data  = {random.next(), random.next()};
+  endtask
+
+  // One line at the pins: 500 pairs of every tap in tap order, then blanking
+  // until `period` cycles after its start. abort_line ends it early.
+  task automatic send_line(bit sof = 0, int period = MIN_LINE_PERIOD);
+    int start;
+    for (int i = 0; i < OWN_PAIRS; i++) begin
+      tap_cycle();
+      if (i == 0) start = cycle;
+      if (abort_line) begin
+        abort_line = 0;
+        return;
+      end
+      tap_valid = 1'b1;
+      for (int k = 0; k < STRIPS; k++)
+        tap_data[16 * k +: 16] = {image[own_column(k, 2 * i + 1)], image[own_column(k, 2 * i)]};
+      if (i == 0) begin
+        tap_sol = 1'b1;
+        tap_sof = sof;
+        line_start(sof);
+      end
+    end
+    while (cycle < start + period - 1) tap_cycle();
+  endtask
+
+  task automatic idle_taps(int cycles);
+    repeat (cycles) tap_cycle();
+  endtask
+
+  // record sink
+  int  ready_percent = 100;
+
+  always @(negedge clk) rec_tready = ready_percent >= 100 ? 1'b1 : random.chance(ready_percent);
+
+  logic        held_valid = 1'b0;
+  logic [63:0] held_data;
+  int          last_record_at = 0;
+  bit          check_all_outputs = 0;
+
+  always @(posedge clk) begin : sink
+    int at;
+    at = cycle - 1;
+    if (core_low.size() > 0 && at > core_low[0] + RESET_REACH) begin
+      if ($isunknown({rec_tvalid, rec_tlast})) fail("rec_tvalid or rec_tlast unknown");
+      if (rec_tvalid === 1'b1 && $isunknown(rec_tdata)) fail("rec_tdata unknown with rec_tvalid");
+      if (check_all_outputs && $isunknown({rec_tdata, s_axi_rdata, s_axi_rresp, s_axi_bresp}))
+        fail("an output is unknown after reset");
+    end
+    if (core_state(at) == 1 && rec_tvalid !== 1'b0) fail("rec_tvalid high in reset");
+    if (held_valid && core_state(at) == 0 && core_state(at - 1) == 0) begin
+      if (rec_tvalid !== 1'b1) fail("rec_tvalid fell before its transfer");
+      else if (rec_tdata !== held_data) fail("rec_tdata changed before its transfer");
+    end
+    held_valid = rec_tvalid === 1'b1 && rec_tready !== 1'b1;
+    held_data  = rec_tdata;
+    if (rec_tvalid === 1'b1 && rec_tlast !== 1'b1) fail("rec_tlast low with a record");
+    if (rec_tvalid === 1'b1 && rec_tready === 1'b1 && core_state(at) != 1) begin
+      received_t item;
+      record_t   record;
+      int        record_epoch;
+      record       = record_t'(rec_tdata);
+      record_epoch = 0;
+      foreach (core_low[i]) if (core_low[i] + RESET_REACH <= at) record_epoch++;
+      item = '{record: record, at: at, epoch: record_epoch};
+      received[record.strip].push_back(item);
+      received_total++;
+      last_record_at = at;
+      if (received_total % 500 == 0) $display("[%0d] %0d records received", at, received_total);
+    end
+  end
+
+  // AXI4-Lite master
+  int  bready_percent = 100;
+  int  rready_percent = 100;
+  int  skew_percent = 0;
+
+  task automatic axi_edge();
+    do @(negedge clk); while (cycle % 2 != 0);
+  endtask
+
+  // One write; returns the response, and the cycle of the data handshake
+  // (-1 when an AXI reset ended it).
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output int handshake);
+    int aw_delay, w_delay, waited;
+    bit done;
+    handshake = -1;
+    response  = 2'bxx;
+    aw_delay  = 0;
+    w_delay   = 0;
+    if (random.chance(skew_percent)) begin
+      if (random.chance(50)) aw_delay = random.range(1, 3);
+      else w_delay = random.range(1, 3);
+    end
+    axi_edge();
+    if (axi_pin_low) return;
+    waited = 0;
+    done   = 0;
+    while (!done) begin
+      if (waited == aw_delay) begin
+        s_axi_awaddr  = address;
+        s_axi_awvalid = 1'b1;
+      end
+      if (waited == w_delay) begin
+        s_axi_wdata  = data;
+        s_axi_wstrb  = strobe;
+        s_axi_wvalid = 1'b1;
+      end
+      @(posedge axi_clk);
+      done = s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1;
+      if (done) handshake = cycle;
+      axi_edge();
+      if (axi_pin_low) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        return;
+      end
+      waited++;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_awaddr  = 12'(random.next());
+    s_axi_wdata   = random.next();
+    s_axi_wstrb   = 4'(random.next());
+    write_effect(address, data, strobe, handshake);
+    done = 0;
+    while (!done) begin
+      s_axi_bready = random.chance(bready_percent);
+      @(posedge axi_clk);
+      done = s_axi_bvalid === 1'b1 && s_axi_bready;
+      if (done) response = s_axi_bresp;
+      axi_edge();
+      if (axi_pin_low) return;
+    end
+    s_axi_bready = random.chance(bready_percent);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output int handshake);
+    bit done;
+    handshake = -1;
+    response  = 2'bxx;
+    data      = 'x;
+    axi_edge();
+    if (axi_pin_low) return;
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    done = 0;
+    while (!done) begin
+      @(posedge axi_clk);
+      done = s_axi_arready === 1'b1;
+      if (done) handshake = cycle;
+      axi_edge();
+      if (axi_pin_low) begin
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr  = 12'(random.next());
+    done = 0;
+    while (!done) begin
+      s_axi_rready = random.chance(rready_percent);
+      @(posedge axi_clk);
+      done = s_axi_rvalid === 1'b1 && s_axi_rready;
+      if (done) begin
+        data     = s_axi_rdata;
+        response = s_axi_rresp;
+      end
+      axi_edge();
+      if (axi_pin_low) return;
+    end
+    s_axi_rready = random.chance(rready_percent);
+  endtask
+
+  function automatic bit mapped(logic [11:0] address);
+    int word;
+    word = address[11:2];
+    return word <= 5 || (word >= 12'h100 / 4 && word < 12'h140 / 4);
+  endfunction
+
+  // The register model's view of a write at its data handshake.
+  function automatic void write_effect(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int at);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (word >= RECIPE && word < RECIPE + 12'h40) begin
+      int index;
+      index = (word - RECIPE) / 4;
+      axi_recipe_before[index]  = axi_recipe[index];
+      axi_recipe_changed[index] = at;
+      for (int b = 0; b < 4; b++) if (strobe[b]) axi_recipe[index][8 * b +: 8] = data[8 * b +: 8];
+      recipe_written(at);
+    end else if (word == THRESHOLD) begin
+      axi_threshold_before  = axi_threshold;
+      axi_threshold_changed = at;
+      if (strobe[0]) axi_threshold = data[7:0];
+      recipe_written(at);
+    end else if (word == CTRL) begin
+      if (strobe[0] && data[0]) commit_written(at);
+    end else if (word == STATUS) begin
+      if (strobe[0]) begin
+        for (int k = 0; k < STRIPS; k++) if (data[k]) begin
+          clamp_must[k] = 0;
+          clamp_may[k]  = clamp_since_commit[k];
+        end
+        if (data[4]) discards_since_clear = 0;
+      end
+    end else if (word == DISCARDS) begin
+      discards = 0;
+    end
+  endfunction
+
+  function automatic logic [31:0] recipe_value(int index, int at);
+    return axi_recipe_changed[index] >= at ? axi_recipe_before[index] : axi_recipe[index];
+  endfunction
+
+  // Check a read against the register model. Counters and status are checked
+  // exactly only where the caller gives a value (quiet times).
+  function automatic void check_read(logic [11:0] address, logic [31:0] data, logic [1:0] response,
+                                     int at, bit exact_counters = 0);
+    logic [11:0] word;
+    string       name;
+    word = {address[11:2], 2'b00};
+    name = $sformatf("read of 0x%03h", address);
+    if (at < 0) return;
+    if (!mapped(address)) begin
+      if (response !== SLVERR) fail($sformatf("%s: response %0d, expected SLVERR", name, response));
+      if (data !== 32'd0) fail($sformatf("%s: data 0x%08h from an unmapped address", name, data));
+      return;
+    end
+    if (response !== OKAY) fail($sformatf("%s: response %0d, expected OKAY", name, response));
+    if ($isunknown(data)) begin
+      fail($sformatf("%s: unknown data", name));
+      return;
+    end
+    if (word >= RECIPE && word < RECIPE + 12'h40) begin
+      logic [31:0] expected;
+      expected = recipe_value((word - RECIPE) / 4, at);
+      if (data !== expected) fail($sformatf("%s: 0x%08h, expected 0x%08h", name, data, expected));
+    end else if (word == THRESHOLD) begin
+      logic [7:0] expected;
+      expected = axi_threshold_changed >= at ? axi_threshold_before : axi_threshold;
+      if (data !== {24'd0, expected}) fail($sformatf("%s: 0x%08h, expected 0x%08h", name, data, expected));
+    end else if (word == CTRL) begin
+      int expected;
+      expected = ctrl_expectation(at);
+      if (data[31:1] !== 0) fail($sformatf("%s: 0x%08h has bits beyond COMMIT", name, data));
+      if (expected != 2 && data[0] !== expected[0])
+        fail($sformatf("%s: COMMIT %0d, expected %0d", name, data[0], expected));
+    end else if (word == STATUS) begin
+      if (data[31:7] !== 0) fail($sformatf("%s: 0x%08h has bits beyond OVERRUN", name, data));
+      if (data[6] !== 1'b0) fail($sformatf("%s: OVERRUN set, but no line start reaches a strip early", name));
+      if (exact_counters && !status_unknown) begin
+        if ((data[3:0] & ~clamp_may) != 0 || (data[3:0] & clamp_must) != clamp_must)
+          fail($sformatf("%s: CLAMP %b, expected %b (or %b where either)", name, data[3:0], clamp_must,
+                         clamp_may));
+        if (data[4] !== (discards_since_clear > 0))
+          fail($sformatf("%s: DISCARD %b, expected %b", name, data[4], discards_since_clear > 0));
+      end
+    end else if (word == DISCARDS) begin
+      if (data[31:16] !== 0) fail($sformatf("%s: 0x%08h beyond 16 bits", name, data));
+      if (exact_counters && data !== discards) fail($sformatf("%s: %0d, expected %0d", name, data, discards));
+    end else if (word == QUEUE) begin
+      if (data > QUEUE_DEPTH) fail($sformatf("%s: %0d records in a queue of %0d", name, data, QUEUE_DEPTH));
+      if (exact_counters && data !== 0) fail($sformatf("%s: %0d records left in the queue", name, data));
+    end
+  endfunction
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    int         handshake;
+    axi_write(address, data, strobe, response, handshake);
+    if (handshake < 0) return;
+    if (response !== (mapped(address) ? OKAY : SLVERR))
+      fail($sformatf("write of 0x%03h: response %0d, expected %0d", address, response,
+                     mapped(address) ? OKAY : SLVERR));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, input bit exact = 0);
+    logic [1:0] response;
+    int         handshake;
+    axi_read(address, data, response, handshake);
+    check_read(address, data, response, handshake, exact);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          handshake;
+    axi_read(address, data, response, handshake);
+    if (response !== OKAY) fail($sformatf("%s: response %0d", what, response));
+    if (data !== expected) fail($sformatf("%s: 0x%08h, expected 0x%08h", what, data, expected));
+  endtask
+
+  task automatic write_set(recipe_set_t set);
+    for (int k = 0; k < STRIPS; k++)
+      for (int i = 0; i < 4; i++) write_register(RECIPE + 12'(16 * k + 4 * i), set.strip[k].component[i]);
+    write_register(THRESHOLD, {24'(random.next()), set.strip[0].threshold});
+  endtask
+
+  task automatic commit();
+    write_register(CTRL, 32'h1 | (random.next() & 32'hFFFF_FF00));
+  endtask
+
+  // Every counter and status bit at a quiet time.
+  task automatic check_quiet();
+    logic [31:0] data;
+    foreach (axi_recipe[i]) read_register(RECIPE + 12'(4 * i), data);
+    read_register(THRESHOLD, data);
+    read_register(CTRL, data, 1);
+    read_register(STATUS, data, 1);
+    read_register(DISCARDS, data, 1);
+    read_register(QUEUE, data, 1);
+  endtask
+
+  // AXI protocol, exactly as the interface gives it
+  logic previous_awvalid, previous_wvalid, previous_awready, previous_bvalid, previous_bready;
+  logic previous_arvalid, previous_arready, previous_rvalid, previous_rready;
+
+  always @(posedge axi_clk) begin : axi_protocol
+    int at;
+    at = cycle;      // outputs seen here were made at the edge two cycles before
+    if (axi_low.size() > 0 && at > axi_low[0] + 2 * RESET_REACH + 2 && axi_state(at - 2) != 2) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        fail("an AXI ready or valid output is unknown");
+      if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) fail("s_axi_bresp unknown with s_axi_bvalid");
+      if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata}))
+        fail("s_axi_rdata or s_axi_rresp unknown with s_axi_rvalid");
+    end
+    if (axi_state(at - 2) == 1 && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== '0)
+      fail("an AXI ready or valid is high in reset");
+    if (axi_low.size() > 0 && axi_state(at - 2) == 0 && at > axi_low[0] + 2 * RESET_REACH + 2) begin
+      bit aw_either, ar_either;
+      bit expected_awready, expected_bvalid, expected_arready, expected_rvalid;
+      // a response taken in that cycle may or may not count as waiting
+      aw_either        = previous_bvalid && previous_bready;
+      ar_either        = previous_rvalid && previous_rready;
+      expected_awready = !previous_awready && previous_awvalid && previous_wvalid && !previous_bvalid;
+      expected_bvalid  = (previous_awready && previous_awvalid && previous_wvalid) ||
+                         (previous_bvalid && !previous_bready);
+      expected_arready = !previous_arready && previous_arvalid && !previous_rvalid;
+      expected_rvalid  = (previous_arready && previous_arvalid) || (previous_rvalid && !previous_rready);
+      if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
+      if (s_axi_awready !== expected_awready &&
+          !(aw_either && !previous_awready && previous_awvalid && previous_wvalid))
+        fail($sformatf("s_axi_awready %b, expected %b", s_axi_awready, expected_awready));
+      if (s_axi_bvalid !== expected_bvalid) fail($sformatf("s_axi_bvalid %b, expected %b", s_axi_bvalid, expected_bvalid));
+      if (s_axi_arready !== expected_arready && !(ar_either && !previous_arready && previous_arvalid))
+        fail($sformatf("s_axi_arready %b, expected %b", s_axi_arready, expected_arready));
+      if (s_axi_rvalid !== expected_rvalid) fail($sformatf("s_axi_rvalid %b, expected %b", s_axi_rvalid, expected_rvalid));
+    end
+    previous_awvalid = s_axi_awvalid;
+    previous_wvalid  = s_axi_wvalid;
+    previous_awready = s_axi_awready;
+    previous_bvalid  = s_axi_bvalid;
+    previous_bready  = s_axi_bready;
+    previous_arvalid = s_axi_arvalid;
+    previous_arready = s_axi_arready;
+    previous_rvalid  = s_axi_rvalid;
+    previous_rready  = s_axi_rready;
+  end
+
+  // resets
+  task automatic core_reset_low();
+    @(negedge clk);
+    rst_n        = 1'b0;
+    core_pin_low = 1;
+    core_low.push_back(cycle + 1);
+    epoch++;
+    model.reset();
+    last_accepted      = -1;
+    pending_sof        = 0;
+    active_ids         = {recipe_id(reset_set())};
+    discards           = 0;
+    status_unknown     = 1;
+    clamp_since_commit = '0;
+    if (inflight && !inflight_in_reset) fail("bench: a core reset while a commit is in flight is not modelled");
+    $display("[%0d] rst_n low", cycle + 1);
+  endtask
+
+  task automatic core_reset_high();
+    @(negedge clk);
+    rst_n        = 1'b1;
+    core_pin_low = 0;
+    core_high.push_back(cycle + 1);
+    if (inflight && inflight_in_reset) inflight_from = cycle + 1 + RESET_REACH;
+    $display("[%0d] rst_n high", cycle + 1);
+  endtask
+
+  task automatic axi_reset_low();
+    @(negedge clk);
+    axi_rst_n   = 1'b0;
+    axi_pin_low = 1;
+    axi_low.push_back(cycle + (cycle % 2 == 0 ? 2 : 1));
+    for (int i = 0; i < 16; i++) begin
+      axi_recipe_before[i]  = axi_recipe[i];
+      axi_recipe[i]         = '0;
+      axi_recipe_changed[i] = NEVER - 1;
+    end
+    axi_threshold_before  = axi_threshold;
+    axi_threshold         = 8'hFF;
+    axi_threshold_changed = NEVER - 1;
+    waiting               = 0;
+    ctrl_known            = 0;
+    $display("[%0d] axi_rst_n low", cycle);
+  endtask
+
+  task automatic axi_reset_high();
+    @(negedge clk);
+    axi_rst_n   = 1'b1;
+    axi_pin_low = 0;
+    axi_high.push_back(cycle + (cycle % 2 == 0 ? 2 : 1));
+    for (int i = 0; i < 16; i++) axi_recipe_changed[i] = 0;
+    axi_threshold_changed = 0;
+    $display("[%0d] axi_rst_n high", cycle);
+  endtask
+
+  // Wait until the AXI domain has surely left reset, to the cycle.
+  // Return one cycle ahead, so that the next transfer starts in the first
+  // cycle after the reset ends.
+  task automatic after_axi_reset();
+    while (cycle < axi_high[$] + 2 * RESET_REACH - 1) @(negedge clk);
+    ctrl_known     = 1;
+    ctrl_one_from  = NEVER;
+    ctrl_zero_from = inflight || waiting ? NEVER : 0;
+  endtask
+
+  task automatic start_run();
+    model         = new();
+    recipe_table  = {};
+    active_ids    = {recipe_id(reset_set())};
+    foreach (axi_recipe[i]) begin
+      axi_recipe[i]         = '0;
+      axi_recipe_before[i]  = '0;
+      axi_recipe_changed[i] = 0;
+    end
+    axi_threshold        = 8'hFF;
+    axi_threshold_before = 8'hFF;
+    // both pins low from time zero, each for more than four of its cycles
+    repeat (10) @(negedge clk);
+    core_low.push_back(1);
+    axi_low.push_back(2);
+    epoch = 1;
+    core_reset_high();
+    axi_reset_high();
+    after_axi_reset();
+    status_unknown = 0;
+    idle_taps(8);
+  endtask
+
+  // Wait for the queue to empty: no record for a while with the sink ready.
+  task automatic drain();
+    int saved;
+    saved = ready_percent;
+    ready_percent = 100;
+    idle_taps(40);
+    while (cycle - last_record_at < 200) idle_taps(8);
+    ready_percent = saved;
+  endtask
+
+  // record check
+
+  function automatic bit same_records(int k, int first, int count, const ref received_t list [$],
+                                      input int from, input int taken, input bit prefix);
+    if (prefix ? taken > count : taken != count) return 0;
+    for (int i = 0; i < taken; i++) if (list[from + i].record !== expected_store[k][first + i]) return 0;
+    return 1;
+  endfunction
+
+  // Records of every strip against the expected lines: EXACT per line with a
+  // recipe that all strips agree on, SUBSET where drops may happen, PREFIX
+  // where the stream was stalled. An epoch cut by a core reset needs only a
+  // prefix.
+  function automatic int check_records(int mode);
+    int lines_bad [longint];
+    int agree [longint];
+    int ok_lines;
+    for (int k = 0; k < STRIPS; k++) begin
+      for (int e = 0; e <= epoch; e++) begin
+        received_t got [$];
+        int        entry_index [$];
+        bit        cut;
+        cut = e < epoch || mode == PREFIX;
+        foreach (received[k][i]) if (received[k][i].epoch == e) got.push_back(received[k][i]);
+        foreach (entries[k][i]) if (entries[k][i].epoch == e) entry_index.push_back(i);
+        if (mode == SUBSET || mode == PREFIX) begin
+          // one recipe a line here; walk the expected records in order
+          int position;
+          position = 0;
+          foreach (entry_index[n]) begin
+            entry_t entry;
+            entry = entries[k][entry_index[n]];
+            if (entry.candidates != 1) fail("bench: several recipes in a run that checks drops");
+            for (int i = 0; i < entry.count[0]; i++) begin
+              record_t expected;
+              expected = expected_store[k][entry.first[0] + i];
+              if (position < got.size() && got[position].record === expected) position++;
+              else if (mode == PREFIX && position < got.size()) begin
+                fail($sformatf("strip %0d record %0d: %s, expected %s (stored records must be the first ones)",
+                               k, position, record_text(got[position].record), record_text(expected)));
+                return 0;
+              end
+            end
+          end
+          if (position < got.size()) begin
+            fail($sformatf("strip %0d: record %s at cycle %0d is not among the expected ones, in order",
+                           k, record_text(got[position].record), got[position].at));
+            return 0;
+          end
+          continue;
+        end
+        begin
+          int  from;
+          bit  partial;
+          from    = 0;
+          partial = 0;
+          foreach (entry_index[n]) begin
+            entry_t entry;
+            longint key;
+            int     taken, matched;
+            bit     any_expected;
+            entry = entries[k][entry_index[n]];
+            key   = line_key(e, entry.scan, entry.line);
+            taken = 0;
+            while (from + taken < got.size() && got[from + taken].record.scan == entry.scan[7:0] &&
+                   got[from + taken].record.line == entry.line[23:0])
+              taken++;
+            matched      = 0;
+            any_expected = 0;
+            for (int c = 0; c < entry.candidates; c++) begin
+              if (entry.count[c] > 0) any_expected = 1;
+              if (same_records(k, entry.first[c], entry.count[c], got, from, taken, cut && !partial))
+                matched |= 1 << c;
+            end
+            if (partial) matched = taken == 0 ? (1 << entry.candidates) - 1 : 0;
+            if (cut && !partial && matched != 0 && taken < entry.count[0] && any_expected) partial = 1;
+            if (!agree.exists(key)) agree[key] = (1 << entry.candidates) - 1;
+            agree[key] &= matched;
+            if (matched == 0) begin
+              lines_bad[key] = 1;
+              fail($sformatf("strip %0d scan %0d line %0d: %0d records, expected %0d", k, entry.scan,
+                             entry.line, taken, entry.count[0]));
+              for (int i = 0; i < taken || i < entry.count[0]; i++) begin
+                if (i >= 4) break;
+                $display("    got      %s", i < taken ? record_text(got[from + i].record) : "none");
+                $display("    expected %s", i < entry.count[0] ? record_text(expected_store[k][entry.first[0] + i]) : "none");
+              end
+            end
+            from += taken;
+          end
+          if (from < got.size()) begin
+            fail($sformatf("strip %0d: %0d records left over, the first %s at cycle %0d", k, got.size() - from,
+                           record_text(got[from].record), got[from].at));
+            lines_bad[line_key(e, got[from].record.scan, got[from].record.line)] = 1;
+          end
+        end
+      end
+    end
+    foreach (agree[key]) if (agree[key] == 0 && !lines_bad.exists(key)) begin
+      fail($sformatf("scan %0d line %0d: the strips match no single recipe", (key >> 24) & 255, key & 24'hFFFFFF));
+      lines_bad[key] = 1;
+    end
+    ok_lines = lines_accepted - lines_bad.num();
+    return ok_lines;
+  endfunction
+
+  // images
+
+  function automatic void lattice_image(c2c_image pattern, int line, int defects, bit boundaries = 0);
+    for (int column = 0; column < LINE_PIXELS; column++) image[column] = pattern.value(real'(column), real'(line));
+    for (int d = 0; d < defects; d++) begin
+      int first, length, step;
+      first  = random.range(0, LINE_PIXELS - 6);
+      length = random.range(1, 5);
+      // some defects on strip boundaries and at strip ends
+      if (boundaries && d < 6) first = 1000 * random.range(1, 3) - random.range(0, 6);
+      step = random.chance(50) ? random.range(40, 90) : -random.range(40, 90);
+      for (int column = first; column < first + length; column++) begin
+        int value;
+        value         = int'(image[column]) + step;
+        image[column] = pixel_t'(value < 0 ? 0 : value > 255 ? 255 : value);
+      end
+    end
+  endfunction
+
+  function automatic void noise_image(int low, int high);
+    for (int column = 0; column < LINE_PIXELS; column++) image[column] = pixel_t'(random.range(low, high));
+  endfunction
+
+  // tests
+
+  real pixels_per_cycle = 0.0;
+  real line_rate_khz = 0.0;
+
+  task automatic finish_records(int mode = EXACT);
+    int ok_lines;
+    drain();
+    ok_lines = check_records(mode);
+    if (mode == EXACT) begin
+      $display("%0d of %0d lines with every record right, %0d records expected, %0d received",
+               ok_lines, lines_accepted, expected_total, received_total);
+      if (lines_accepted > 0) pixels_per_cycle = 8.0 * ok_lines / lines_accepted;
+      if (ok_lines == lines_accepted && line_period_min != NEVER) line_rate_khz = 150000.0 / line_period_min;
+    end
+  endtask
+
+  task automatic test_workload();
+    c2c_image    pattern;
+    recipe_set_t first, second;
+    logic [31:0] data;
+    pattern = new(seed + 10, 7.25, 1.0, -2.5, 3.0, 60.0, 2);
+    first   = lattice_set(7.25, 1.0, -2.5, 3.0, 24, 30, -2);
+    second  = lattice_set(7.25, 1.0, -2.5, 3.0, 20, -20, 3);
+    start_run();
+    ready_percent = 80;
+    write_set(first);
+    commit();
+    fork
+      begin
+        for (int n = 0; n < 30; n++) begin
+          lattice_image(pattern, n, 12, 1);
+          send_line(n == 0 || n == 16);
+        end
+      end
+      begin
+        // the second scan's recipe, committed ahead of its first line
+        while (lines_sent < 12) @(negedge clk);
+        write_set(second);
+        commit();
+        repeat (40) begin
+          read_register(QUEUE, data);
+          read_register(STATUS, data);
+          repeat (random.range(20, 200)) @(negedge clk);
+        end
+      end
+    join
+    finish_records();
+    check_quiet();
+    expect_register(DROPS, 0, "DROPS after the workload");
+    $display("FIGURE pixels_per_cycle %0.3f", pixels_per_cycle);
+    $display("FIGURE line_rate_khz %0.2f", line_rate_khz);
+  endtask
+
+  task automatic test_scans();
+    c2c_image    pattern;
+    recipe_set_t recipe;
+    pattern = new(seed + 20, 6.5, 1.5, 3.25, -2.0, 55.0, 2);
+    recipe  = lattice_set(6.5, 1.5, 3.25, -2.0, 20, 10, 1);
+    start_run();
+    check_all_outputs = 1;
+    write_set(recipe);
+    commit();
+    // scans of 10, 9 and 3 lines back to back, a core reset in the third
+    for (int n = 0; n < 21; n++) begin
+      lattice_image(pattern, n, 10, 1);
+      send_line(n == 0 || n == 10 || n == 19);
+    end
+    lattice_image(pattern, 21, 10, 1);
+    fork
+      send_line(0);
+      begin
+        repeat (250) @(negedge clk);
+        core_reset_low();
+        // the commit waits in the AXI domain through the reset and is then carried
+        commit();
+        repeat (20) @(negedge clk);
+        core_reset_high();
+        abort_line = 1;
+      end
+    join
+    // a line start in the first cycle after the reset ends
+    while (cycle < core_high[$] + RESET_REACH - 1) @(negedge clk);
+    for (int n = 0; n < 19; n++) begin
+      lattice_image(pattern, 100 + n, 10, 1);
+      send_line(n == 10);
+    end
+    finish_records();
+    check_quiet();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          read_at, write_at;
+    logic [11:0] addresses [$];
+    start_run();
+    skew_percent   = 50;
+    bready_percent = 60;
+    rready_percent = 60;
+    // reset values
+    check_quiet();
+    expect_register(DROPS, 0, "DROPS after reset");
+    // strobes in the recipe and threshold registers
+    for (int i = 0; i < 16; i++) begin
+      write_register(RECIPE + 12'(4 * i), random.next(), 4'(random.range(0, 15)));
+      write_register(RECIPE + 12'(4 * i) + 12'(random.range(0, 3)), random.next(), 4'(random.range(0, 15)));
+    end
+    write_register(THRESHOLD, 32'hFFFF_FF3C, 4'b1110);
+    write_register(THRESHOLD, 32'h1234_5642, 4'b0001);
+    check_quiet();
+    // unmapped addresses: SLVERR, reads of 0, writes without effect
+    addresses = '{12'h018, 12'h01C, 12'h0FC, 12'h140, 12'h144, 12'h200, 12'h7FC, 12'hFFC, 12'h0F0, 12'h150};
+    foreach (addresses[i]) begin
+      write_register(addresses[i], 32'hFFFF_FFFF);
+      read_register(addresses[i] | 12'(random.range(0, 3)), data);
+    end
+    check_quiet();
+    // CTRL and STATUS act only on byte 0 with its strobe; QUEUE is read-only
+    write_register(CTRL, 32'h0000_0100, 4'b1111);
+    write_register(CTRL, 32'h0000_0001, 4'b1110);
+    write_register(STATUS, 32'hFFFF_FFFF, 4'b0001);
+    write_register(QUEUE, 32'hFFFF_FFFF);
+    write_register(DISCARDS, 32'hFFFF_FFFF, 4'b0000);
+    write_register(DROPS, 32'hFFFF_FFFF, 4'b0000);
+    check_quiet();
+    expect_register(DROPS, 0, "DROPS after a clearing write");
+    // a read and a write of one register accepted in the same cycle
+    for (int n = 0; n < 12; n++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      address = n < 10 ? RECIPE + 12'(4 * random.range(0, 15)) : THRESHOLD;
+      value   = random.next();
+      skew_percent = 0;
+      fork
+        begin
+          logic [1:0] write_response;
+          axi_write(address, value, 4'hF, write_response, write_at);
+        end
+        axi_read(address, data, response, read_at);
+      join
+      check_read(address, data, response, read_at);
+      if (read_at != write_at) fail($sformatf("read accepted in cycle %0d, write in %0d: expected together",
+                                              read_at, write_at));
+      read_register(address, data);
+    end
+    // commit bit: reads 1 until the strips switch, then 0
+    commit();
+    read_register(CTRL, data);
+    if (data !== 32'd1) fail($sformatf("CTRL reads 0x%08h right after a commit", data));
+    idle_taps(20);
+    for (int n = 0; n < 3; n++) begin
+      lattice_image_flat(100);
+      send_line(n == 0);
+    end
+    read_register(CTRL, data);
+    check_quiet();
+  endtask
+
+  function automatic void lattice_image_flat(int level);
+    foreach (image[i]) image[i] = pixel_t'(level);
+  endfunction
+
+  // run control
+
+  initial begin : watchdog
+    #1;
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    fail($sformatf("watchdog: %s did not finish in %0d cycles", test_name, WATCHDOG_CYCLES));
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+  initial begin : run
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    $display("pienzara_c2c_tb: test %s, seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":  test_workload();
+      "scans":     test_scans();
+      "registers": test_registers();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%s: %0d lines sent, %0d accepted, %0d inspected, %0d discarded, %0d records expected, %0d received",
+             test_name, lines_sent, lines_accepted, lines_inspected, discards, expected_total, received_total);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+      $error("%s failed", test_name);
+    end
+    $finish;
+  end
+
+endmodule
