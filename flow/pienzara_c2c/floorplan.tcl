@@ -3,8 +3,8 @@
 set block [ord::get_db_block]
 lassign $core_margin core_bottom core_top core_left core_right
 set band_top [expr {$die_height - $core_top}]
-set partition_y [expr {$core_bottom + $south_rows * $row}]
-set partition_top [expr {$partition_y + $partition_height}]
+set partition_y [expr {round(($core_bottom + $south_rows * $row) * 100) / 100.0}]
+set partition_top [expr {round(($partition_y + $partition_height) * 100) / 100.0}]
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, channels of $channel_width um"
 puts "floorplan: south band of $south_rows rows, north band of $north_rows rows"
 
@@ -13,7 +13,7 @@ puts "floorplan: south band of $south_rows rows, north band of $north_rows rows"
 # and channels 0|1 and 2|3 the trail links.
 set partition_x {}
 foreach index {0 1 2 3} orientation {R0 MY R0 MY} {
-    set x [expr {$channel_width + $index * $partition_span}]
+    set x [expr {round(($channel_width + $index * $partition_span) * 100) / 100.0}]
     lappend partition_x $x
     place_macro -macro_name u_strip$index -location [list $x $partition_y] -orientation $orientation -exact
     set strip [$block findInst u_strip$index]

@@ -12,8 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Center a TopMetal1 strap pair in the west margin
 # The span of a partition and its channel is a whole number of pitches,
 # so the same phase puts a pair in every channel and in the east margin.
+# The offset names the center line of the first strap.
 set pair_width [expr {2 * $band_strap_width + $band_strap_spacing}]
-set pair_offset [expr {$channel_width / 2 - $pair_width / 2}]
+set pair_offset [expr {$channel_width / 2 - $pair_width / 2 + $band_strap_width / 2}]
 
 # Core grid: Metal1 rails, TopMetal1 pairs in the bands and channels, and
 # TopMetal2 straps across the whole die

@@ -19,19 +19,32 @@ if {$partition_width eq ""} {
 # Outline, derived in the top floorplan guide
 # A partition and its channel span a whole number of TopMetal1 strap
 # pitches, so that every channel and both side margins hold a strap pair.
+# The channel closest to 20 um that allows this is taken, and of those the
+# pitch on the 0.48 um track grid nearest 72 um.
 set row 3.78
-set band_strap_pitch 71.52
-set partition_span [expr {ceil(($partition_width + 15.0) / $band_strap_pitch) * $band_strap_pitch}]
-set channel_width [expr {round(($partition_span - $partition_width) * 100) / 100.0}]
-if {$channel_width > 30.0} {
-    error "setup: channels of $channel_width um exceed 30 um; choose another strap pitch"
+set channel_width ""
+foreach pitches {15 16 17 18 19 20} {
+    set tracks [expr {round(($partition_width + 20.0) / (0.48 * $pitches))}]
+    set width [expr {round((0.48 * $pitches * $tracks - $partition_width) * 100) / 100.0}]
+    if {$width < 15.0 || $width > 30.0} continue
+    set pitch [expr {round(48 * $tracks) / 100.0}]
+    set cost [expr {abs($width - 20.0) + abs($pitch - 72.0) / 100.0}]
+    if {$channel_width eq "" || $cost < $best_cost} {
+        set channel_width $width
+        set band_strap_pitch $pitch
+        set best_cost $cost
+    }
 }
-set die_width [expr {4 * $partition_width + 5 * $channel_width}]
+if {$channel_width eq ""} {
+    error "setup: no channel of 15 to 30 um fits a strap pitch for a partition $partition_width um wide"
+}
+set partition_span [expr {round(($partition_width + $channel_width) * 100) / 100.0}]
+set die_width [expr {round((4 * $partition_width + 5 * $channel_width) * 100) / 100.0}]
 set partition_rows [expr {int(round($partition_height / $row))}]
 set die_rows [expr {int(round(($die_width / 3.5 - 2 * $row) / $row))}]
 set north_rows 13
 set south_rows [expr {$die_rows - $partition_rows - $north_rows}]
-set die_height [expr {($die_rows + 2) * $row}]
+set die_height [expr {round(($die_rows + 2) * $row * 100) / 100.0}]
 set core_margin [list $row $row 0 0]
 
 # Macros
@@ -78,6 +91,8 @@ set clock_fanout 8
 set clock_cluster_size 8
 set clock_max_skew 0.3
 set clock_useful_skew 0.3
+set clock_balance_cell sg13g2_buf_4
+set clock_balance_tolerance 0.05
 
 # Repair margins
 set setup_margin 0.0

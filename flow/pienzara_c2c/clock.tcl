@@ -1,0 +1,36 @@
+# pienzara_c2c clock tree
+
+# Build both trees with leaves of eight
+# The partitions' views carry the latency of their own trees, which the
+# builder takes as insertion delay at their clk pins.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+    -useful_skew $clock_useful_skew
+
+# Balance axi_clk against clk
+# The two clocks come from one source outside, and their crossings are
+# ordinary synchronous paths. The partitions' own latency leaves the
+# registers of clk about 1.3 ns behind those of axi_clk, which hold repair
+# would make up with buffers on every crossing. A chain of buffers after
+# the axi_clk port instead brings the mean arrival at its registers to
+# that of clk at the slow corner; the source latency of 0 to 0.3 ns counts
+# at its middle, so the trees are balanced for the middle of the range.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set axi_port [[ord::get_db_block] findBTerm axi_clk]
+set axi_net [$axi_port getNet]
+lassign [$axi_port getFirstPinLocation] found port_x port_y
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set at [list [expr {$port_x / double($dbu) + 20}] [expr {$port_y / double($dbu)}]]
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+puts [format "clock: axi_clk arrives %.3f ns before clk" $gap]
+set added 0
+while {$gap > $clock_balance_tolerance && $added < 40} {
+    insert_buffer -net [$axi_net getName] -buffer_cell $clock_balance_cell -location $at \
+        -buffer_name axi_clk_delay -net_name axi_clk_delay
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+    incr added
+}
+puts [format "clock: %d buffers of %s after axi_clk leave %.3f ns at the slow corner and %.3f ns at the fast one" \
+    $added $clock_balance_cell $gap [expr {[mean_clock_arrival clk fast] - [mean_clock_arrival axi_clk fast]}]]
