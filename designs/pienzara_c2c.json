@@ -57,7 +57,9 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scans",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
