@@ -126,3 +126,6 @@ check-bad-floorplan: scripts/check_floorplan.tcl tests/cases/c2c_strip_bad_floor
 
 clean-%:
 	rm -rf build/$*
+
+# Flat timing, port budgets and TopMetal2 spacing
+-include flow/flat.mk
