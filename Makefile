@@ -42,6 +42,7 @@ build/kit/%.lib: $(PLATFORM)/lib/%.lib
 include $(wildcard flow/*/level.mk)
 include tools/tools.mk
 -include tools/sim.mk
+-include ci.mk
 
 LIB := $(wildcard flow/lib/*.tcl) $(wildcard scripts/*.tcl)
 level_files = $(wildcard flow/$(1)/*.tcl) $(SDC_$(1))
@@ -102,13 +103,13 @@ build/%/abstract/block.lef: build/%/finish/final.odb $(LIB) $$(call level_files,
 
 # One session for each corner, since a view written with several corners
 # loaded takes the slow clock-to-output at every corner
-build/%/abstract/block_slow.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*)
+build/%/abstract/block_slow.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*) $$(call macro_libs,$$*,slow)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/slow.log,CORNER=slow)
 
-build/%/abstract/block_typ.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*)
+build/%/abstract/block_typ.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*) $$(call macro_libs,$$*,typ)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/typ.log,CORNER=typ)
 
-build/%/abstract/block_fast.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*)
+build/%/abstract/block_fast.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/fast.log,CORNER=fast)
 
 # Floorplan and scan check of the placed layout
@@ -126,6 +127,9 @@ check-bad-floorplan: scripts/check_floorplan.tcl tests/cases/c2c_strip_bad_floor
 
 clean-%:
 	rm -rf build/$*
+
+# Equivalence
+include tools/equiv.mk
 
 # Flat timing, port budgets and TopMetal2 spacing
 -include flow/flat.mk

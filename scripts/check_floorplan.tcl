@@ -145,6 +145,48 @@ set supply_layers [lsort -unique $supply_layers]
 result [expr {$signal_layers eq $planned_signal_layers && $supply_layers eq $planned_supply_pin_layers}] layers \
     "signals on $signal_layers (planned $planned_signal_layers), supply pins on $supply_layers (planned $planned_supply_pin_layers)"
 
+# Mirror: a copy mirrored in x keeps its pins on the tracks and its supply
+# pins on straps of the same net
+set off_grid {}
+set asymmetric {}
+set width [expr {$die_x1 - $die_x0}]
+foreach bterm [$block getBTerms] {
+    set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lassign [box_um $box] x0 y0 x1 y1
+            set layer [[$box getTechLayer] getName]
+            if {$supply} {
+                dict lappend straps [$bterm getName] [format %.3f $x0]
+                continue
+            }
+            if {[[$box getTechLayer] getDirection] eq "VERTICAL"} {
+                set center [expr {($x0 + $x1) / 2}]
+                if {abs($center / 0.48 - round($center / 0.48)) > 0.01} { lappend off_grid [$bterm getName] }
+            } else {
+                set center [expr {($y0 + $y1) / 2}]
+                if {abs($center / 0.42 - round($center / 0.42)) > 0.01} { lappend off_grid [$bterm getName] }
+            }
+        }
+    }
+}
+if {![info exists straps]} { set straps {} }
+dict for {net lefts} $straps {
+    foreach pin [$block getBTerms] {
+        if {[$pin getName] ne $net} continue
+        foreach bpin [$pin getBPins] {
+            foreach box [$bpin getBoxes] {
+                lassign [box_um $box] x0 y0 x1 y1
+                set mirrored [format %.3f [expr {$width - $x1}]]
+                if {$mirrored ni $lefts} { lappend asymmetric "$net at $x0" }
+            }
+        }
+    }
+}
+set on_grid [expr {abs($width / 0.48 - round($width / 0.48)) < 0.01}]
+result [expr {[llength $off_grid] == 0 && [llength $asymmetric] == 0 && $on_grid && [dict size $straps] > 0}] mirror \
+    "[llength $off_grid] pins off their track grid, [llength $asymmetric] supply straps without a mirror image, width on the site grid: $on_grid [lrange $asymmetric 0 2]"
+
 # Scan chains: follow each chain from its scan input to a scan output
 # A chain passes through buffers, delay cells and lockup latches on its way.
 proc next_on_chain {net} {
@@ -215,7 +257,7 @@ result [expr {[llength $chain_faults] == 0 && $spread <= 1 && $chained == $scan_
     "[llength $lengths] chains of [join $lengths {, }]; $chained of $scan_flops scan flops chained, $plain_flops flops without scan [lrange $chain_faults 0 3]"
 
 if {$failures} {
-    puts "check: $failures of 6 items failed"
+    puts "check: $failures of 7 items failed"
     exit 1
 }
-puts "check: all 6 items passed"
+puts "check: all 7 items passed"

@@ -2,10 +2,11 @@
 
 set top c2c_strip
 set sdc_files {constraints/c2c_strip.sdc constraints/c2c_strip_drive.sdc}
+set view_sdc_files {constraints/c2c_strip.sdc}
 
 # Outline, derived in the floorplan guide
-set die_width  1267.68
-set die_height 1224.72
+set die_width  1203.84
+set die_height 1156.68
 set core_margin {11.34 11.34 10.08 10.08}
 
 # Macros

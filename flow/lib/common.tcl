@@ -9,12 +9,15 @@ puts "flow: $level, stage $stage"
 
 set_thread_count $::env(THREADS)
 
-# Read the kit and the macros at the slow and fast corners
-define_corners slow fast
-read_liberty -corner slow $::env(KIT_SLOW_LIB)
-read_liberty -corner fast $::env(KIT_FAST_LIB)
-foreach lib $::env(MACRO_SLOW_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(MACRO_FAST_LIBS) { read_liberty -corner fast $lib }
+# Read the kit and the macros at the slow and fast corners, or at the one
+# corner that a session for a timing view names
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+    set key [string toupper $corner]
+    read_liberty -corner $corner $::env(KIT_${key}_LIB)
+    foreach lib $::env(MACRO_${key}_LIBS) { read_liberty -corner $corner $lib }
+}
 read_lef $::env(KIT_TECH_LEF)
 read_lef $::env(KIT_CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
@@ -56,18 +59,20 @@ proc save_stage {name} {
 }
 
 # Report timing, area and checks of a step into the stage's folder
-proc report_stage {label} {
+proc report_stage {label {extra {}}} {
     set base $::stage_dir/$label
     set worst_setup [sta::worst_slack -max]
     set worst_hold [sta::worst_slack -min]
     set lines [list \
         [format "step %s" $label] \
         [format "setup_wns_ns %.3f" [expr {min(0.0, $worst_setup)}]] \
+        [format "setup_worst_ns %.3f" $worst_setup] \
         [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]] \
         [format "hold_worst_ns %.3f" $worst_hold] \
         [format "hold_tns_ns %.3f" [sta::total_negative_slack -min]] \
         [format "cell_area_um2 %.0f" [cell_area]] \
         [format "instances %d" [llength [[ord::get_db_block] getInsts]]]]
+    foreach {name value} $extra { lappend lines "$name $value" }
     set out [open $base.txt w]
     puts $out [join $lines \n]
     close $out
@@ -75,6 +80,17 @@ proc report_stage {label} {
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $base.hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.electrical.rpt
     puts "flow: [join $lines {, }]"
+}
+
+# Signal nets with two pins or more that have no routed wire
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr count }
+    }
+    return $count
 }
 
 # Standard-cell area, without macros and filler

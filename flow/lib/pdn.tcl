@@ -24,7 +24,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $grid_strap_width -pitch $grid_strap_pitch \
     -spacing [expr {$grid_strap_pitch / 2 - $grid_strap_width}] \
-    -offset [expr {$first_strap - $core_left}] -starts_with POWER
+    -offset [expr {$first_strap + $grid_strap_width / 2 - $core_left}] -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grid: Metal5 straps across the SRAMs' supply pins on Metal4

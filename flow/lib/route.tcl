@@ -37,6 +37,6 @@ puts "flow: [detailed_route_num_drvs] router violations after repair"
 
 check_antennas -report_file $stage_dir/antenna.rpt
 extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
-report_stage route
+report_stage route [list router_violations [detailed_route_num_drvs] unrouted_nets [unrouted_nets]]
 run_hook route
 save_stage route

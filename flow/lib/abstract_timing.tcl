@@ -1,0 +1,15 @@
+# Flow library: the level's timing view at one corner
+
+# The session holds one corner and reads the constraints without the port
+# drivers: a driving cell on the clock port would count into every arc of
+# the view, and the top level adds its own.
+source flow/lib/common.tcl
+read_db $build/finish/final.odb
+set ::clock_tree_built 1
+foreach sdc $view_sdc_files { read_sdc $sdc }
+source $::env(KIT_RC)
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+
+write_timing_model -corner $::env(CORNER) -library_name ${top}_$::env(CORNER) -cell_name $top \
+    $stage_dir/block_$::env(CORNER).lib
+puts "flow: wrote $stage_dir/block_$::env(CORNER).lib"
