@@ -48,3 +48,9 @@ reason = "scan flops are swapped in and chained after the floorplan"
 # Workload for power
 [power]
 workload = "test=workload"
+
+# Scan inputs that the RTL leaves unread
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the strip has no reset synchronizer for test_mode to bypass, and its clock gates are forced on by scan_en"
