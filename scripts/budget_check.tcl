@@ -1,15 +1,17 @@
 #!/usr/bin/env tclsh
 # Partition port budgets in flat timing
 
-# Run as: tclsh scripts/budget_check.tcl RESULTS SDC_FILES PENDING RUNS
+# Run as: tclsh scripts/budget_check.tcl RESULTS SDC_FILES PENDING RUNS [MODE]
 # RESULTS holds one folder MODE_CORNER for each of the RUNS (MODE-CORNER),
 # with the summary and port table of a flat timing run. SDC_FILES are the
-# partition's constraints, which hold the frozen budgets.
-lassign $argv results sdc_files pending_file runs
-if {[llength $argv] != 4} {
+# partition's constraints, which hold the frozen budgets. New budgets are
+# proposed for MODE, func unless named.
+lassign $argv results sdc_files pending_file runs proposal_mode
+if {[llength $argv] < 4 || [llength $argv] > 5} {
     puts "budgets: FAIL give the results folder, the partition's SDC files, the pending list and the runs"
     exit 1
 }
+if {$proposal_mode eq ""} { set proposal_mode func }
 
 # Port groups, in report order
 set groups {tap lead trail cfg rst_n flag stat scan}
@@ -322,10 +324,13 @@ foreach run $runs {
 # Each group's new outside budget is its longest flat figure over every
 # instance and corner plus half the spare time, so that the outside and
 # the inside keep equal margins. A group with no spare time gets none.
-puts "budgets: proposal from the flat figures, the same for every instance"
-puts [format "budgets: %-5s %-6s %-6s %8s %8s %8s %8s %8s %8s" mode group dir budget outside inside spare proposed "min"]
-foreach mode [lsort -unique [lmap run $runs {lindex [split $run -] 0}]] {
-    if {![dict exists $proposal_figures [list $mode period]]} continue
+puts "budgets: proposal for $proposal_mode from the flat figures, the same for every instance"
+puts [format "budgets: %-5s %-6s %-6s %8s %8s %8s %8s %8s %8s  %s" mode group dir budget outside inside spare proposed "min" note]
+foreach mode [list $proposal_mode] {
+    if {![dict exists $proposal_figures [list $mode period]]} {
+        fault "no run of $mode to propose budgets from"
+        continue
+    }
     set period [dict get $proposal_figures [list $mode period]]
     set setup_uncertainty [dict get $proposal_figures [list $mode setup_uncertainty]]
     foreach group $groups {
@@ -336,8 +341,8 @@ foreach mode [lsort -unique [lmap run $runs {lindex [split $run -] 0}]] {
             set outside_min [dict get $proposal_figures [list $mode $group $direction outside_min]]
             set budget [dict get $proposal_figures [list $mode $group $direction budget_max]]
             if {$outside eq "-" || $inside eq "-"} {
-                puts [format "budgets: %-5s %-6s %-6s %8s %8s %8s %8s %8s %8s" $mode $group $direction \
-                    [show $budget] - - - [show $budget] [show $outside_min]]
+                puts [format "budgets: %-5s %-6s %-6s %8s %8s %8s %8s %8s %8s  %s" $mode $group $direction \
+                    [show $budget] - - - [show $budget] [show $outside_min] untimed]
                 continue
             }
             set whole [expr {$direction eq "output" ? $period - $setup_uncertainty : $period}]
@@ -345,8 +350,9 @@ foreach mode [lsort -unique [lmap run $runs {lindex [split $run -] 0}]] {
             set proposed [expr {$outside + max(0.0, $spare) / 2.0}]
             set proposed [expr {round($proposed / $step) * $step}]
             set floor [expr {$outside_min eq "-" ? "-" : floor($outside_min / $step) * $step}]
-            puts [format "budgets: %-5s %-6s %-6s %8s %8s %8s %8s %8s %8s" $mode $group $direction \
-                [show $budget] [show $outside] [show $inside] [show $spare] [show $proposed] [show $floor]]
+            set note [expr {$spare < 0 ? "no spare time: change one side" : ""}]
+            puts [format "budgets: %-5s %-6s %-6s %8s %8s %8s %8s %8s %8s  %s" $mode $group $direction \
+                [show $budget] [show $outside] [show $inside] [show $spare] [show $proposed] [show $floor] $note]
         }
     }
 }

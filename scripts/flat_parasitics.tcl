@@ -1,20 +1,18 @@
 # Parasitics of a finished level
 
-# Run in the layout tool with LEVEL, CORNER, DB, SPEF and THREADS in the
-# environment. ESTIMATE=1 takes the wires from the placement of a level that
-# is not routed yet, for early flat timing; it needs LIBS and KIT_RC.
+# Run in the layout tool with LEVEL, CORNER, DB, SPEF, KIT_RCX and THREADS
+# in the environment.
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set database $::env(DB)
 set spef $::env(SPEF)
-set estimate [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)}]
 set_thread_count $::env(THREADS)
 puts "parasitics: $level at the $corner corner from $database"
 
 # Spread of the wire capacitance around the kit's rules
-# The kit's extraction rules are nominal only. Its other rule sets lie
-# about 12% on either side, and that spread gives the max RC and min RC
-# corners, as in sign-off timing.
+# The kit's extraction rules are nominal only, so the max RC and min RC
+# corners take their capacitance times 1.12 and 0.88, the spread that
+# sign-off timing gives them.
 set capacitance_scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
 
 if {![file exists $database]} {
@@ -25,27 +23,18 @@ read_db $database
 file mkdir [file dirname $spef]
 set raw $spef.[pid]
 
-if {$estimate} {
-    # Estimate from the placement
-    define_corners $corner
-    foreach lib $::env(LIBS) { read_liberty -corner $corner $lib }
-    source $::env(KIT_RC)
-    estimate_parasitics -placement -spef_file $raw
-    puts "parasitics: estimated from the placement"
-} else {
-    # Extract the routed wires with the kit's rules
-    set routed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] ne "NULL"} { incr routed }
-    }
-    if {$routed == 0} {
-        puts "parasitics: FAIL $database has no routed net"
-        exit 1
-    }
-    extract_parasitics -ext_model_file $::env(KIT_RCX)
-    write_spef $raw
-    puts "parasitics: extracted $routed routed nets"
+# Extract the routed wires with the kit's rules
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { incr routed }
 }
+if {$routed == 0} {
+    puts "parasitics: FAIL $database has no routed net"
+    exit 1
+}
+extract_parasitics -ext_model_file $::env(KIT_RCX)
+write_spef $raw
+puts "parasitics: extracted $routed routed nets"
 
 # Scale the capacitance unit to the corner
 set handle [open $raw]

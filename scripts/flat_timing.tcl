@@ -181,34 +181,44 @@ set setup_tns [sta::total_negative_slack -max]
 set hold_worst [sta::worst_slack -min]
 set hold_tns [sta::total_negative_slack -min]
 
+# Average the clock's arrival at the registers of each instance
+# The mean at an instance's registers is the point from which its port
+# budgets count, as in the partition's own constraints. The means at the
+# top's own registers and at all registers show where the top's port
+# budgets count from, here and in the top's own sign-off.
+set sums [dict create]
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+    set window [arrival_window $pin]
+    if {![llength $window]} continue
+    set owner top
+    set name [get_full_name $pin]
+    foreach instance $instances {
+        if {[string match $instance/* $name]} { set owner $instance }
+    }
+    set arrival [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+    foreach key [list $owner all] {
+        dict incr sums $key,count
+        dict set sums $key,sum [expr {([dict exists $sums $key,sum] ? [dict get $sums $key,sum] : 0.0) + $arrival}]
+    }
+}
+foreach key [concat top all $instances] {
+    if {![dict exists $sums $key,count]} { stop "no clocked register in $key" }
+    set clock_mean($key) [expr {[dict get $sums $key,sum] / [dict get $sums $key,count]}]
+}
+puts [format "flat: mean clk arrival %.3f ns at all registers, %.3f at the top's own" $clock_mean(all) $clock_mean(top)]
+
 # Time each instance's ports
-# The clock's mean arrival at an instance's registers is the point from
-# which its port budgets count, as in the partition's own constraints.
-set registers [all_registers -clock_pins -rise_clock clk -edge_triggered]
 set ports_file [open $out/ports.tsv.[pid] w]
 puts $ports_file "# clock instance mean_register_arrival clock_pin_arrival registers"
 puts $ports_file "# pin instance group pin direction arrival_early arrival_late slack_setup slack_hold"
 set instance_lines {}
 foreach instance $instances {
     puts "flat: ports of $instance"
-
-    # Average the clock arrival at its registers
-    set sum 0.0
-    set count 0
-    foreach pin $registers {
-        set name [get_full_name $pin]
-        if {![string match $instance/* $name]} continue
-        set cell [get_property $pin instance]
-        if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
-        set window [arrival_window $pin]
-        if {![llength $window]} continue
-        set sum [expr {$sum + ([lindex $window 0] + [lindex $window 1]) / 2.0}]
-        incr count
-    }
-    if {$count == 0} { stop "no clocked register inside $instance" }
-    set mean [expr {$sum / $count}]
+    set mean $clock_mean($instance)
     set clock_pin [arrival_window [get_pins $instance/clk]]
-    puts $ports_file [format "clock\t%s\t%.4f\t%s\t%d" $instance $mean [format_time [lindex $clock_pin 1]] $count]
+    puts $ports_file [format "clock\t%s\t%.4f\t%s\t%d" $instance $mean [format_time [lindex $clock_pin 1]] [dict get $sums $instance,count]]
 
     # Measure each data port
     set worst_setup {}
@@ -262,6 +272,8 @@ puts $handle [format "setup_tns_ns %.3f" $setup_tns]
 puts $handle [format "hold_worst_ns %.3f" $hold_worst]
 puts $handle [format "hold_tns_ns %.3f" $hold_tns]
 puts $handle "unannotated_nets $unannotated"
+puts $handle [format "clock_mean_all_ns %.3f" $clock_mean(all)]
+puts $handle [format "clock_mean_top_ns %.3f" $clock_mean(top)]
 foreach line $instance_lines { puts $handle "instance $line" }
 foreach name {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF} {
     puts $handle "input $::env($name)"
