@@ -3,9 +3,9 @@
 CI_OUT  := build/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-function ci-flow ci-gate ci-early ci-equiv ci-floorplan
+.PHONY: ci ci-function ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
 
-ci: ci-function ci-flow ci-gate ci-early ci-equiv ci-floorplan
+ci: ci-function ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
 	@echo "ci: every step passed"
 
 # Check the lock, the design descriptions, the benches, coverage and mutants
@@ -38,3 +38,8 @@ ci-equiv: equiv-c2c_strip equiv-pienzara_c2c
 
 # Hold the placed layouts to the floorplan and scan targets
 ci-floorplan: check-c2c_strip check-pienzara_c2c
+
+# Shift every chain, reset from an unknown state, and measure the latency
+# on the routed netlists
+ci-netsim:
+	$(MAKE) scan-sim reset-x-sim netlist-latency NETSIM_STAGE_c2c_strip=route NETSIM_STAGE_pienzara_c2c=route
