@@ -115,6 +115,9 @@ pixels x = 12 + 2i and x + 1, which are own pixels j = 2i and 2i + 1.
 ``flag_hit[1]`` and ``flag_diff[15:8]`` to pixel x + 1. ``flag_eol`` is high
 with flag pair 499.
 
+In every cycle in which ``flag_valid`` is low, ``flag_hit``, ``flag_diff``
+and ``flag_eol`` are 0.
+
 For a pixel of an inspected line, ``flag_diff`` carries the smallest of the
 four absolute differences, and ``flag_hit`` is 1 when that value is strictly
 greater than the threshold. For a pixel of a line that is not inspected, and
