@@ -83,6 +83,12 @@ the next accepted line start. A line lasts 512 cycles in a strip, and at
 280 kHz a line lasts 535.7 cycles, so the limit leaves eight cycles of
 blanking between lines at least.
 
+A line start that arrives while the previous accepted line is still sending
+its 500 pairs breaks the tap protocol. The top discards it as early, and the
+interrupted line reaches the strips without its last pairs and its trail, so
+its flags and the record columns of the lines that follow are not defined
+until the next scan start.
+
 The strip applies the same rule to the line starts that reach it. With the
 top in front of it no line start is ever early. If one is, the strip pulses
 ``stat_overrun`` for one cycle, ignores the line (no SRAM write and no flag),
