@@ -45,11 +45,15 @@ set macro_strap_pitch 19.32
 # Clock tree
 set clock_fanout 8
 set clock_cluster_size 8
+set clock_cluster_diameter 60
 set clock_max_skew 0.3
 set clock_useful_skew 0.3
 
 # Repair margins
+# The slew margin keeps the SRAM inputs, whose limit is 0.595 ns at the
+# slow corner, clear of it once the wires are extracted.
 set setup_margin 0.0
+set slew_margin 10
 set hold_margin 0.05
 
 # Share of each layer that global routing keeps free

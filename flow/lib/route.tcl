@@ -32,7 +32,7 @@ puts "flow: [detailed_route_num_drvs] router violations"
 
 # Repair timing on extracted wires, routing each change
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(KIT_RCX)]
+    -extract_args [list -ext_model_file $::env(KIT_RCX)] -design_args [list -slew_margin $slew_margin]
 puts "flow: [detailed_route_num_drvs] router violations after repair"
 
 check_antennas -report_file $stage_dir/antenna.rpt
