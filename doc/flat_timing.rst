@@ -270,9 +270,10 @@ a 40 ns period and are left as they are. The check takes the longest flat
 figure over every instance and corner, and the longest inside figure, and
 splits what is left of the period between them in equal halves. The proposed
 budget is the flat figure plus half the spare time, rounded to 0.05 ns. A
-group with no spare time at all keeps its flat figure as the proposal. It is
-marked ``no spare time`` and needs a change of the design on one side. The
-proposed minimum is the earliest flat figure, rounded down to 0.05 ns.
+group with no spare time at all gets its flat figure, rounded up, as the
+proposal. It is marked ``no spare time`` and needs a change of the design on
+one side. The proposed minimum lies at least 0.025 ns below the earliest flat
+figure, rounded down to 0.05 ns.
 
 The proposal is only printed. The rebudget itself is a change of the strip's
 constraints and of the table in the constraints guide, and is recorded there.

@@ -323,7 +323,8 @@ foreach run $runs {
 # Propose budgets from the flat figures
 # Each group's new outside budget is its longest flat figure over every
 # instance and corner plus half the spare time, so that the outside and
-# the inside keep equal margins. A group with no spare time gets none.
+# the inside keep equal margins. A group with no spare time gets none. The
+# new minimum keeps half a step below the earliest flat figure.
 puts "budgets: proposal for $proposal_mode from the flat figures, the same for every instance"
 puts [format "budgets: %-5s %-6s %-6s %8s %8s %8s %8s %8s %8s  %s" mode group dir budget outside inside spare proposed "min" note]
 foreach mode [list $proposal_mode] {
@@ -347,9 +348,9 @@ foreach mode [list $proposal_mode] {
             }
             set whole [expr {$direction eq "output" ? $period - $setup_uncertainty : $period}]
             set spare [expr {$whole - $outside - $inside}]
-            set proposed [expr {$outside + max(0.0, $spare) / 2.0}]
-            set proposed [expr {round($proposed / $step) * $step}]
-            set floor [expr {$outside_min eq "-" ? "-" : floor($outside_min / $step) * $step}]
+            set proposed [expr {round(($outside + max(0.0, $spare) / 2.0) / $step) * $step}]
+            if {$proposed < $outside} { set proposed [expr {ceil($outside / $step) * $step}] }
+            set floor [expr {$outside_min eq "-" ? "-" : floor(($outside_min - $step / 2.0) / $step) * $step}]
             set note [expr {$spare < 0 ? "no spare time: change one side" : ""}]
             puts [format "budgets: %-5s %-6s %-6s %8s %8s %8s %8s %8s %8s  %s" $mode $group $direction \
                 [show $budget] [show $outside] [show $inside] [show $spare] [show $proposed] [show $floor] $note]
