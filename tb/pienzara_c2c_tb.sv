@@ -456,6 +456,24 @@ module pienzara_c2c_tb;
     while (cycle < start + period - 1) tap_cycle();
   endtask
 
+  // Send a line whose start is sampled in cycle `at`.
+  task automatic send_line_at(int at, bit sof = 0);
+    if (cycle > at - 2) fail($sformatf("bench: line start for cycle %0d is late", at));
+    while (cycle < at - 2) tap_cycle();
+    send_line(sof, 0);
+  endtask
+
+  // Start cycles of `count` lines from `first`, each `period` apart.
+  function automatic void schedule_lines(ref int line_at [$], input int first, input int count,
+                                         input int period = MIN_LINE_PERIOD);
+    line_at = {};
+    for (int n = 0; n < count; n++) line_at.push_back(first + n * period);
+  endfunction
+
+  task automatic wait_until(int at);
+    while (cycle < at) @(negedge clk);
+  endtask
+
   task automatic idle_taps(int cycles);
     repeat (cycles) tap_cycle();
   endtask
@@ -907,7 +925,9 @@ module pienzara_c2c_tb;
   function automatic int check_records(int mode);
     int lines_bad [longint];
     int agree [longint];
+    int choices [longint];
     int ok_lines;
+    int told_apart;
     for (int k = 0; k < STRIPS; k++) begin
       for (int e = 0; e <= epoch; e++) begin
         received_t got [$];
@@ -968,6 +988,7 @@ module pienzara_c2c_tb;
             if (partial) matched = taken == 0 ? (1 << entry.candidates) - 1 : 0;
             if (cut && !partial && matched != 0 && taken < entry.count[0] && any_expected) partial = 1;
             if (!agree.exists(key)) agree[key] = (1 << entry.candidates) - 1;
+            if (entry.candidates > 1) choices[key] = entry.candidates;
             agree[key] &= matched;
             if (matched == 0) begin
               lines_bad[key] = 1;
@@ -993,8 +1014,28 @@ module pienzara_c2c_tb;
       fail($sformatf("scan %0d line %0d: the strips match no single recipe", (key >> 24) & 255, key & 24'hFFFFFF));
       lines_bad[key] = 1;
     end
+    // lines that could take either recipe, and which their records showed
+    told_apart = 0;
+    foreach (choices[key]) begin
+      if (agree[key] != (1 << choices[key]) - 1) told_apart++;
+      $display("scan %0d line %0d: %0d recipes possible, records match %b", (key >> 24) & 255,
+               key & 24'hFFFFFF, choices[key], agree[key]);
+    end
+    if (choices.num() > 0)
+      $display("%0d lines could take more than one recipe, %0d of them told apart by their records",
+               choices.num(), told_apart);
     ok_lines = lines_accepted - lines_bad.num();
     return ok_lines;
+  endfunction
+
+  function automatic void clear_scoreboard();
+    for (int k = 0; k < STRIPS; k++) begin
+      entries[k]        = {};
+      expected_store[k] = {};
+      received[k]       = {};
+    end
+    expected_total = 0;
+    received_total = 0;
   endfunction
 
   // images
@@ -1014,6 +1055,18 @@ module pienzara_c2c_tb;
         image[column] = pixel_t'(value < 0 ? 0 : value > 255 ? 255 : value);
       end
     end
+  endfunction
+
+  // Defects of a small step in every strip, seen at one threshold and not at
+  // a higher one.
+  function automatic void graded_defects(int per_strip, int low, int high);
+    for (int k = 0; k < STRIPS; k++)
+      for (int d = 0; d < per_strip; d++) begin
+        int column, value;
+        column        = own_column(k, random.range(20, OWN_PIXELS - 20));
+        value         = int'(image[column]) + (random.chance(50) ? 1 : -1) * random.range(low, high);
+        image[column] = pixel_t'(value < 0 ? 0 : value > 255 ? 255 : value);
+      end
   endfunction
 
   function automatic void noise_image(int low, int high);
@@ -1179,6 +1232,563 @@ module pienzara_c2c_tb;
     check_quiet();
   endtask
 
+  // Commits swept over the cycles around a line start, AXI resets and
+  // recipe writes swept over the copy.
+  task automatic test_commit_sweep();
+    c2c_image    pattern;
+    recipe_set_t low, high, other;
+    int          line_at [$];
+    int          line;
+    logic [31:0] data;
+    pattern = new(seed + 30, 6.75, 1.25, -4.5, 2.5, 50.0, 1);
+    low     = lattice_set(6.75, 1.25, -4.5, 2.5, 18, 12, -1);
+    high    = with_threshold(low, 34);
+    other   = lattice_set(6.75 + 1.0 / 32.0, 1.25, -4.5, 2.5 - 1.0 / 32.0, 26, -8, 2);
+    start_run();
+    write_set(low);
+    commit();
+    // periods of 520 and 521 in turn, so that the parity of every other line
+    // start alternates and the sweep reaches odd and even distances
+    schedule_lines(line_at, cycle + 100, 9 + 2 * 16 + 2 * 12 + 2 * 10);
+    begin
+      int fix;
+      fix = (line_at[9] + 5) % 2;
+      for (int n = 0; n < line_at.size(); n++) line_at[n] += (n + 1) / 2 + fix;
+    end
+    fork
+      for (int n = 0; n < line_at.size(); n++) begin
+        lattice_image(pattern, n, 6);
+        graded_defects(4, 22, 30);
+        send_line_at(line_at[n], n == 0);
+      end
+      begin
+        logic [1:0] response;
+        int         handshake;
+        // commit written 4 to 19 cycles before the line start of line 9 + 2p
+        line = 9;
+        for (int d = 4; d < 20; d++) begin
+          int target;
+          wait_until(line_at[line - 1] + 20);
+          write_register(THRESHOLD, (d % 2 == 0) ? 32'd34 : 32'd18);
+          read_register(CTRL, data);
+          target = line_at[line] - d;
+          if (target % 2 != 0) target--;
+          wait_until(target - 5);
+          axi_write(CTRL, 32'h1, 4'h1, response, handshake);
+          if (handshake != target)
+            $display("[%0d] commit handshake in cycle %0d, planned for %0d", cycle, handshake, target);
+          $display("[%0d] commit %0d cycles before the start of line %0d", cycle, line_at[line] - handshake, line);
+          read_register(CTRL, data);
+          line += 2;
+        end
+        // AXI reset 0 to 11 cycles after the commit's data handshake
+        for (int r = 0; r < 12; r++) begin
+          wait_until(line_at[line - 1] + 20);
+          write_set(r % 2 == 0 ? other : high);
+          wait_until(line_at[line] - 60);
+          axi_write(CTRL, 32'h1, 4'h1, response, handshake);
+          wait_until(handshake + r);
+          axi_reset_low();
+          repeat (8) @(negedge clk);
+          axi_reset_high();
+          after_axi_reset();
+          $display("[%0d] AXI reset %0d cycles after a commit, before line %0d", cycle, r, line);
+          write_set(r % 2 == 0 ? high : low);
+          commit();
+          line += 2;
+        end
+        // a threshold write 6 to 24 cycles after the commit's data handshake
+        for (int w = 6; w < 26; w += 2) begin
+          wait_until(line_at[line - 1] + 20);
+          write_set(w % 4 == 0 ? low : other);
+          wait_until(line_at[line] - 60);
+          axi_write(CTRL, 32'h1, 4'h1, response, handshake);
+          wait_until(handshake + w - 5);
+          write_register(THRESHOLD, 32'd40);
+          $display("[%0d] threshold written %0d cycles after a commit, before line %0d", cycle, w, line);
+          wait_until(line_at[line] + 20);
+          write_register(THRESHOLD, w % 4 == 0 ? 32'd20 : 32'd26);
+          commit();
+          line += 2;
+        end
+      end
+    join
+    finish_records();
+    check_quiet();
+  endtask
+
+  // A second commit while the first is in flight waits for it, and commits
+  // that wait together merge.
+  task automatic test_commit_inflight();
+    c2c_image    pattern;
+    recipe_set_t first, second, third, fourth;
+    int          line_at [$];
+    logic [31:0] data;
+    pattern = new(seed + 40, 8.25, 0.75, -3.0, 3.25, 55.0, 1);
+    first   = lattice_set(8.25, 0.75, -3.0, 3.25, 20, 5, 1);
+    second  = lattice_set(8.25, 0.75 + 1.0 / 32.0, -3.0, 3.25, 30, -5, 0);
+    third   = lattice_set(8.25 - 1.0 / 32.0, 0.75, -3.0 + 1.0 / 32.0, 3.25, 24, 0, -2);
+    fourth  = with_threshold(first, 28);
+    start_run();
+    write_set(first);
+    commit();
+    schedule_lines(line_at, cycle + 100, 24);
+    fork
+      for (int n = 0; n < line_at.size(); n++) begin
+        lattice_image(pattern, n, 6);
+        graded_defects(3, 20, 32);
+        send_line_at(line_at[n], n == 0);
+      end
+      begin
+        // line 10 carries the second recipe; the third, committed twice while
+        // the second is in flight, waits and goes to line 11 as one commit
+        wait_until(line_at[9] + 20);
+        write_set(second);
+        commit();
+        wait_until(cycle + 30);
+        write_set(third);
+        commit();
+        read_register(CTRL, data);
+        write_register(THRESHOLD, 32'd22);
+        commit();
+        read_register(CTRL, data);
+        if (cycle >= line_at[10] - 20) fail("bench: the waiting commits came too late for line 10");
+        wait_until(line_at[11] + SWITCH_SLACK + 10);
+        read_register(CTRL, data);
+        // commits 0 to 14 cycles after a switching line start wait for it
+        for (int point = 0; point < 6; point++) begin
+          int         switching;
+          logic [1:0] response;
+          int         handshake;
+          switching = 12 + 2 * point;
+          wait_until(line_at[switching - 1] + 20);
+          write_set(point % 2 == 0 ? fourth : second);
+          commit();
+          wait_until(line_at[switching - 1] + 200);
+          write_set(point % 2 == 0 ? third : first);
+          wait_until(line_at[switching] + 3 * point - 5);
+          axi_write(CTRL, 32'h1, 4'h1, response, handshake);
+          $display("[%0d] commit %0d cycles after the start of line %0d, which switches", cycle,
+                   handshake - line_at[switching], switching);
+          read_register(CTRL, data);
+        end
+      end
+    join
+    finish_records();
+    check_quiet();
+  endtask
+
+  // Each reset alone and both together in mid-traffic, at their minimum
+  // lengths, and an access in the first cycle after each.
+  task automatic test_resets();
+    c2c_image    pattern;
+    recipe_set_t recipe;
+    int          line_at [$];
+    logic [31:0] data;
+    pattern = new(seed + 50, 7.5, 1.75, -2.25, 2.75, 55.0, 1);
+    recipe  = lattice_set(7.5, 1.75, -2.25, 2.75, 22, -15, 1);
+    start_run();
+    write_set(recipe);
+    commit();
+    idle_taps(100);
+
+    // core reset alone in line 10, four cycles; the rest of the line
+    // continues at the pins with no line start and is ignored
+    for (int n = 0; n < 10; n++) begin
+      lattice_image(pattern, n, 10, 1);
+      send_line(n == 0, n == 4 ? 505 : MIN_LINE_PERIOD);
+    end
+    expect_register(DISCARDS, 1, "DISCARDS before the core reset");
+    lattice_image(pattern, 10, 10, 1);
+    fork
+      send_line(0);
+      begin
+        repeat (200) @(negedge clk);
+        core_reset_low();
+        repeat (3) @(negedge clk);
+        core_reset_high();
+      end
+    join
+    check_quiet();
+    expect_register(DISCARDS, 0, "DISCARDS after the core reset");
+    // the strips hold the reset recipe until a commit: line 9 gives nothing
+    for (int n = 0; n < 12; n++) begin
+      lattice_image(pattern, 20 + n, 10, 1);
+      if (n == 9) fork commit(); join_none
+      send_line(n == 0);
+    end
+
+    // AXI reset alone, four AXI cycles, in mid-line: records go on
+    lattice_image(pattern, 40, 10, 1);
+    fork
+      send_line(0);
+      begin
+        repeat (150) @(negedge clk);
+        axi_reset_low();
+        repeat (7) @(negedge clk);
+        axi_reset_high();
+        after_axi_reset();
+        write_register(THRESHOLD, 32'd77);
+        read_register(THRESHOLD, data);
+        check_quiet();
+      end
+    join
+    for (int n = 0; n < 3; n++) begin
+      lattice_image(pattern, 41 + n, 10, 1);
+      send_line(0);
+    end
+    finish_records();
+
+    // both resets together; a commit written while the core is in reset is
+    // carried after it
+    fork
+      begin
+        core_reset_low();
+        repeat (3) @(negedge clk);
+        core_reset_high();
+      end
+      begin
+        axi_reset_low();
+        repeat (7) @(negedge clk);
+        axi_reset_high();
+        after_axi_reset();
+        read_register(RECIPE, data);
+      end
+    join
+    check_quiet();
+    write_set(recipe);
+    core_reset_low();
+    commit();
+    repeat (10) @(negedge clk);
+    core_reset_high();
+    idle_taps(30);
+    for (int n = 0; n < 10; n++) begin
+      lattice_image(pattern, 60 + n, 10, 1);
+      send_line(n == 0);
+    end
+    finish_records();
+
+    // an AXI reset at each cycle of a transfer, then a transfer at once
+    for (int offset = 0; offset < 10; offset++) begin
+      logic [1:0] response;
+      int         handshake;
+      fork
+        if (offset % 2 == 0) axi_read(RECIPE + 12'h4, data, response, handshake);
+        else axi_write(RECIPE + 12'h8, 32'hA5A5_0000 | offset, 4'hF, response, handshake);
+        begin
+          repeat (offset + 1) @(negedge clk);
+          axi_reset_low();
+        end
+      join
+      repeat (8) @(negedge clk);
+      axi_reset_high();
+      after_axi_reset();
+      write_register(RECIPE + 12'h8, 32'h5A5A_0000 | offset);
+      read_register(RECIPE + 12'h8, data);
+      read_register(RECIPE + 12'h4, data);
+    end
+    // a core reset at each cycle of a read of a core register
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        read_register(offset % 2 == 0 ? DISCARDS : QUEUE, data);
+        begin
+          repeat (offset + 1) @(negedge clk);
+          core_reset_low();
+          repeat (3) @(negedge clk);
+          core_reset_high();
+        end
+      join
+    end
+    idle_taps(20);
+    check_quiet();
+  endtask
+
+  // Every other pixel a defect: one run ends a cycle in every strip.
+  function automatic void alternating_image(int line);
+    for (int column = 0; column < LINE_PIXELS; column++)
+      image[column] = ((column + line) % 2 != 0) ? 8'd120 : ((column / 2) % 2 == 0) ? 8'd200 : 8'd40;
+  endfunction
+
+  // Every eighth pixel a defect, shifted by four on every other line: one run
+  // ends every fourth cycle in each strip, which the merge keeps up with.
+  function automatic void sparse_image(int line);
+    for (int column = 0; column < LINE_PIXELS; column++)
+      image[column] = ((column + 4 * line) % 8 == 0) ? 8'd200 : 8'd120;
+  endfunction
+
+  task automatic stalled_phase(int first, bit sparse);
+    logic [31:0] data;
+    int          dropped;
+    ready_percent = 0;
+    for (int n = first; n < first + 11; n++) begin
+      if (sparse) sparse_image(n);
+      else alternating_image(n);
+      send_line(n == first);
+    end
+    idle_taps(100);
+    expect_register(QUEUE, QUEUE_DEPTH, "QUEUE with the stream stalled");
+    dropped = expected_total - STORED_RECORDS;
+    expect_register(DROPS, dropped, "DROPS with the stream stalled");
+    read_register(STATUS, data);
+    if (data[5] !== 1'b1) fail("STATUS.DROP clear after drops");
+    ready_percent = 100;
+    drain();
+    if (received_total != STORED_RECORDS)
+      fail($sformatf("%0d records came out of a stalled stream, expected %0d", received_total, STORED_RECORDS));
+    void'(check_records(sparse ? PREFIX : SUBSET));
+    $display("stalled, %s: %0d records expected, %0d stored, %0d dropped", sparse ? "sparse" : "alternating",
+             expected_total, received_total, dropped);
+    clear_scoreboard();
+    write_register(DROPS, 32'd0, 4'h0);
+    write_register(STATUS, 32'h20);
+    read_register(STATUS, data);
+    if (data[5] !== 1'b0) fail("STATUS.DROP still set after its clearing write");
+  endtask
+
+  task automatic test_burst();
+    recipe_set_t recipe;
+    recipe = lattice_set(2.0, 0.0, 0.0, 1.0, 30);
+    start_run();
+    write_set(recipe);
+    commit();
+    idle_taps(100);
+    // The stream stalled throughout: the queue and the FIFOs fill and the rest
+    // drops. Sparse runs leave each strip the first of its records; with one
+    // run ending a cycle in every strip the FIFOs overflow from the start.
+    stalled_phase(0, 1);
+    stalled_phase(11, 0);
+    // the stream flowing: two runs end a cycle against one transfer a cycle
+    for (int n = 22; n < 24; n++) begin
+      alternating_image(n);
+      send_line(0);
+    end
+    drain();
+    void'(check_records(SUBSET));
+    expect_register(DROPS, expected_total - received_total, "DROPS with the stream flowing");
+    $display("flowing: %0d records expected, %0d received", expected_total, received_total);
+    check_quiet();
+  endtask
+
+  task automatic test_backpressure();
+    c2c_image    pattern;
+    recipe_set_t recipe;
+    bit          traffic;
+    pattern = new(seed + 60, 9.0, 1.0, 2.5, -3.5, 55.0, 2);
+    recipe  = lattice_set(9.0, 1.0, 2.5, -3.5, 22, 7, 0);
+    start_run();
+    skew_percent   = 40;
+    bready_percent = 40;
+    rready_percent = 40;
+    write_set(recipe);
+    commit();
+    ready_percent = 35;
+    traffic = 1;
+    fork
+      begin
+        for (int n = 0; n < 18; n++) begin
+          lattice_image(pattern, n, 50, 1);
+          send_line(n == 0);
+        end
+        traffic = 0;
+      end
+      // recipe writes that are never committed, and reads of every register
+      while (traffic) begin
+        write_register(RECIPE + 12'(4 * random.range(0, 15)), random.next(), 4'(random.range(1, 15)));
+      end
+      while (traffic) begin
+        logic [31:0] data;
+        logic [11:0] addresses [8];
+        addresses = '{CTRL, STATUS, THRESHOLD, DROPS, DISCARDS, QUEUE, 12'h01C, RECIPE};
+        read_register(addresses[random.range(0, 7)] + (random.chance(50) ? 12'(4 * random.range(0, 15)) : 12'd0),
+                      data);
+      end
+    join
+    finish_records();
+    check_quiet();
+    expect_register(DROPS, 0, "DROPS under back-pressure");
+  endtask
+
+  // Strip 1 holds the mirror image of strip 0 and the negated vectors, at
+  // offsets that round on a tie.
+  task automatic test_mirror();
+    c2c_image    pattern;
+    recipe_set_t recipe;
+    record_t     west [$], east [$];
+    pattern = new(seed + 70, 7.0, 1.0, -2.5, 3.0, 55.0, 2);
+    recipe  = lattice_set(7.0 + 1.0 / 64.0, 1.0 + 1.0 / 64.0, -2.5 - 1.0 / 64.0, 3.0 - 1.0 / 64.0, 24);
+    for (int i = 0; i < 4; i++)
+      recipe.strip[1].component[i] = component_word(-int'($signed(recipe.strip[0].component[i][15:0])),
+                                                    -int'($signed(recipe.strip[0].component[i][31:16])));
+    start_run();
+    write_set(recipe);
+    commit();
+    idle_taps(100);
+    for (int n = 0; n < 14; n++) begin
+      lattice_image(pattern, n, 14, 0);
+      for (int column = 0; column < 1000; column++) image[1999 - column] = image[column];
+      for (int column = 2000; column < 2012; column++) image[column] = 0;
+      send_line(n == 0);
+    end
+    finish_records();
+    // strip 1's records mirror strip 0's, away from strip 0's edge columns
+    foreach (received[0][i]) if (received[0][i].record.column >= OVERLAP) west.push_back(received[0][i].record);
+    foreach (received[1][i]) if (received[1][i].record.column + received[1][i].record.length <= 1999 - OVERLAP)
+      east.push_back(received[1][i].record);
+    if (west.size() != east.size()) fail($sformatf("mirror: %0d records in strip 0, %0d in strip 1", west.size(),
+                                                   east.size()));
+    else foreach (west[i]) begin
+      if (east[i].column != 1999 - (west[i].column + west[i].length) || east[i].length != west[i].length ||
+          east[i].peak != west[i].peak || east[i].line != west[i].line)
+        fail($sformatf("mirror: %s against %s", record_text(west[i]), record_text(east[i])));
+    end
+    $display("mirror: %0d record pairs compared", west.size());
+    check_quiet();
+  endtask
+
+  // Early line starts: discarded and counted, their scan start and a pending
+  // commit pass to the next accepted line.
+  task automatic test_early_line();
+    c2c_image    pattern;
+    recipe_set_t first, second;
+    int          start;
+    logic [31:0] data;
+    pattern = new(seed + 80, 6.25, 2.0, 4.5, -1.5, 55.0, 2);
+    first   = lattice_set(6.25, 2.0, 4.5, -1.5, 20, 3, 1);
+    second  = with_threshold(first, 32);
+    start_run();
+    write_set(first);
+    commit();
+    idle_taps(100);
+    for (int n = 0; n < 10; n++) begin
+      lattice_image(pattern, n, 10, 1);
+      send_line(n == 0, n == 9 ? 505 : MIN_LINE_PERIOD);
+    end
+    // discarded with a scan start, 505 after the last; the next one starts the scan
+    lattice_image(pattern, 10, 10, 1);
+    send_line(1, 505);
+    for (int n = 11; n < 21; n++) begin
+      lattice_image(pattern, n, 10, 1);
+      if (n == 19) fork begin write_set(second); commit(); end join_none
+      send_line(0, n == 20 ? 519 : MIN_LINE_PERIOD);
+    end
+    // 519 after the last: discarded with the commit it would have carried
+    lattice_image(pattern, 21, 10, 1);
+    send_line(0, 500);
+    // back to back at the pins, 500 after a discarded one and 1019 after
+    // the last accepted: accepted, then 500 after it: discarded
+    lattice_image(pattern, 22, 10, 1);
+    send_line(0, 500);
+    lattice_image(pattern, 23, 10, 1);
+    send_line(0, 520);
+    for (int n = 24; n < 30; n++) begin
+      lattice_image(pattern, n, 10, 1);
+      send_line(0);
+    end
+    finish_records();
+    check_quiet();
+    write_register(STATUS, 32'h10, 4'h1);
+    write_register(DISCARDS, 32'h0, 4'h2);
+    check_quiet();
+  endtask
+
+  // Two runs end in the last flag pair of a line; whole-line runs.
+  task automatic test_eol_runs();
+    c2c_image    pattern;
+    recipe_set_t lattice, checkerboard;
+    pattern = new(seed + 90, 7.75, 1.25, -3.25, 2.5, 50.0, 1);
+    lattice = lattice_set(7.75, 1.25, -3.25, 2.5, 25);
+    checkerboard = lattice_set(1.0, 0.0, 0.0, 1.0, 30);
+    start_run();
+    write_set(lattice);
+    commit();
+    idle_taps(100);
+    for (int n = 0; n < 20; n++) begin
+      if (n < 10) begin
+        lattice_image(pattern, n, 4, 0);
+        for (int k = 0; k < STRIPS; k++) begin
+          image[own_column(k, 997)] = 8'd255;
+          image[own_column(k, 999)] = 8'd0;
+          image[own_column(k, 0)]   = 8'd255;
+          if (n % 2 == 0) image[own_column(k, 998)] = 8'd255;
+        end
+      end else begin
+        for (int column = 0; column < LINE_PIXELS; column++) image[column] = ((column + n) % 2 == 0) ? 8'd200 : 8'd40;
+      end
+      if (n == 9) fork begin write_set(checkerboard); commit(); end join_none
+      send_line(n == 0 || n == 10);
+    end
+    finish_records();
+    check_quiet();
+  endtask
+
+  function automatic recipe_set_t random_set();
+    recipe_set_t set;
+    int          threshold;
+    case (random.range(0, 5))
+      0:       threshold = 0;
+      1:       threshold = 255;
+      2:       threshold = 254;
+      default: threshold = random.range(1, 60);
+    endcase
+    for (int k = 0; k < STRIPS; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        int limit, start, increment;
+        limit     = (i % 2 == 0) ? 12 * 1024 : 4 * 1024;
+        start     = random.chance(15) ? random.range(-32768, 32767) : random.range(-limit, limit);
+        increment = random.chance(15) ? random.range(-32768, 32767) : random.range(-400, 400);
+        set.strip[k].component[i] = component_word(start, increment);
+      end
+      set.strip[k].threshold = 8'(threshold);
+    end
+    return set;
+  endfunction
+
+  task automatic test_random();
+    c2c_image    pattern;
+    bit          traffic;
+    logic [31:0] data;
+    pattern = new(seed + 100, random.range(40, 110) / 10.0, random.range(5, 30) / 10.0,
+                  -random.range(20, 90) / 10.0, random.range(5, 30) / 10.0, 60.0, 3);
+    start_run();
+    skew_percent   = 30;
+    bready_percent = 70;
+    rready_percent = 70;
+    write_set(random_set());
+    commit();
+    idle_taps(100);
+    traffic = 1;
+    fork
+      begin
+        for (int n = 0; n < 40; n++) begin
+          int period;
+          case (random.range(0, 3))
+            0:       noise_image(random.range(0, 100), random.range(150, 255));
+            default: lattice_image(pattern, n, random.range(0, 30), random.chance(50));
+          endcase
+          ready_percent = random.range(30, 100);
+          period = random.chance(6) ? random.range(500, 519) : random.range(520, 560);
+          send_line(n == 0 || random.chance(4), period);
+        end
+        traffic = 0;
+      end
+      // new recipes just after a line start, so that the next one surely carries them
+      while (traffic) begin
+        int seen;
+        seen = lines_sent;
+        while (traffic && lines_sent == seen) @(negedge clk);
+        if (traffic && random.chance(35) && !inflight) begin
+          write_set(random_set());
+          commit();
+        end
+        if (traffic) read_register(12'(4 * random.range(0, 5)), data);
+      end
+    join
+    drain();
+    void'(check_records(SUBSET));
+    expect_register(DROPS, expected_total - received_total, "DROPS after random traffic");
+    check_quiet();
+  endtask
+
   function automatic void lattice_image_flat(int level);
     foreach (image[i]) image[i] = pixel_t'(level);
   endfunction
@@ -1199,10 +1809,19 @@ module pienzara_c2c_tb;
     random = new(seed);
     $display("pienzara_c2c_tb: test %s, seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload":  test_workload();
-      "scans":     test_scans();
-      "registers": test_registers();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "scans":           test_scans();
+      "registers":       test_registers();
+      "commit_sweep":    test_commit_sweep();
+      "commit_inflight": test_commit_inflight();
+      "resets":          test_resets();
+      "burst":           test_burst();
+      "backpressure":    test_backpressure();
+      "mirror":          test_mirror();
+      "early_line":      test_early_line();
+      "eol_runs":        test_eol_runs();
+      "random":          test_random();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d lines sent, %0d accepted, %0d inspected, %0d discarded, %0d records expected, %0d received",
              test_name, lines_sent, lines_accepted, lines_inspected, discards, expected_total, received_total);
