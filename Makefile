@@ -42,9 +42,11 @@ build/kit/%.lib: $(PLATFORM)/lib/%.lib
 include $(wildcard flow/*/level.mk)
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/netsim.mk
 -include ci.mk
 
-LIB := $(wildcard flow/lib/*.tcl) $(wildcard scripts/*.tcl)
+# Scripts of each stage; a change reruns that stage and those after it
+COMMON := flow/lib/common.tcl
 level_files = $(wildcard flow/$(1)/*.tcl) $(SDC_$(1))
 
 .PHONY: all FORCE check-bad-floorplan clean-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
@@ -71,19 +73,19 @@ build/%/synth/netlist.v: build/%/synth/sources.txt $$(RTL_$$*) $$(SDC_$$*) $$(ca
 	$(call synthesize,$*,build/$*/synth)
 
 # Layout stages, each from the database of the one before
-build/%/floorplan/floorplan.odb: build/%/synth/netlist.v $(LIB) $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
+build/%/floorplan/floorplan.odb: build/%/synth/netlist.v $(COMMON) flow/lib/floorplan.tcl flow/lib/pdn.tcl scripts/scan_insert.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
 	$(call layout,flow/lib/floorplan.tcl,$*,floorplan,build/$*/floorplan/floorplan.log)
 
-build/%/place/place.odb: build/%/floorplan/floorplan.odb $(LIB) $$(call level_files,$$*)
+build/%/place/place.odb: build/%/floorplan/floorplan.odb $(COMMON) flow/lib/place.tcl scripts/scan_insert.tcl $$(call level_files,$$*)
 	$(call layout,flow/lib/place.tcl,$*,place,build/$*/place/place.log)
 
-build/%/cts/cts.odb: build/%/place/place.odb $(LIB) $$(call level_files,$$*)
+build/%/cts/cts.odb: build/%/place/place.odb $(COMMON) flow/lib/cts.tcl $$(call level_files,$$*)
 	$(call layout,flow/lib/cts.tcl,$*,cts,build/$*/cts/cts.log)
 
-build/%/route/route.odb: build/%/cts/cts.odb $(LIB) $$(call level_files,$$*)
+build/%/route/route.odb: build/%/cts/cts.odb $(COMMON) flow/lib/route.tcl $$(call level_files,$$*)
 	$(call layout,flow/lib/route.tcl,$*,route,build/$*/route/route.log)
 
-build/%/finish/final.odb: build/%/route/route.odb $(LIB) $$(call level_files,$$*)
+build/%/finish/final.odb: build/%/route/route.odb $(COMMON) flow/lib/finish.tcl $$(call level_files,$$*)
 	$(call layout,flow/lib/finish.tcl,$*,finish,build/$*/finish/finish.log)
 
 build/%/finish/final.gds: build/%/finish/final.odb scripts/write_gds.py
@@ -98,18 +100,18 @@ build/%/finish/layout.png: build/%/finish/final.odb scripts/layout_picture.tcl
 	  openroad -exit scripts/layout_picture.tcl > build/$*/finish/picture.log 2>&1
 
 # Partition views
-build/%/abstract/block.lef: build/%/finish/final.odb $(LIB) $$(call level_files,$$*)
+build/%/abstract/block.lef: build/%/finish/final.odb $(COMMON) flow/lib/abstract.tcl $$(call level_files,$$*)
 	$(call layout,flow/lib/abstract.tcl,$*,abstract,build/$*/abstract/lef.log)
 
 # One session for each corner, since a view written with several corners
 # loaded takes the slow clock-to-output at every corner
-build/%/abstract/block_slow.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*) $$(call macro_libs,$$*,slow)
+build/%/abstract/block_slow.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,slow)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/slow.log,CORNER=slow)
 
-build/%/abstract/block_typ.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*) $$(call macro_libs,$$*,typ)
+build/%/abstract/block_typ.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,typ)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/typ.log,CORNER=typ)
 
-build/%/abstract/block_fast.lib: build/%/finish/final.odb $(LIB) $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
+build/%/abstract/block_fast.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/fast.log,CORNER=fast)
 
 # Floorplan and scan check of the placed layout

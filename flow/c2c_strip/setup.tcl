@@ -50,10 +50,12 @@ set clock_max_skew 0.3
 set clock_useful_skew 0.3
 
 # Repair margins
-# The slew margin keeps the SRAM inputs, whose limit is 0.595 ns at the
-# slow corner, clear of it once the wires are extracted.
+# Sign-off reads the slow corner with 11% more wire resistance and
+# capacitance than the flow's extraction, so slew and load keep 15% in
+# hand; the SRAM inputs (0.595 ns at the slow corner) need it too.
 set setup_margin 0.0
-set slew_margin 10
+set slew_margin 15
+set cap_margin 15
 set hold_margin 0.05
 
 # Share of each layer that global routing keeps free
@@ -74,3 +76,15 @@ set pin_sides {
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Port groups of the budget table
+set port_groups {
+    tap {tap_*}
+    lead {lead_* edge_lead}
+    trail {trail_*}
+    recipe {cfg_*}
+    reset {rst_n}
+    flags {flag_*}
+    status {stat_*}
+    scan {scan_in* scan_out*}
+}

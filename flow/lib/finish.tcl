@@ -20,3 +20,26 @@ puts "flow: saved $stage_dir/final.odb"
 extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
 report_stage finish
 check_antennas -report_file $stage_dir/antenna.rpt
+
+# Report the worst slack inside the level for each port group
+proc worst_slack_of {direction ports delay} {
+    if {![llength $ports]} { return "-" }
+    set paths [find_timing_paths -$direction $ports -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} { return "-" }
+    format %.3f [get_property [lindex $paths 0] slack]
+}
+
+set out [open $stage_dir/ports.txt w]
+puts $out [format "%-8s %10s %10s %10s %10s" group in_setup in_hold out_setup out_hold]
+foreach {group patterns} $port_groups {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
+    puts $out [format "%-8s %10s %10s %10s %10s" $group \
+        [worst_slack_of from $inputs max] [worst_slack_of from $inputs min] \
+        [worst_slack_of to $outputs max] [worst_slack_of to $outputs min]]
+}
+close $out
+puts "flow: wrote $stage_dir/ports.txt"

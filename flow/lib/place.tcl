@@ -20,7 +20,7 @@ run_hook place
 
 # Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

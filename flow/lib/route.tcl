@@ -11,8 +11,10 @@ foreach {layer share} $route_layer_adjustment {
 }
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
 
-# Repair timing on the global routes, then route again around the changes
+# Repair limits and timing on the global routes, then route again around
+# the changes
 estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -32,7 +34,7 @@ puts "flow: [detailed_route_num_drvs] router violations"
 
 # Repair timing on extracted wires, routing each change
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(KIT_RCX)] -design_args [list -slew_margin $slew_margin]
+    -extract_args [list -ext_model_file $::env(KIT_RCX)] -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 puts "flow: [detailed_route_num_drvs] router violations after repair"
 
 check_antennas -report_file $stage_dir/antenna.rpt
