@@ -43,6 +43,7 @@ include $(wildcard flow/*/level.mk)
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/netsim.mk
+-include signoff.mk
 -include ci.mk
 
 # Scripts of each stage; a change reruns that stage and those after it

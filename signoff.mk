@@ -1,0 +1,34 @@
+# Sign-off of every level
+
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-build signoff-c2c_strip signoff-pienzara_c2c signoff-own signoff-bad
+
+# Run every part, and fail at the end if any part failed
+signoff:
+	$(MAKE) -k signoff-build signoff-c2c_strip signoff-pienzara_c2c signoff-own signoff-bad
+	@echo "signoff: every level and every own check passed"
+
+# Build both levels to GDS, the top on the finished partition's views
+signoff-build:
+	$(MAKE) finish-c2c_strip abstract-c2c_strip
+	$(MAKE) finish-pienzara_c2c VIEWS_c2c_strip=build/c2c_strip/abstract
+
+# Run the sign-off command at each level, the partition first
+signoff-c2c_strip: signoff-build
+	signoff run signoff/c2c_strip.toml -j $(SIGNOFF_JOBS)
+
+signoff-pienzara_c2c: signoff-build signoff-c2c_strip
+	signoff run signoff/pienzara_c2c.toml -j $(SIGNOFF_JOBS)
+
+# Run the project's own checks on the finished layouts
+signoff-own: signoff-build
+	$(MAKE) -k flat budgets tm2-spacing scan-sim reset-x-sim netlist-latency \
+	  check-c2c_strip check-pienzara_c2c equiv-c2c_strip equiv-pienzara_c2c
+
+# See each own check fail on its bad case
+signoff-bad:
+	$(MAKE) -k check-bad-floorplan check-bad-flat check-bad-budgets check-bad-tm2-spacing netsim-bad
+	@echo "signoff: the flow gate must fail on its bad case"
+	! tclsh scripts/flow_gate.tcl c2c_strip route tests/cases/flow_gate tests/cases/flow_gate/pending
