@@ -51,12 +51,14 @@ set clock_useful_skew 0.3
 
 # Repair margins
 # Sign-off reads the slow corner with 11% more wire resistance and
-# capacitance than the flow's extraction, so slew and load keep 15% in
-# hand; the SRAM inputs (0.595 ns at the slow corner) need it too.
-set setup_margin 0.0
+# capacitance than the flow's extraction. Setup keeps 0.4 ns in hand, since
+# the offset-to-tap-select paths read up to 0.38 ns slower there, and slew
+# and load keep 15%, which the SRAM inputs (0.595 ns at the slow corner)
+# need too. Hold keeps 0.1 ns, which the SRAMs' data inputs need.
+set setup_margin 0.4
 set slew_margin 15
 set cap_margin 15
-set hold_margin 0.05
+set hold_margin 0.1
 
 # Share of each layer that global routing keeps free
 set route_layer_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
