@@ -1,0 +1,223 @@
+c2c_strip floorplan
+===================
+
+The strip partition holds four line SRAMs and about 31,000 logic cells, and
+is placed four times in ``pienzara_c2c``, twice as drawn (R0) and twice
+mirrored in x (MY). This guide derives its outline, bands, macro places,
+pins and power grid, and tells you how to rebuild and check them. The
+layout follows the physical plan of the Pienzara-C2C specification (section
+"Physical plan").
+
+.. image:: ../runs/c2c_strip_layout.png
+   :alt: the strip after routing, SRAMs on the east side, grid straps on TopMetal1
+
+Building it
+-----------
+
+Each stage reads the database of the one before and writes its own, with a
+DEF beside it, under ``build/c2c_strip/<stage>/``::
+
+    make synth-c2c_strip       # netlist
+    make floorplan-c2c_strip   # outline, SRAMs, pins, scan flops, power grid
+    make place-c2c_strip       # placement, scan chains, repair
+    make check-c2c_strip       # floorplan and scan check of the placement
+    make cts-c2c_strip route-c2c_strip finish-c2c_strip abstract-c2c_strip
+
+Make reruns only the stages whose inputs changed. The sizes below live in
+``flow/c2c_strip/setup.tcl`` and the placement of macros, pins and capture
+flops in ``flow/c2c_strip/floorplan.tcl``; the flow library in
+``flow/lib/`` holds nothing that belongs to one level.
+
+Outline
+-------
+
+Partition utilization is the standard-cell area after placement (scan flops,
+port buffers and repair included) over the core area outside the SRAMs and
+their halos. The outline is sized for 62%, and the floorplan check accepts
+62% within 3 points.
+
+The trial synthesis of the committed RTL gave 33,816 cells (31,345 logic
+cells without buffers, 4,224 registers) and 487,510 um2 of cells beside the
+SRAMs. Scan flops (63.5 um2 against 49.0 um2 for a plain flop), port
+buffers and placement repair bring this to 571,930 um2 after placement.
+At 62% that needs 922,000 um2 outside the keep-outs. The two SRAM pairs
+with their halos take 417,300 um2 of core, so the core must hold about
+1,340,000 um2.
+
+The outline's width must be a multiple of 9.12 um, so that the cell sites
+(0.48 um), the vertical tracks (0.48 um) and the TopMetal1 tracks (2.28 um)
+all map onto themselves in a mirrored copy. The height is a whole number of
+rows (3.78 um). The die of the top is planned at 3.5:1 with the four strips
+in a row, 30 um channels and bands of 45 um and 170 um, which ties the
+strip's width to its height. Together these give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 1,203.84 x 1,156.68 um (1.39 mm2)
+   * - core margin
+     - 10.08 um east and west, 11.34 um north and south
+   * - core
+     - 1,183.68 x 1,134.00 um, 300 rows
+   * - keep-outs (SRAMs and halos)
+     - 417,300 um2
+   * - area for cells
+     - 924,981 um2
+   * - utilization after placement
+     - 61.8%
+
+When the RTL changes by more than a few percent of cell area, rerun
+``make check-c2c_strip``. If the utilization leaves the window, scale the
+outline with the same rules and record the new trial in ``runs/``.
+
+Bands and SRAMs
+---------------
+
+From north to south the core holds a logic band, SRAM 0 (MX, pins up),
+SRAM 1 (R0, pins down), the center band, SRAM 2 (MX, pins up), SRAM 3 (R0,
+pins down) and a logic band. Each pair stands back to back, so that every
+SRAM faces a band with its pin edge. The SRAMs stand flush with the east
+side of the core. The column west of them is 398.88 um wide and carries the
+traffic between the bands, since the SRAMs block Metal1 to Metal4.
+
+The rows left over by the two pairs are shared 22%, 56% and 22% between the
+north, center and south bands: 38, 96 and 38 rows. The center band holds
+the window and the datapath, and the outer bands hold the port registers
+and the capture flops of SRAMs 0 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - instance
+     - lower left (um)
+     - orientation
+   * - 0
+     - ``u_line_store.u_sram0.u_macro``
+     - 408.96, 880.74
+     - MX
+   * - 1
+     - ``u_line_store.u_sram1.u_macro``
+     - 408.96, 759.78
+     - R0
+   * - 2
+     - ``u_line_store.u_sram2.u_macro``
+     - 408.96, 275.94
+     - MX
+   * - 3
+     - ``u_line_store.u_sram3.u_macro``
+     - 408.96, 154.98
+     - R0
+
+The script finds the SRAMs as the instances of
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` sorted by name, and stops if there are
+not four. Each SRAM starts on a row boundary, which leaves 2.18 um between
+the two of a pair. Rows are cut 10.08 um to the sides of every SRAM and
+11.34 um (three rows) above and below it.
+
+An SRAM gives its read data 5.2 ns after its clock at the slow corner,
+which leaves no time for a wire. The two capture flops of each read-data
+bit are therefore fixed in the four rows in front of the pin edge, centred
+on their pin, even and odd bits in alternate rows since a scan flop
+(16.8 um) is wider than the pin pitch (12.3 um). That places 512 flops by
+hand; the placer moves none of them.
+
+Pins
+----
+
+Pins sit on Metal2 on the north and south edges and on Metal3 on the west
+and east edges, centred on a track, so that a copy mirrored in x keeps them
+on the top's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge (R0)
+     - place
+   * - ``tap_*``
+     - north
+     - from x = 40 um at a 2.88 um pitch, above the column
+   * - ``clk``
+     - north
+     - x = 388.80 um, at the column's east side
+   * - ``lead_*``, ``edge_lead``
+     - west
+     - centred on the center band at a 2.52 um pitch
+   * - ``trail_*``
+     - east
+     - centred on the center band at a 2.52 um pitch
+   * - ``rst_n``, ``cfg_*``, ``flag_*``, ``stat_*``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - from x = 40 um at a 2.88 um pitch, below the column
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails along the
+rows, TopMetal1 straps for the core and Metal5 straps over the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - joins
+   * - Metal1
+     - 0.44 um rails along every row
+     - cells; stacked vias up to TopMetal1
+   * - Metal5 (over each SRAM)
+     - 2.0 um straps at a 19.32 um pitch, VDD and VSS in turn
+     - the SRAMs' Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and
+       TopMetal1
+   * - TopMetal1
+     - 2.2 um straps at a 72.96 um pitch, VDD and VSS 36.48 um apart
+     - the partition's supply pins
+
+The TopMetal1 straps are spaced evenly about the middle of the outline (the
+first VDD strap is centred at x = 18.24 um), so that in a mirrored copy every
+strap falls on a strap of the same net. The top joins the straps from
+TopMetal2 with vias alone.
+
+Scan chains
+-----------
+
+Every flop becomes its scan twin (``sg13g2_sdfrbpq_1`` for
+``sg13g2_dfrbpq_1`` and so on) right after the floorplan and before the
+power grid, keeping its name, nets and place, and its scan enable joins
+``scan_en``. After a first placement for wire length, the flops are ordered
+along a serpentine in 40 um bands of rows, grouped by clock domain, and cut
+into chains that differ by one flop at most. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``; the tie cell that the RTL puts on
+``scan_out`` is removed. A chain that changes clock domain gets a lockup
+latch (``sg13g2_dllrq_1``, reset tied high) on the launching clock, and no
+chain may end on a synchronizer's first stage; the strip has one domain
+and no synchronizer, so neither occurs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - lengths
+   * - 8
+     - 4,224
+     - 528 each
+
+Placement repair builds a buffer tree on ``scan_en``, since the flow leaves
+it free of case analysis.
+
+The check
+---------
+
+``make check-c2c_strip`` reads the placed DEF and holds it to the targets
+above: utilization, keep-outs, macro order and orientation, pin edges,
+layers, the mirror rule for pins and straps, and the scan chains (8 chains
+that differ by one flop at most, every scan flop chained, no flop left
+without scan). ``make check-bad-floorplan`` runs the same script on a small
+broken floorplan in ``tests/cases/`` and passes only when the check fails
+there.

@@ -1,0 +1,132 @@
+Run table
+=========
+
+Layout runs of the levels, newest last. WNS, TNS and hold are the flow's
+own figures at the stage reached, on extracted wires from the route stage
+on, at the slow corner for setup and the worse corner for hold, with 5%
+derates and the clocks' uncertainty. "Sign-off" gives the sign-off
+command's slack (setup / hold) where it was run with ``--only
+slack,electrical,clocks``. Overflow counts global-routing edges without a
+free track; every run also had edges over the adjusted capacity, all with
+free tracks. Area is standard-cell area without fill. The records named in
+the last column tell what each run decided.
+
+c2c_strip
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL, outline (um)
+     - stage
+     - WNS at placement (ns)
+     - WNS / TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2), utilization
+     - sign-off
+     - record
+   * - 1
+     - in progress, 1,212.96 x 1,171.80
+     - clock tree
+     - -0.012
+     - 0.000 / 0.000
+     - 0.051
+     - -
+     - -
+     - 689,864, 70.3%
+     - -
+     - ``c2c_strip_outline``
+   * - 2
+     - in progress, 1,267.68 x 1,224.72
+     - route
+     - -0.712 without setup repair, 0.000 with it
+     - -0.599 / -3.130
+     - -0.453
+     - 0
+     - 0
+     - 607,403, 53.6%
+     - -
+     - ``c2c_strip_sram_read_path``
+   * - 3
+     - in progress, 1,267.68 x 1,224.72, capture flops fixed
+     - finish
+     - 0.000
+     - 0.000 / 0.000
+     - 0.075
+     - 0
+     - 0
+     - 585,846
+     - -
+     - ``c2c_strip_sram_read_path``
+   * - 4
+     - ``84ff42e``, 1,203.84 x 1,156.68
+     - finish
+     - 0.000
+     - 0.000 / 0.000
+     - 0.082
+     - 0
+     - 0
+     - 582,954, 61.8%
+     - 0.151 / 0.019; clock slew and SRAM input slew fail
+     - ``c2c_strip_signoff_margins``
+   * - 5
+     - as 4, leaf span 60 um, slew margin 10%
+     - finish
+     - 0.000
+     - 0.000 / 0.000
+     - 0.087
+     - 0
+     - 0
+     - 587,996
+     - 0.231 / 0.045; 6 slew and 2 load misses at max RC
+     - ``c2c_strip_signoff_margins``
+   * - 6
+     - as 5, slew and load margins 15%
+     - finish
+     - 0.000
+     - 0.000 / 0.000
+     - 0.063
+     - 0
+     - 0
+     - 589,680
+     - 0.238 / 0.013; one load 0.03% over
+     - ``c2c_strip_signoff_margins``
+   * - 7
+     - as 6, limits repaired on global routes
+     - finish
+     - 0.000
+     - 0.000 / 0.000
+     - 0.056
+     - 0
+     - 0
+     - 591,580
+     - -0.0001 / 0.023
+     - ``c2c_strip_signoff_margins``
+   * - 8
+     - as 7, setup margin 0.2 ns
+     - finish
+     - 0.000
+     - 0.000 / 0.000
+     - 0.079
+     - 0
+     - 0
+     - 591,982
+     - -0.137 / -0.008
+     - ``c2c_strip_signoff_margins``
+   * - 9
+     - as 7, setup margin 0.4 ns, hold margin 0.1 ns
+     - finish
+     - 0.000 (worst +0.575)
+     - 0.000 / 0.000 (worst +0.435)
+     - 0.101
+     - 0
+     - 0
+     - 592,173 (570,003 at placement), 61.6%
+     - 0.069 / 0.058; slack, electrical and clocks pass
+     - ``c2c_strip_signoff_margins``
+
+The layout picture ``c2c_strip_layout.png`` shows run 9; it is made by
+``make build/c2c_strip/finish/layout.png``.
