@@ -50,7 +50,7 @@ include tools/tools.mk
 COMMON := flow/lib/common.tcl
 level_files = $(wildcard flow/$(1)/*.tcl) $(SDC_$(1))
 
-.PHONY: all FORCE check-bad-floorplan clean-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
+.PHONY: all FORCE check-bad-floorplan clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -94,6 +94,11 @@ build/%/finish/final.gds: build/%/finish/final.odb scripts/write_gds.py
 	  -rd lyt=$(KIT_LYT) -rd top=$(TOP_$*) -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call macro_lefs,$*)" \
 	  -rd cells="$(KIT_GDS) $(call macro_gds,$*)" > build/$*/finish/gds.log 2>&1 || { tail build/$*/finish/gds.log; exit 1; }
 	grep "^gds:" build/$*/finish/gds.log
+
+# ECO round on the finished layout, from the level's eco_edit
+eco-%: build/%/finish/final.odb $(COMMON) flow/lib/eco.tcl
+	$(call layout,flow/lib/eco.tcl,$*,eco,build/$*/eco/eco.log)
+	grep "^eco:\|^flow: step" build/$*/eco/eco.log
 
 # Layout picture
 build/%/finish/layout.png: build/%/finish/final.odb scripts/layout_picture.tcl
