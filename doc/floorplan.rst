@@ -23,7 +23,9 @@ DEF beside it, under ``build/c2c_strip/<stage>/``::
     make check-c2c_strip       # floorplan and scan check of the placement
     make cts-c2c_strip route-c2c_strip finish-c2c_strip abstract-c2c_strip
 
-Make reruns only the stages whose inputs changed. The sizes below live in
+``make eco-c2c_strip`` runs an ECO round on the finished layout when
+``flow/c2c_strip/eco.tcl`` defines the edit (``eco_edit``). Make reruns
+only the stages whose inputs changed. The sizes below live in
 ``flow/c2c_strip/setup.tcl`` and the placement of macros, pins and capture
 flops in ``flow/c2c_strip/floorplan.tcl``; the flow library in
 ``flow/lib/`` holds nothing that belongs to one level.
