@@ -1,8 +1,6 @@
 # Floorplan and scan check
 
-# Reads a placed layout as DEF (the variable DEF, else the level's placed
-# DEF) and holds it and the level's settings to the floorplan and scan
-# targets. Any failed item makes the run fail.
+# Read the placed layout and the level's settings
 set level $::env(LEVEL)
 set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/$level/place/place.def"}]
 source flow/$level/setup.tcl
