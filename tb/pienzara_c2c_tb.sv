@@ -217,6 +217,7 @@ module pienzara_c2c_tb;
   int  inflight_ids [$];
   bit  inflight_open = 0;     // the copy may still take later writes
   bit  inflight_in_reset = 0; // written while the core domain was in reset
+  bit  inflight_may_drop = 0; // an AXI reset came before the copy was sure
   bit  waiting = 0;
   int  ctrl_one_from = NEVER;
   int  ctrl_one_until = NEVER;
@@ -278,10 +279,12 @@ module pienzara_c2c_tb;
       ctrl_one_until = at;
       return;
     end
-    ids         = inflight_ids;
-    active_ids  = inflight_ids;
-    commit_line = 1;
-    inflight    = 0;
+    if (inflight_may_drop) foreach (inflight_ids[i]) add_id(ids, inflight_ids[i]);
+    else ids = inflight_ids;
+    active_ids        = ids;
+    commit_line       = 1;
+    inflight          = 0;
+    inflight_may_drop = 0;
     switch_lines++;
     ctrl_one_until = at;
     if (waiting) begin
@@ -494,8 +497,11 @@ module pienzara_c2c_tb;
     if (core_low.size() > 0 && at > core_low[0] + RESET_REACH) begin
       if ($isunknown({rec_tvalid, rec_tlast})) fail("rec_tvalid or rec_tlast unknown");
       if (rec_tvalid === 1'b1 && $isunknown(rec_tdata)) fail("rec_tdata unknown with rec_tvalid");
-      if (check_all_outputs && $isunknown({rec_tdata, s_axi_rdata, s_axi_rresp, s_axi_bresp}))
-        fail("an output is unknown after reset");
+      if (check_all_outputs) begin
+        if ($isunknown(rec_tdata)) fail("rec_tdata unknown after reset");
+        if ($isunknown(s_axi_rdata)) fail("s_axi_rdata unknown after reset");
+        if ($isunknown({s_axi_rresp, s_axi_bresp})) fail("s_axi_rresp or s_axi_bresp unknown after reset");
+      end
     end
     if (core_state(at) == 1 && rec_tvalid !== 1'b0) fail("rec_tvalid high in reset");
     if (held_valid && core_state(at) == 0 && core_state(at - 1) == 0) begin
@@ -852,6 +858,8 @@ module pienzara_c2c_tb;
     axi_threshold         = 8'hFF;
     axi_threshold_changed = NEVER - 1;
     waiting               = 0;
+    // a copy not surely made by then may be dropped
+    if (inflight && axi_low[$] - inflight_from < COMMIT_SURE) inflight_may_drop = 1;
     ctrl_known            = 0;
     $display("[%0d] axi_rst_n low", cycle);
   endtask
@@ -1236,7 +1244,7 @@ module pienzara_c2c_tb;
   // recipe writes swept over the copy.
   task automatic test_commit_sweep();
     c2c_image    pattern;
-    recipe_set_t low, high, other;
+    recipe_set_t low, high, other, middle;
     int          line_at [$];
     int          line;
     logic [31:0] data;
@@ -1244,6 +1252,7 @@ module pienzara_c2c_tb;
     low     = lattice_set(6.75, 1.25, -4.5, 2.5, 18, 12, -1);
     high    = with_threshold(low, 34);
     other   = lattice_set(6.75 + 1.0 / 32.0, 1.25, -4.5, 2.5 - 1.0 / 32.0, 26, -8, 2);
+    middle  = with_threshold(low, 26);
     start_run();
     write_set(low);
     commit();
@@ -1284,7 +1293,7 @@ module pienzara_c2c_tb;
         // AXI reset 0 to 11 cycles after the commit's data handshake
         for (int r = 0; r < 12; r++) begin
           wait_until(line_at[line - 1] + 20);
-          write_set(r % 2 == 0 ? other : high);
+          write_set(middle);
           wait_until(line_at[line] - 60);
           axi_write(CTRL, 32'h1, 4'h1, response, handshake);
           wait_until(handshake + r);
@@ -1293,7 +1302,7 @@ module pienzara_c2c_tb;
           axi_reset_high();
           after_axi_reset();
           $display("[%0d] AXI reset %0d cycles after a commit, before line %0d", cycle, r, line);
-          write_set(r % 2 == 0 ? high : low);
+          write_set(r % 2 == 0 ? high : other);
           commit();
           line += 2;
         end
@@ -1364,8 +1373,9 @@ module pienzara_c2c_tb;
           wait_until(line_at[switching - 1] + 20);
           write_set(point % 2 == 0 ? fourth : second);
           commit();
-          wait_until(line_at[switching - 1] + 200);
-          write_set(point % 2 == 0 ? third : first);
+          wait_until(cycle + 30);
+          write_register(THRESHOLD, point % 2 == 0 ? 32'd21 : 32'd31);
+          write_register(RECIPE + 12'h10, third.strip[1].component[DX1]);
           wait_until(line_at[switching] + 3 * point - 5);
           axi_write(CTRL, 32'h1, 4'h1, response, handshake);
           $display("[%0d] commit %0d cycles after the start of line %0d, which switches", cycle,
@@ -1593,6 +1603,7 @@ module pienzara_c2c_tb;
       end
       // recipe writes that are never committed, and reads of every register
       while (traffic) begin
+        while (lines_accepted < 2) @(negedge clk);
         write_register(RECIPE + 12'(4 * random.range(0, 15)), random.next(), 4'(random.range(1, 15)));
       end
       while (traffic) begin
@@ -1786,6 +1797,8 @@ module pienzara_c2c_tb;
     drain();
     void'(check_records(SUBSET));
     expect_register(DROPS, expected_total - received_total, "DROPS after random traffic");
+    check_quiet();
+    write_register(STATUS, 32'h7F, 4'h1);
     check_quiet();
   endtask
 
