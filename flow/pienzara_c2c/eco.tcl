@@ -33,10 +33,20 @@ proc band_group {name boxes patterns} {
 # placer then pushed those out of the channel into the south band.
 proc eco_floorplan {} {
     global partition_top channel_x channel_width link_fence_depth
+    global sram_west_x sram_east_x sram_top sram_width sram_pin_keepout row capture_rows core_bottom
     foreach channel {01 12 23} west_x $channel_x {
         set column [list $west_x [expr {$partition_top - $link_fence_depth}] [expr {$west_x + $channel_width}] $partition_top]
         band_group links_$channel [list $column] \
             [list u_overlap$channel.west_link* u_overlap$channel.east_link* u_overlap$channel.link_valid*]
+    }
+
+    # Line the read capture registers along the pin edge of their SRAM
+    # Left free, they gathered at the SRAM corners next to the record pins,
+    # and the read data then crowded the rows there.
+    set y0 [expr {$core_bottom + ceil(($sram_top + $sram_pin_keepout - $core_bottom) / $row - 1e-6) * $row}]
+    set y1 [expr {$y0 + $capture_rows * $row}]
+    foreach side {even odd} x [list $sram_west_x $sram_east_x] {
+        band_group capture_$side [list [list $x $y0 [expr {$x + $sram_width}] $y1]] [list u_record_queue.${side}_capture*]
     }
 }
 

@@ -73,10 +73,26 @@ place_edge_pins $axi west [expr {$core_bottom + 6 * $row}] 1.68
 set tests [concat scan_en test_mode [port_bits scan_in*] [port_bits scan_out*]]
 place_edge_pins $tests south [expr {[lindex $partition_x 1] - $channel_width - 400}] 2.88
 
-# Keep cells out of the channels below their heads
+# Take the rows out of the channels below their heads
 # The link registers take the top of each channel; the rest of it carries
-# only the link wires down to the partition pins.
-foreach index {1 2 3} {
-    set west_x [expr {[lindex $partition_x $index] - $channel_width}]
-    create_blockage -region [list $west_x $partition_y [lindex $partition_x $index] [expr {$partition_top - $link_fence_depth}]]
+# only the link wires down to the partition pins. Without rows it also
+# has no rail vias, which would take a quarter of its vertical tracks.
+lassign $macro_halo halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set head_y [expr {int(round(($partition_top - $link_fence_depth) * $dbu))}]
+set removed 0
+foreach piece [$block getRows] {
+    set box [$piece getBBox]
+    if {[$box yMax] > $head_y} continue
+    foreach index {1 2 3} {
+        set east [expr {int(round([lindex $partition_x $index] * $dbu))}]
+        set west [expr {$east - int(round($channel_width * $dbu))}]
+        if {[$box xMin] >= $west && [$box xMax] <= $east} {
+            odb::dbRow_destroy $piece
+            incr removed
+            break
+        }
+    }
 }
+puts "floorplan: took $removed row pieces out of the channels"

@@ -19,16 +19,18 @@ if {$partition_width eq ""} {
 # Outline, derived in the top floorplan guide
 # A partition and its channel span a whole number of TopMetal1 strap
 # pitches, so that every channel and both side margins hold a strap pair.
-# The channel closest to 20 um that allows this is taken, and of those the
-# pitch on the 0.48 um track grid nearest 72 um.
+# The channel closest to 26 um that allows this is taken, and of those the
+# pitch on the 0.48 um track grid nearest 72 um. Channels of 20 um left
+# the global routes over capacity at the channel heads.
 set row 3.78
+set channel_target 29.0
 set channel_width ""
 foreach pitches {15 16 17 18 19 20} {
-    set tracks [expr {round(($partition_width + 20.0) / (0.48 * $pitches))}]
+    set tracks [expr {round(($partition_width + $channel_target) / (0.48 * $pitches))}]
     set width [expr {round((0.48 * $pitches * $tracks - $partition_width) * 100) / 100.0}]
     if {$width < 15.0 || $width > 30.0} continue
     set pitch [expr {round(48 * $tracks) / 100.0}]
-    set cost [expr {abs($width - 20.0) + abs($pitch - 72.0) / 100.0}]
+    set cost [expr {abs($width - $channel_target) + abs($pitch - 72.0) / 100.0}]
     if {$channel_width eq "" || $cost < $best_cost} {
         set channel_width $width
         set band_strap_pitch $pitch
@@ -54,6 +56,7 @@ set macro_halo [list 0.48 $row]
 set sram_pin_keepout 7.56
 set sram_gap 149.76
 set link_fence_depth 200.34
+set capture_rows 3
 
 # Layers
 set signal_layers Metal1-Metal5
@@ -95,8 +98,26 @@ set clock_balance_cell sg13g2_buf_4
 set clock_balance_tolerance 0.05
 
 # Repair margins
-set setup_margin 0.0
-set hold_margin 0.05
+# Sign-off reads the slow corner on max-RC wires, so repair keeps setup,
+# slew and load in hand; hold keeps 0.1 ns for the SRAM data inputs.
+set setup_margin 0.4
+set slew_margin 15
+set cap_margin 15
+set hold_margin 0.1
 
 # Share of each layer that global routing keeps free
-set route_layer_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The bands are far less full than the partition, so Metal2 and Metal3
+# keep less in reserve for pin access.
+set route_layer_adjustment {Metal1 0.8 Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# Port groups reported at the finish
+set port_groups {
+    tap   {tap_*}
+    rec   {rec_*}
+    axi   {s_axi_*}
+    reset {rst_n axi_rst_n}
+    scan  {scan_in* scan_out*}
+}
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
