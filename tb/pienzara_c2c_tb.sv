@@ -494,6 +494,7 @@ module pienzara_c2c_tb;
   always @(posedge clk) begin : sink
     int at;
     at = cycle - 1;
+    // nothing is judged before the first reset has acted
     if (core_low.size() > 0 && at > core_low[0] + RESET_REACH) begin
       if ($isunknown({rec_tvalid, rec_tlast})) fail("rec_tvalid or rec_tlast unknown");
       if (rec_tvalid === 1'b1 && $isunknown(rec_tdata)) fail("rec_tdata unknown with rec_tvalid");
@@ -502,27 +503,27 @@ module pienzara_c2c_tb;
         if ($isunknown(s_axi_rdata)) fail("s_axi_rdata unknown after reset");
         if ($isunknown({s_axi_rresp, s_axi_bresp})) fail("s_axi_rresp or s_axi_bresp unknown after reset");
       end
-    end
-    if (core_state(at) == 1 && rec_tvalid !== 1'b0) fail("rec_tvalid high in reset");
-    if (held_valid && core_state(at) == 0 && core_state(at - 1) == 0) begin
-      if (rec_tvalid !== 1'b1) fail("rec_tvalid fell before its transfer");
-      else if (rec_tdata !== held_data) fail("rec_tdata changed before its transfer");
-    end
-    held_valid = rec_tvalid === 1'b1 && rec_tready !== 1'b1;
-    held_data  = rec_tdata;
-    if (rec_tvalid === 1'b1 && rec_tlast !== 1'b1) fail("rec_tlast low with a record");
-    if (rec_tvalid === 1'b1 && rec_tready === 1'b1 && core_state(at) != 1) begin
-      received_t item;
-      record_t   record;
-      int        record_epoch;
-      record       = record_t'(rec_tdata);
-      record_epoch = 0;
-      foreach (core_low[i]) if (core_low[i] + RESET_REACH <= at) record_epoch++;
-      item = '{record: record, at: at, epoch: record_epoch};
-      received[record.strip].push_back(item);
-      received_total++;
-      last_record_at = at;
-      if (received_total % 500 == 0) $display("[%0d] %0d records received", at, received_total);
+      if (core_state(at) == 1 && rec_tvalid !== 1'b0) fail("rec_tvalid high in reset");
+      if (held_valid && core_state(at) == 0 && core_state(at - 1) == 0) begin
+        if (rec_tvalid !== 1'b1) fail("rec_tvalid fell before its transfer");
+        else if (rec_tdata !== held_data) fail("rec_tdata changed before its transfer");
+      end
+      held_valid = rec_tvalid === 1'b1 && rec_tready !== 1'b1;
+      held_data  = rec_tdata;
+      if (rec_tvalid === 1'b1 && rec_tlast !== 1'b1) fail("rec_tlast low with a record");
+      if (rec_tvalid === 1'b1 && rec_tready === 1'b1 && core_state(at) != 1) begin
+        received_t item;
+        record_t   record;
+        int        record_epoch;
+        record       = record_t'(rec_tdata);
+        record_epoch = 0;
+        foreach (core_low[i]) if (core_low[i] + RESET_REACH <= at) record_epoch++;
+        item = '{record: record, at: at, epoch: record_epoch};
+        received[record.strip].push_back(item);
+        received_total++;
+        last_record_at = at;
+        if (received_total % 500 == 0) $display("[%0d] %0d records received", at, received_total);
+      end
     end
   end
 
