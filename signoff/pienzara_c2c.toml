@@ -27,6 +27,24 @@ lef = "build/c2c_strip/abstract/block.lef"
 gds = "build/c2c_strip/finish/final.gds"
 lib = { slow = "build/c2c_strip/abstract/block_slow.lib", typical = "build/c2c_strip/abstract/block_typ.lib", fast = "build/c2c_strip/abstract/block_fast.lib" }
 
+# Scan ports in func
+# They carry no data in func; the constraints keep a 1 ns budget on them
+# so that the long chain wires to the partitions stay short.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Every port in shift keeps at least the func budgets of its interface
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Drivers and loads of the other ports
 [[timing.port]]
 name = "*"
@@ -56,3 +74,15 @@ reason = "the top's own chains are stitched after placement; the partitions' cha
 # Workload for power
 [power]
 workload = "test=workload"
+
+# Lockup latches of the top's chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds a chain's bit for half a cycle where the chain passes from clk to axi_clk"
+
+# Byte-offset address bits
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so the AXI4-Lite byte offset within a word is ignored"
