@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # so the same phase puts a pair in every channel and in the east margin.
 # The offset names the center line of the first strap.
 set pair_width [expr {2 * $band_strap_width + $band_strap_spacing}]
-set pair_offset [expr {$channel_width / 2 - $pair_width / 2 + $band_strap_width / 2}]
+lassign $core_margin core_bottom core_top core_left core_right
+set pair_offset [expr {$channel_width / 2 - $pair_width / 2 + $band_strap_width / 2 - $core_left}]
 
 # Core grid: Metal1 rails, TopMetal1 pairs in the bands and channels, and
 # TopMetal2 straps across the whole die

@@ -47,7 +47,9 @@ set die_rows [expr {int(round(($die_width / 3.5 - 2 * $row) / $row))}]
 set north_rows 13
 set south_rows [expr {$die_rows - $partition_rows - $north_rows}]
 set die_height [expr {round(($die_rows + 2) * $row * 100) / 100.0}]
-set core_margin [list $row $row 0 0]
+# The rows stop two sites short of the west and east edges, since the
+# kit's cell layouts reach 0.24 um past their outlines.
+set core_margin [list $row $row 0.96 0.96]
 
 # Macros
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
