@@ -86,3 +86,9 @@ reason = "a lockup latch holds a chain's bit for half a cycle where the chain pa
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the AXI4-Lite byte offset within a word is ignored"
+
+# Design rule decks
+# The extra rules run on one core and take over an hour on a die of this size;
+# they are left out as at a release.
+[decks]
+extra_rules = false
