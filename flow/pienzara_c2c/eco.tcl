@@ -34,11 +34,26 @@ proc band_group {name boxes patterns} {
 proc eco_floorplan {} {
     global partition_top channel_x channel_width link_fence_depth
     global sram_west_x sram_east_x sram_top sram_width sram_pin_keepout row capture_rows core_bottom
+    global die_width band_top control_reach control_rows
     foreach channel {01 12 23} west_x $channel_x {
         set column [list $west_x [expr {$partition_top - $link_fence_depth}] [expr {$west_x + $channel_width}] $partition_top]
         band_group links_$channel [list $column] \
             [list u_overlap$channel.west_link* u_overlap$channel.east_link* u_overlap$channel.link_valid*]
     }
+
+    # Keep the line control of tap staging and the core reset synchronizer
+    # in the north band, in its top rows about the middle
+    # Left free, they followed the line-start outputs into the south band,
+    # away from the tap pins and the delay lines that they steer.
+    set middle [expr {$die_width / 2}]
+    set control [list [expr {$middle - $control_reach}] [expr {$band_top - $control_rows * $row}] \
+        [expr {$middle + $control_reach}] $band_top]
+    set patterns {}
+    foreach name {in_valid in_sol in_sof spacing line_open pair_count sof_pending line_discard
+                  valid_s sol_s sof_s commit_s head_s tail_s} {
+        lappend patterns u_tap_stage.$name*
+    }
+    band_group tap_control [list $control] [concat $patterns u_sync_core.*]
 
     # Line the read capture registers along the pin edge of their SRAM
     # Left free, they gathered at the SRAM corners next to the record pins,

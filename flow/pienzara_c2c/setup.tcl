@@ -19,9 +19,9 @@ if {$partition_width eq ""} {
 # Outline, derived in the top floorplan guide
 # A partition and its channel span a whole number of TopMetal1 strap
 # pitches, so that every channel and both side margins hold a strap pair.
-# The channel closest to 26 um that allows this is taken, and of those the
-# pitch on the 0.48 um track grid nearest 72 um. Channels of 20 um left
-# the global routes over capacity at the channel heads.
+# The channel closest to 29 um that allows this is taken, and of those the
+# pitch on the 0.48 um track grid nearest 72 um. Narrower channels left
+# the global routes over their reserve at the channel heads.
 set row 3.78
 set channel_target 29.0
 set channel_width ""
@@ -47,6 +47,7 @@ set die_rows [expr {int(round(($die_width / 3.5 - 2 * $row) / $row))}]
 set north_rows 13
 set south_rows [expr {$die_rows - $partition_rows - $north_rows}]
 set die_height [expr {round(($die_rows + 2) * $row * 100) / 100.0}]
+
 # The rows stop two sites short of the west and east edges, since the
 # kit's cell layouts reach 0.24 um past their outlines.
 set core_margin [list $row $row 0.96 0.96]
@@ -59,6 +60,8 @@ set sram_pin_keepout 7.56
 set sram_gap 149.76
 set link_fence_depth 200.34
 set capture_rows 3
+set control_reach 600.0
+set control_rows 2
 
 # Layers
 set signal_layers Metal1-Metal5

@@ -1,0 +1,292 @@
+pienzara_c2c floorplan
+======================
+
+The top level places the hardened partition ``c2c_strip`` four times in a
+row, with the two record-queue SRAMs and about 13,500 cells of its own
+logic in a band north and a band south of the partitions. This guide
+derives the die, the channels, the bands, the pins and the power grid from
+the partition's outline, and tells you how to rebuild the top. The layout
+follows the physical plan of the Pienzara-C2C specification (section
+"Physical plan"). The partition itself is described in the c2c_strip
+floorplan guide.
+
+.. image:: ../runs/top_layout.png
+   :alt: the top after routing, four partitions in a row, the queue SRAMs at the east end of the south band
+
+Building it
+-----------
+
+The top reads the partition as a LEF outline and a Liberty view for each
+corner, and never its netlist. Synthesis therefore keeps ``c2c_strip`` as a
+cell, like the SRAMs. Each stage writes its database and a DEF under
+``build/pienzara_c2c/<stage>/``::
+
+    make synth-pienzara_c2c       # netlist, with c2c_strip as a cell
+    make floorplan-pienzara_c2c   # die, partitions, SRAMs, pins, scan flops, grid, fences
+    make place-pienzara_c2c       # placement, scan chains, repair
+    make cts-pienzara_c2c route-pienzara_c2c finish-pienzara_c2c
+
+By default the views come from the partition's clock tree stage, written by
+``make views-c2c_strip`` into ``build/pienzara_c2c/partition/``, so that the
+top can be laid out before the partition is finished. Give
+``PARTITION_STAGE=place`` to start from the placed partition, and
+``VIEWS_c2c_strip=build/c2c_strip/abstract`` to use the finished views. The
+top never starts a stage of the partition. Only the LEF's outline and pins
+must stay the same between the early and the finished views.
+
+The sizes below are computed in ``flow/pienzara_c2c/setup.tcl`` from the
+partition's LEF, so the floorplan follows the partition when its outline
+changes. The floorplan script prints the die, the channels and every macro
+place at the start of its log.
+
+Die
+---
+
+The four partitions stand in a row, with a channel between each pair and a
+margin of the same width at the west and east edges. The width is fixed by
+the partitions, and the height then follows from the 3.5:1 shape of the
+die. The rules are:
+
+* A partition and its channel together span a whole number of TopMetal1
+  strap pitches. The same strap phase then puts a VDD and VSS pair in the
+  middle of every channel and of both margins.
+* The channel is the one nearest 29 um (30 um at most) for which such a
+  pitch exists on the 0.48 um track grid. Of several, the pitch nearest
+  72 um is taken.
+* The height is the whole number of rows (3.78 um) nearest the width over
+  3.5, plus one row of margin at the north and at the south edge.
+* The north band has 13 rows. The south band takes the rows that remain.
+
+With the partition outline of the current views this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition outline
+     - 1,203.84 x 1,156.68 um (306 rows)
+   * - channels and side margins
+     - 28.32 um
+   * - partition and channel span
+     - 1,232.16 um, 17 TopMetal1 pitches of 72.48 um
+   * - die
+     - 4,956.96 x 1,417.50 um, 7.03 mm2
+   * - width over height
+     - 3.497
+   * - rows
+     - 373 (54 south, 306 beside the partitions, 13 north)
+   * - south band
+     - 207.90 um from the south edge to the partitions
+   * - north band
+     - 52.92 um from the partitions to the north edge
+   * - core margin
+     - one row north and south, 0.96 um west and east
+
+The rows stop 0.96 um inside the west and east edges, because the kit's
+cell layouts reach 0.24 um past their outlines. The die is slightly smaller
+than the plan's estimate of 4,970 x 1,420 um, since the partition came out
+narrower than its estimate of 1,210 um.
+
+Partitions and SRAMs
+--------------------
+
+Strips 0 and 2 are placed as drawn (R0), and strips 1 and 3 mirrored in x
+(MY). The lead edges of strips 1 and 2 then face each other across channel
+1|2, and the trail edges face each other across channels 0|1 and 2|3. The
+mirrored copies keep their pins on the track grid, since the partition's
+width is a multiple of 0.48 um.
+
+The queue SRAMs stand at the east end of the south band, on the core's
+south edge, mirrored about x (MX) so that their pins face north into the
+band. SRAM 1 lines up with the east edge of strip 3. The record pins leave
+through a 149.76 um gap between the two SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower left (um)
+     - orientation
+   * - ``u_strip0``
+     - 28.32, 207.90
+     - R0
+   * - ``u_strip1``
+     - 1,260.48, 207.90
+     - MY
+   * - ``u_strip2``
+     - 2,492.64, 207.90
+     - R0
+   * - ``u_strip3``
+     - 3,724.80, 207.90
+     - MY
+   * - ``u_record_queue.u_sram_even.u_macro``
+     - 3,209.28, 3.78
+     - MX
+   * - ``u_record_queue.u_sram_odd.u_macro``
+     - 4,143.84, 3.78
+     - MX
+
+Rows are cut one row above and below every macro, so that no Metal1 rail
+lies on a partition's obstruction. A placement blockage of two rows covers
+the pin edge of each SRAM, so that the router reaches every pin.
+
+Bands and channels
+------------------
+
+The north band holds the clock entry, the core reset synchronizer, tap
+staging and the three reversing buffers (``u_overlap01``, ``u_overlap12``
+and ``u_overlap23``), each at the head of its channel. The south band holds
+the register block at its west end, then the recipe bus, the flag pipes and
+the record builder, and the record queue at its east end. Most of this
+follows from the pins and the partition ports that each module talks to,
+so the placer needs only a few fences and blockages, all found by instance
+names of the RTL hierarchy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guidance
+     - where
+     - cells
+   * - fence ``links_01``, ``links_12``, ``links_23``
+     - top 200.34 um of each channel
+     - ``u_overlapXY.west_link*``, ``east_link*``, ``link_valid*``
+       (33 registers a channel)
+   * - no rows
+     - each channel below its fence
+     - none; the link wires run down to the partition pins
+   * - fence ``tap_control``
+     - top two rows of the north band, 600 um either side of the middle
+     - line control of ``u_tap_stage`` (input valid, line start and scan
+       start, spacing and pair counters, shared stages 1 to 10) and
+       ``u_sync_core`` (81 registers)
+   * - fence ``capture_even``, ``capture_odd``
+     - three rows along the pin edge of each SRAM
+     - ``u_record_queue.even_capture*``, ``odd_capture*`` (64 each)
+   * - blockage
+     - two rows on the pin edge of each SRAM
+     - none
+
+The placer keeps every cell that is not in a group out of a fence, so a
+fence cannot be used to hold a whole band. Two earlier fences showed why
+the channels are handled as above. A fence over the whole channel drew the
+reversing buffers down toward the link registers, and the placer then
+pushed them out of the channel into the south band. A channel with rows
+below its head took repair buffers and the rail vias of its rows, which
+left its vertical tracks over their reserve. The run record on the top's
+placement has the figures.
+
+Without the ``tap_control`` fence, the line control of tap staging
+followed its line-start outputs, which feed the record builder and the
+recipe bus, into the south band. With it, every register of every module
+but two lies in its band. The two are edge lead marks of strips 0 and 3,
+which stand beside the lead pins of those strips in the side margins.
+
+The delay lines of tap staging spread themselves along the north band.
+Lanes 0 and 3 travel about 2.3 mm to the outer strips, with their first
+stage about 1.2 mm from the input registers and the others 50 to 320 um
+apart. The lines of lanes 1 and 2, whose strips take their taps near the
+middle, are pushed about 1 mm out of the crowded middle of the band and
+back. This costs wire but no timing.
+
+Pins
+----
+
+Signal pins are on Metal2 on the north and south edges and on Metal3 on
+the west edge, on the routing tracks, in the order given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place
+     - pitch (um)
+   * - ``rst_n``, ``clk``
+     - north
+     - just west of the taps
+     - 2.88
+   * - ``tap_data[0]`` to ``[63]``, ``tap_valid``, ``tap_sol``,
+       ``tap_sof``
+     - north
+     - centered on the middle of the die, above channel 1|2
+     - 2.88
+   * - ``rec_tdata[0]`` to ``[63]``, ``rec_tvalid``, ``rec_tlast``,
+       ``rec_tready``
+     - south
+     - centered in the gap between the queue SRAMs
+     - 1.92
+   * - ``axi_clk``, ``axi_rst_n``, ``s_axi_aw*``, ``s_axi_w*``,
+       ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - west
+     - from 26.46 um up, beside the register block
+     - 1.68
+   * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[35]``,
+       ``scan_out[0]`` to ``[35]``
+     - south
+     - from 832.16 um east, under strip 0
+     - 2.88
+   * - ``VDD``, ``VSS``
+     - west and east
+     - the last 20 um of every TopMetal2 strap
+     -
+
+Power grid
+----------
+
+The top adds TopMetal2 to the partition's grid. Signals stay on Metal1 to
+Metal5 in the bands and channels, and nothing but supply runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - joins
+   * - Metal1
+     - 0.44 um rails on every row
+     - TopMetal1 pairs by via stacks
+   * - Metal5
+     - 2.0 um straps at 19.32 um over each SRAM
+     - the SRAM's Metal4 pins, and TopMetal1
+   * - TopMetal1
+     - pairs of 2.2 um straps 4.0 um apart at 72.48 um, centered in every
+       channel and side margin, cut at the partitions
+     - Metal1 rails, Metal5 SRAM straps, TopMetal2
+   * - TopMetal2
+     - 39 pairs of 10 um straps across the whole die, VDD and VSS 18 um
+       apart center to center, at 36 um
+     - the top's TopMetal1 pairs and the partitions' TopMetal1 pins
+   * - pins
+     - the last 20 um of each TopMetal2 strap at both edges
+     - the chip's supply
+
+The TopMetal2 straps are 10 um wide and 8 um apart, so they keep the 5 um
+that lines wider than 5 um need where they run side by side for over 50 um.
+``make tm2-spacing`` checks this on the finished GDS. The partitions' pins
+are joined by a macro grid that holds only the TopMetal1 to TopMetal2
+connection, so the top draws nothing inside a partition.
+
+Clock tree
+----------
+
+The tree of ``clk`` drives the four partitions' ``clk`` pins, the top's
+registers and the queue SRAMs, with leaves of eight. The partition views
+carry the latency of the partitions' own trees, which the builder takes as
+insertion delay, so the partitions' pins get their edge early. This leaves
+the registers of ``clk`` about 1.4 ns behind those of ``axi_clk`` at the
+slow corner. A chain of ``sg13g2_buf_4`` after the ``axi_clk`` port then
+brings the mean arrival of both clocks to within 50 ps at the slow corner,
+counting the source latency of ``axi_clk`` at the middle of its range. The
+chain had 12 buffers on the finished views.
+
+Checking it
+-----------
+
+After placement, read the stage report (``build/pienzara_c2c/place/place.txt``)
+for slack at the slow corner with 5% derates and the clocks' uncertainty.
+The floorplan log must list six groups with their cell counts (33 for each
+channel, 81 for the tap control, 64 for each SRAM) and the row pieces taken
+out of the channels. A
+group that matches no cell stops the floorplan.
