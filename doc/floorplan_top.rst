@@ -279,7 +279,8 @@ the registers of ``clk`` about 1.4 ns behind those of ``axi_clk`` at the
 slow corner. A chain of ``sg13g2_buf_4`` after the ``axi_clk`` port then
 brings the mean arrival of both clocks to within 50 ps at the slow corner,
 counting the source latency of ``axi_clk`` at the middle of its range. The
-chain had 12 buffers on the finished views.
+chain took 11 or 12 buffers in the runs so far, and the clock log prints
+its length and the gap that is left at both corners.
 
 Checking it
 -----------
