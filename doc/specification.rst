@@ -480,6 +480,41 @@ top.
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The outline and die are derived from the trial synthesis in the run records
-and fixed at RTL freeze; until then the plan's estimates hold: a partition
-of about 1,210 um by 1,170 um and a die of about 4,970 um by 1,420 um.
+The RTL is frozen at the sizes below. A later RTL change needs its reason
+from a report, a review finding or a failing test, and is recorded in the
+run records.
+
+The trial synthesis of the strip gives 33,812 cells (4,224 registers) and
+about 570,000 um2 of standard cells after placement, scan flops and repair
+included. At the partition utilization of 62% (standard-cell area over the
+core area outside the SRAMs and their halos) that needs about 922,000 um2
+beside the four macros (373,000 um2). The outline that results, on the
+cell-site and row grid, is 1,203.84 um by 1,156.68 um (1.39 mm2). The four
+macros and their halos take 475 um of its height, and the column beside
+them is 399 um wide.
+
+The die follows from the partition. Four partitions stand in a row with a
+28.32 um channel between each pair and a margin of the same width at the
+west and east edges, so that a partition and its channel span 17 TopMetal1
+strap pitches of 72.48 um. That gives a width of 4,956.96 um. At 3.5:1 the
+height is 1,416 um, which the row grid makes 1,417.50 um (3.497:1, 7.03
+mm2). The partitions take 1,156.68 um of it, the north band 52.92 um
+(clock entry and tap staging), and the south band 207.90 um, which holds
+the queue SRAMs (118.78 um tall) with room for their capture flops and the
+record path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - partition outline
+     - 1,203.84 x 1,156.68 um, 1.39 mm2
+   * - die
+     - 4,956.96 x 1,417.50 um, 7.03 mm2
+   * - channels and side margins
+     - 28.32 um
+   * - north band
+     - 52.92 um
+   * - south band
+     - 207.90 um
