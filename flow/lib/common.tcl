@@ -31,6 +31,20 @@ source flow/$level/setup.tcl
 proc read_constraints {{tree_built 0}} {
     set ::clock_tree_built $tree_built
     foreach sdc $::sdc_files { read_sdc $sdc }
+    port_hold_margins
+}
+
+# Tighten the hold of output ports by the level's margins, in the flow only
+# The flow's timer credits a clock's source latency range to an output
+# check against a reference pin as reconvergence pessimism; sign-off's
+# does not, so without a margin repair stops short of what it reads.
+proc port_hold_margins {} {
+    if {![info exists ::port_hold_margins]} return
+    foreach {clock patterns min_delay margin} $::port_hold_margins {
+        set ports [get_ports -filter "direction == output" $patterns]
+        if {![llength $ports]} { error "flow: no output port matches $patterns" }
+        set_output_delay {*}[at_mean_arrival $clock] -min [expr {$min_delay - $margin}] $ports
+    }
 }
 
 # Settings that every layout stage shares

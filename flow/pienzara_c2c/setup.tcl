@@ -110,6 +110,12 @@ set slew_margin 15
 set cap_margin 15
 set hold_margin 0.1
 
+# Hold margin of output ports: clock, ports, the SDC's min output delay, margin
+# Sign-off gives the AXI outputs no credit for the 0.3 ns source latency
+# range of axi_clk, which the flow's timer takes off as reconvergence
+# pessimism, so the flow holds them to the whole range.
+set port_hold_margins {axi_clk s_axi_* 0.0 0.3}
+
 # Share of each layer that global routing keeps free
 # The bands are far less full than the partition, so Metal2 and Metal3
 # keep less in reserve for pin access.
