@@ -96,3 +96,38 @@ foreach piece [$block getRows] {
     }
 }
 puts "floorplan: took $removed row pieces out of the channels"
+
+# Keep the rows clear of the SRAM sides
+# The SRAMs' buried n-layer and wells reach their side edges, and cells a
+# halo of 0.48 um away broke the well spacing rules NW.b1, NBL.c and NBL.d.
+set side_gap [expr {int(round($sram_side_gap * $dbu))}]
+set trimmed 0
+foreach sram $srams {
+    set box [$sram getBBox]
+    set x0 [expr {[$box xMin] - $side_gap}]
+    set x1 [expr {[$box xMax] + $side_gap}]
+    foreach piece [$block getRows] {
+        set row_box [$piece getBBox]
+        if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+        if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+        set site [$piece getSite]
+        set site_width [$site getWidth]
+        lassign [$piece getOrigin] origin_x origin_y
+        set name [$piece getName]
+        set orient [$piece getOrient]
+        set row_x1 [$row_box xMax]
+        odb::dbRow_destroy $piece
+        incr trimmed
+        # Keep what lies west and east of the gap
+        set west_sites [expr {($x0 - $origin_x) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_width
+        }
+        set east_x [expr {$origin_x + int(ceil(double($x1 - $origin_x) / $site_width)) * $site_width}]
+        set east_sites [expr {($row_x1 - $east_x) / $site_width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_e $site $east_x $origin_y $orient HORIZONTAL $east_sites $site_width
+        }
+    }
+}
+puts "floorplan: trimmed $trimmed row pieces to $sram_side_gap um from the SRAM sides"

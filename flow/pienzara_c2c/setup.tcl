@@ -57,6 +57,7 @@ set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_grid_cells [list $sram_master]
 set macro_halo [list 0.48 $row]
 set sram_pin_keepout 7.56
+set sram_side_gap 4.32
 set sram_gap 149.76
 set link_fence_depth 200.34
 set capture_rows 3
