@@ -37,7 +37,7 @@ ci-early:
 ci-equiv: equiv-c2c_strip equiv-pienzara_c2c
 
 # Hold the placed layouts to the floorplan and scan targets
-ci-floorplan: check-c2c_strip check-pienzara_c2c
+ci-floorplan: check-c2c_strip check-bad-floorplan
 
 # Shift every chain, reset from an unknown state, and measure the latency
 # on the routed netlists

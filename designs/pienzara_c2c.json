@@ -59,7 +59,16 @@
     "plusargs": [
       "+test=workload",
       "+test=scans",
-      "+test=registers"
+      "+test=commit_sweep",
+      "+test=commit_inflight",
+      "+test=resets",
+      "+test=burst",
+      "+test=backpressure",
+      "+test=mirror",
+      "+test=early_line",
+      "+test=eol_runs",
+      "+test=registers",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
