@@ -19,7 +19,7 @@ equiv-%: build/%/route/route.odb tools/equiv.mk scripts/write_netlist.tcl script
 	NETLIST_DB=$< NETLIST_OUT=$(call equiv_dir,$*)/in/net_full.v laypnr -exit scripts/write_netlist.tcl > $(call equiv_dir,$*)/netlist.log 2>&1
 	tclsh scripts/strip_ports.tcl $(call equiv_dir,$*)/in/net_full.v $(call equiv_dir,$*)/in/net.v $(TOP_$*) scan_out
 	@echo "equiv: reference of $*"
-	gatesyn ref --top $(TOP_$*) --lib $(KIT_SLOW_LIB) $(call macro_libs,$*,slow) --blackbox $(EQUIV_BOXES_$*) \
+	gatesyn ref --top $(TOP_$*) --lib $(KIT_SLOW_LIB) $(addprefix --lib ,$(call macro_libs,$*,slow)) --blackbox $(EQUIV_BOXES_$*) \
 	  --remove-port scan_out -o $(call equiv_dir,$*)/in/ref.v --findings $(call equiv_dir,$*)/in/findings.txt \
 	  $(RTL_$*) > $(call equiv_dir,$*)/ref.log 2>&1
 	@echo "equiv: proof of $*"
