@@ -30,8 +30,9 @@ ci-gate:
 
 # Judge constraints on the placed layouts
 ci-early:
+	$(MAKE) views-c2c_strip
 	signoff run signoff/c2c_strip.toml --early build/c2c_strip/place/place.def --out $(CI_OUT)/c2c_strip_early
-	signoff run signoff/pienzara_c2c.toml --early build/pienzara_c2c/place/place.def --out $(CI_OUT)/pienzara_c2c_early
+	signoff run signoff/pienzara_c2c.toml -D strip_views=build/pienzara_c2c/partition --early build/pienzara_c2c/place/place.def --out $(CI_OUT)/pienzara_c2c_early
 
 # Prove the routed netlists equal to the RTL (not yet part of ci: the
 # proof of the routed strip was left undecided; see signoff/pending)

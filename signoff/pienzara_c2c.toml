@@ -2,6 +2,10 @@ include = "signoff/pienzara_c2c.limits.toml"
 design = "designs/pienzara_c2c.json"
 patience = 3
 
+# Views of the partition; CI gives the early views of its clock tree stage
+[vars]
+strip_views = "build/c2c_strip/abstract"
+
 [files]
 synth = "build/pienzara_c2c/synth/netlist.v"
 def = "build/pienzara_c2c/finish/final.def"
@@ -23,9 +27,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Strip partition, placed four times
 [[macro]]
 name = "c2c_strip"
-lef = "build/c2c_strip/abstract/block.lef"
+lef = "$strip_views/block.lef"
 gds = "build/c2c_strip/finish/final.gds"
-lib = { slow = "build/c2c_strip/abstract/block_slow.lib", typical = "build/c2c_strip/abstract/block_typ.lib", fast = "build/c2c_strip/abstract/block_fast.lib" }
+lib = { slow = "$strip_views/block_slow.lib", typical = "$strip_views/block_typ.lib", fast = "$strip_views/block_fast.lib" }
 
 # Scan ports in func
 # They carry no data in func; the constraints keep a 1 ns budget on them
