@@ -96,10 +96,12 @@ module axi_regs (
       if (write_index == THRESHOLD && s_axi_wstrb[0]) begin
         threshold <= s_axi_wdata[7:0];
       end
-      if (write_index[9:4] == RECIPE) begin
+      // One decoded enable a recipe byte, so that no write shifts data
+      // into place by a computed offset
+      for (int w = 0; w < 16; w++) begin
         for (int b = 0; b < 4; b++) begin
-          if (s_axi_wstrb[b]) begin
-            recipe[32*write_index[3:0] + 8*b +: 8] <= s_axi_wdata[8*b +: 8];
+          if (write_index == {RECIPE, 4'(w)} && s_axi_wstrb[b]) begin
+            recipe[32*w + 8*b +: 8] <= s_axi_wdata[8*b +: 8];
           end
         end
       end
