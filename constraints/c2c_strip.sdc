@@ -46,25 +46,35 @@ if {$mode eq "func"} {
 set_load 0.01 [all_outputs]
 
 # Budget the ports
-# Each side of a partition port gets half the period, counted from the
-# mean clock arrival at the registers. The figures are the first budget
-# and follow the table in the constraints guide.
+# Delays count from the mean clock arrival at the registers. In func each
+# port group has the frozen budget of the rebudget from routed flat timing
+# (constraints guide, "Rebudget from flat timing"): max and min outside the
+# strip, in ns. In shift every port keeps 20 ns a side, and the flow, which
+# names no mode, times the func budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {$period / 2.0}]
-set data_inputs [get_ports {tap_* lead_* edge_lead trail_* cfg_* rst_n}]
-set data_outputs [get_ports {flag_* stat_*}]
-set_input_delay {*}$outside -max $budget $data_inputs
-set_input_delay {*}$outside -min 0.1 $data_inputs
-set_output_delay {*}$outside -max $budget $data_outputs
-set_output_delay {*}$outside -min 0.0 $data_outputs
-
-# Budget the scan ports
-# Scan ports carry data in shift only. The flow times them at the func
-# period, which is tighter than the shift budget.
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$outside -max $budget $scan_inputs
-set_input_delay {*}$outside -min 0.1 $scan_inputs
-set_output_delay {*}$outside -max $budget $scan_outputs
-set_output_delay {*}$outside -min 0.0 $scan_outputs
+set groups {
+    tap    input  {tap_*}              3.65 0.05
+    lead   input  {lead_* edge_lead}   3.95 0.15
+    trail  input  {trail_*}            3.00 0.10
+    recipe input  {cfg_*}              4.35 0.10
+    reset  input  {rst_n}              3.15 0.15
+    flags  output {flag_*}             3.40 0.05
+    status output {stat_*}             4.00 0.20
+    scan   input  {scan_in*}           4.00 0.05
+    scan   output {scan_out*}          3.90 0.10
+}
+foreach {group direction names budget_max budget_min} $groups {
+    if {$mode eq "shift"} {
+        set budget_max 20.0
+        set budget_min [expr {$direction eq "input" ? 0.1 : 0.0}]
+    }
+    set ports [get_ports $names]
+    if {$direction eq "input"} {
+        set_input_delay {*}$outside -max $budget_max $ports
+        set_input_delay {*}$outside -min $budget_min $ports
+    } else {
+        set_output_delay {*}$outside -max $budget_max $ports
+        set_output_delay {*}$outside -min $budget_min $ports
+    }
+}

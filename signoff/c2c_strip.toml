@@ -20,13 +20,76 @@ sdc = ["constraints/c2c_strip.sdc", "constraints/c2c_strip_drive.sdc"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Port budgets
-# Each side of a partition port gets half the period until the rebudget
-# from flat timing.
+# In func each port group has the budget frozen by the rebudget from routed
+# flat timing (constraints guide, "Rebudget from flat timing"); in shift
+# every port keeps 20 ns a side.
+[[timing.port]]
+name = ["tap_*"]
+modes = ["func"]
+input_ns = [0.05, 3.65]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["lead_*", "edge_lead"]
+modes = ["func"]
+input_ns = [0.15, 3.95]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["trail_*"]
+modes = ["func"]
+input_ns = [0.10, 3.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.10, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.15, 3.15]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["flag_*"]
+modes = ["func"]
+output_ns = [0.05, 3.40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["func"]
+output_ns = [0.20, 4.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.05, 4.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.10, 3.90]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Drivers and loads of the clock and test ports in func
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.1, 3.3333]
-output_ns = [0.0, 3.3333]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
