@@ -13,7 +13,7 @@ ci-function:
 	@echo "ci: function checks of c2c_strip"
 	signoff run signoff/c2c_strip.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/c2c_strip_function
 	@echo "ci: function checks of pienzara_c2c"
-	signoff run signoff/pienzara_c2c.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/pienzara_c2c_function
+	signoff run signoff/pienzara_c2c.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pienzara_c2c_function
 
 # Build both levels at full size through detailed routing
 ci-flow:
