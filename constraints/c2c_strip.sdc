@@ -49,8 +49,9 @@ set_load 0.01 [all_outputs]
 # Delays count from the mean clock arrival at the registers. In func each
 # port group has the frozen budget of the rebudget from routed flat timing
 # (constraints guide, "Rebudget from flat timing"): max and min outside the
-# strip, in ns. In shift every port keeps 20 ns a side, and the flow, which
-# names no mode, times the func budgets.
+# strip, in ns. In shift every port gets 20 ns as its max and keeps its func
+# min, since the paths are the same at either period. The flow, which names
+# no mode, times the func budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set groups {
@@ -67,7 +68,6 @@ set groups {
 foreach {group direction names budget_max budget_min} $groups {
     if {$mode eq "shift"} {
         set budget_max 20.0
-        set budget_min [expr {$direction eq "input" ? 0.1 : 0.0}]
     }
     set ports [get_ports $names]
     if {$direction eq "input"} {

@@ -22,7 +22,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Port budgets
 # In func each port group has the budget frozen by the rebudget from routed
 # flat timing (constraints guide, "Rebudget from flat timing"); in shift
-# every port keeps 20 ns a side.
+# every port has 20 ns as its max and its func min.
 [[timing.port]]
 name = ["tap_*"]
 modes = ["func"]
@@ -86,18 +86,72 @@ output_ns = [0.10, 3.90]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Drivers and loads of the clock and test ports in func
 [[timing.port]]
-name = "*"
-modes = ["func"]
+name = ["tap_*"]
+modes = ["shift"]
+input_ns = [0.05, 20.00]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
-name = "*"
+name = ["lead_*", "edge_lead"]
 modes = ["shift"]
-input_ns = [0.1, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [0.15, 20.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["trail_*"]
+modes = ["shift"]
+input_ns = [0.10, 20.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.10, 20.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.15, 20.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["flag_*"]
+modes = ["shift"]
+output_ns = [0.05, 20.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["shift"]
+output_ns = [0.20, 20.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.05, 20.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.10, 20.00]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Drivers and loads of the clock and test ports
+[[timing.port]]
+name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
