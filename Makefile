@@ -120,9 +120,12 @@ build/%/abstract/block_typ.lib: build/%/finish/final.odb $(COMMON) flow/lib/abst
 build/%/abstract/block_fast.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/fast.log,CORNER=fast)
 
-# Floorplan and scan check of the placed layout
-check-%: build/%/place/place.odb scripts/check_floorplan.tcl
-	$(call layout,scripts/check_floorplan.tcl,$*,check,build/$*/check/check.log,DEF=build/$*/place/place.def)
+# Floorplan and scan check of the placed layout, by the level's own script
+# where its settings name one
+check_script = $(or $(CHECK_SCRIPT_$(1)),scripts/check_floorplan.tcl)
+
+check-%: build/%/place/place.odb $$(call check_script,$$*)
+	$(call layout,$(call check_script,$*),$*,check,build/$*/check/check.log,DEF=build/$*/place/place.def)
 	grep "^check:" build/$*/check/check.log
 
 # The same check must fail on a floorplan that breaks the targets

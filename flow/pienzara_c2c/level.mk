@@ -7,6 +7,7 @@ RTL_pienzara_c2c    ?= $(wildcard rtl/common/*_pkg.sv) $(filter-out %_pkg.sv,$(w
 SDC_pienzara_c2c    := constraints/pienzara_c2c.sdc constraints/pienzara_c2c_drive.sdc
 MACROS_pienzara_c2c := RM_IHPSG13_1P_256x64_c2_bm_bist
 BLOCKS_pienzara_c2c := c2c_strip
+CHECK_SCRIPT_pienzara_c2c := scripts/check_floorplan_top.tcl
 
 # Early partition views
 # The partition's RTL is left out above, so synthesis keeps c2c_strip as

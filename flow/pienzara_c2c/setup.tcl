@@ -131,5 +131,19 @@ set port_groups {
     scan  {scan_in* scan_out*}
 }
 
+# Targets held by the floorplan check
+set partition_instances {u_strip0 u_strip1 u_strip2 u_strip3}
+set partition_orientations {R0 MY R0 MY}
+set channel_limit 30.0
+set sram_orientation MX
+set planned_signal_layers Metal1-Metal5
+set planned_supply_pin_layers TopMetal2
+set planned_grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+set pin_sides {
+    clk north  rst_n north  tap_* north
+    rec_* south  scan_* south  test_mode south
+    axi_* west  s_axi_* west
+}
+
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
