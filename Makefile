@@ -50,7 +50,7 @@ include tools/tools.mk
 COMMON := flow/lib/common.tcl
 level_files = $(wildcard flow/$(1)/*.tcl) $(SDC_$(1))
 
-.PHONY: all FORCE check-bad-floorplan clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
+.PHONY: all FORCE check-bad-floorplan check-bad-floorplan-top clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -135,6 +135,21 @@ check-bad-floorplan: scripts/check_floorplan.tcl tests/cases/c2c_strip_bad_floor
 	  echo "check-bad-floorplan: the check passed a bad floorplan"; exit 1; fi
 	grep "^check:" build/c2c_strip/check/bad.log
 	grep -q "^check: FAIL" build/c2c_strip/check/bad.log
+
+# The top's check must fail on its placed layout with a partition flipped,
+# a channel widened, a queue SRAM moved and scan chains crossed, and fail
+# each of those items, since the good layout may fail others
+bad_top_def := build/pienzara_c2c/check/bad.def
+check-bad-floorplan-top: build/pienzara_c2c/place/place.odb $(call check_script,pienzara_c2c) tests/cases/pienzara_c2c_bad_floorplan.awk
+	mkdir -p build/pienzara_c2c/check
+	awk -f tests/cases/pienzara_c2c_bad_floorplan.awk build/pienzara_c2c/place/place.def > $(bad_top_def)
+	if $(call layout_command,$(call check_script,pienzara_c2c),pienzara_c2c,check,build/pienzara_c2c/check/bad.log,DEF=$(bad_top_def)); then \
+	  echo "check-bad-floorplan-top: the check passed a bad floorplan"; exit 1; fi
+	grep "^check:" build/pienzara_c2c/check/bad.log
+	for item in partitions channels "queue SRAMs" keep-outs chains "strip chains"; do \
+	  grep -q "^check: FAIL $$item " build/pienzara_c2c/check/bad.log \
+	    || { echo "check-bad-floorplan-top: $$item did not fail"; exit 1; }; \
+	done
 
 clean-%:
 	rm -rf build/$*

@@ -39,7 +39,7 @@ ci-early:
 ci-equiv: equiv-c2c_strip equiv-pienzara_c2c
 
 # Hold the placed layouts to the floorplan and scan targets
-ci-floorplan: check-c2c_strip check-bad-floorplan
+ci-floorplan: check-c2c_strip check-bad-floorplan check-pienzara_c2c check-bad-floorplan-top
 
 # Shift every chain, reset from an unknown state, and measure the latency
 # on the routed netlists
