@@ -291,3 +291,84 @@ The floorplan log must list six groups with their cell counts (33 for each
 channel, 81 for the tap control, 64 for each SRAM) and the row pieces taken
 out of the channels. A
 group that matches no cell stops the floorplan.
+
+Then run ``make check-pienzara_c2c``. It reads the placed DEF and holds it
+to the sizes and places derived above, taking every target from
+``flow/pienzara_c2c/setup.tcl``, so that its expectations follow the
+partition's outline as the floorplan does. Each item prints PASS or FAIL
+with its figures, and the target fails if any item fails. The check stops
+with an error when the settings find no LEF view of the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - holds
+     - top placed from commit 228180a
+   * - die
+     - the derived width and height
+     - pass, 4,956.96 x 1,417.50 um
+   * - partitions
+     - ``u_strip0`` to ``u_strip3`` from west to east, R0, MY, R0 and MY,
+       each at its derived lower left
+     - pass
+   * - channels
+     - the three channels and both side margins at the derived width, and
+       30 um at most
+     - pass, 28.32 um each
+   * - bands
+     - the south and north bands at their derived heights
+     - pass, 207.90 um and 52.92 um
+   * - queue SRAMs
+     - two SRAMs on the core's south edge at their derived places, below
+       the partitions, placed MX
+     - pass
+   * - keep-outs
+     - no row or cell in the 0.48 x 3.78 um halo of a partition or SRAM,
+       and no cell in a placement blockage
+     - pass
+   * - SRAM sides
+     - no row or cell within 4.32 um of a queue SRAM's west or east side
+     - fail, 96 row pieces and 55 cells
+   * - utilization
+     - reported only
+     - 35.5% (419,809 um2 of cells in 1,182,951 um2)
+   * - pins
+     - every port on its edge as listed under Pins, on Metal2 at the north
+       and south edges and on Metal3 at the west edge
+     - pass
+   * - layers
+     - signals, clocks and signal pins on Metal1 to Metal5, the grid on
+       Metal1, Metal5, TopMetal1 and TopMetal2, supply pins on TopMetal2
+     - pass
+   * - chains
+     - the top's 4 chains, each from ``scan_in[k]`` to ``scan_out[k]``,
+       lengths within one flop, every scan flop chained and no flop left
+       without scan, none ending on a synchronizer's first stage, and a
+       lockup latch on the launching clock wherever a chain changes domain
+     - pass, 4 chains of 1,262 flops, with one lockup latch where chain 3
+       goes from ``clk`` to ``axi_clk``
+   * - strip chains
+     - chains 4 + 8k + i from ``scan_in`` to ``scan_out`` through port i of
+       strip k, each partition taken as a path from ``scan_in[i]`` to
+       ``scan_out[i]``
+     - pass, 32 of 32
+
+Utilization counts the top's own cells over the core outside the
+partitions, the SRAMs and their halos, in the same way as the partition's
+figure. This guide sets no target for the top, so the check prints the
+figure as INFO and holds nothing to it.
+
+The layout of commit 228180a fails the SRAM sides item, since it was placed
+before the rows were kept 4.32 um clear of the SRAM sides. A top placed
+with the current floorplan leaves that gap, but its check has not been run
+yet.
+
+``make check-bad-floorplan-top`` derives a broken top from the placed DEF
+with ``tests/cases/pienzara_c2c_bad_floorplan.awk``. Strip 1 is turned to
+R0, strip 3 is moved 2.4 um east (a channel of 30.72 um), the east queue
+SRAM is lifted by one row, the top's chains 1 and 2 are crossed at their
+scan outputs, and chains 0 and 1 of strip 1 are crossed at its scan
+inputs. The target passes only when the check fails the partitions,
+channels, queue SRAMs, keep-outs, chains and strip chains items. Both
+targets run in ``make ci``.
