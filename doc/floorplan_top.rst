@@ -304,7 +304,7 @@ with an error when the settings find no LEF view of the partition.
 
    * - item
      - holds
-     - top placed from commit 228180a
+     - top placed at commit 42b9689
    * - die
      - the derived width and height
      - pass, 4,956.96 x 1,417.50 um
@@ -329,10 +329,10 @@ with an error when the settings find no LEF view of the partition.
      - pass
    * - SRAM sides
      - no row or cell within 4.32 um of a queue SRAM's west or east side
-     - fail, 96 row pieces and 55 cells
+     - pass
    * - utilization
      - reported only
-     - 35.5% (419,809 um2 of cells in 1,182,951 um2)
+     - 35.6% (421,293 um2 of cells in 1,182,951 um2)
    * - pins
      - every port on its edge as listed under Pins, on Metal2 at the north
        and south edges and on Metal3 at the west edge
@@ -359,10 +359,9 @@ partitions, the SRAMs and their halos, in the same way as the partition's
 figure. This guide sets no target for the top, so the check prints the
 figure as INFO and holds nothing to it.
 
-The layout of commit 228180a fails the SRAM sides item, since it was placed
-before the rows were kept 4.32 um clear of the SRAM sides. A top placed
-with the current floorplan leaves that gap, but its check has not been run
-yet.
+An earlier layout, placed at commit 228180a before the rows were kept
+4.32 um clear of the SRAM sides, failed the SRAM sides item with 96 row
+pieces and 55 cells, where sign-off found its well-spacing markers.
 
 ``make check-bad-floorplan-top`` derives a broken top from the placed DEF
 with ``tests/cases/pienzara_c2c_bad_floorplan.awk``. Strip 1 is turned to
