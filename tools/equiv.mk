@@ -3,9 +3,14 @@
 EQUIV_CLOCKS_c2c_strip          := clk
 EQUIV_RESETS_c2c_strip          := rst_n: 0
 EQUIV_BOXES_c2c_strip           := RM_IHPSG13_1P_256x64_c2_bm_bist
+EQUIV_CONTROL_RULE_c2c_strip    := on
 EQUIV_CLOCKS_pienzara_c2c       := clk, axi_clk
 EQUIV_RESETS_pienzara_c2c       := rst_n: 0, axi_rst_n: 0
 EQUIV_BOXES_pienzara_c2c        := RM_IHPSG13_1P_256x64_c2_bm_bist c2c_strip
+
+# The control rule leaves a design with two clocks undecided, so the top's
+# proof runs without it and does not look for pulses on clocks and resets.
+EQUIV_CONTROL_RULE_pienzara_c2c := off
 
 # The top's reference declares the strip box from the strip's RTL, so the
 # proof reads no partition view and the box pins are those of the RTL.
@@ -13,6 +18,9 @@ EQUIV_RTL_pienzara_c2c          := rtl/strip/c2c_strip.sv
 
 # A proof that runs longer than this ends undecided, which fails
 EQUIV_WALL_S := 1200
+
+# Bad case: the first two-input NAND of the netlist turned into a NOR
+EQUIV_BAD_CELLS := sg13g2_nand2_1 sg13g2_nor2_1
 
 # eqcheck refuses paths through a link, so it runs in the real build folder
 equiv_build = $(or $(realpath build),$(abspath build))
@@ -43,7 +51,7 @@ define equiv_inputs
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "control_rule: off" \
+	  "control_rule: $(EQUIV_CONTROL_RULE_$(1))" \
 	  "clock: [$(EQUIV_CLOCKS_$(1))]" \
 	  "reset: {$(EQUIV_RESETS_$(1))}" \
 	  "reset_cycles: 4" \
@@ -75,7 +83,7 @@ define equiv_expect
 	  || { tail -5 $(2)/run.log; echo "equiv: $(1) FAILED, expected exit $(3) and verdict $(4)"; exit 1; }
 endef
 
-.PHONY: equiv-%
+.PHONY: equiv-% equiv-bad-%
 
 # Prove a routed level equal to its RTL
 equiv-%: build/%/route/route.odb $$(filter build/kit/%,$$(call macro_libs,$$*,slow)) \
@@ -85,3 +93,13 @@ equiv-%: build/%/route/route.odb $$(filter build/kit/%,$$(call macro_libs,$$*,sl
 	$(call equiv_expect,$*,$(call equiv_dir,$*,equiv),0,EQUIVALENT)
 	@echo "equiv: $* proved equal to the RTL"
 
+# The same proof must find the difference in a netlist with one cell swapped
+equiv-bad-%: build/%/route/route.odb $$(filter build/kit/%,$$(call macro_libs,$$*,slow)) \
+             tools/equiv.mk scripts/write_netlist.tcl scripts/strip_ports.tcl scripts/swap_cell.tcl
+	$(call equiv_inputs,$*,$(call equiv_dir,$*,equiv_bad))
+	mv $(call equiv_dir,$*,equiv_bad)/in/net.v $(call equiv_dir,$*,equiv_bad)/in/net_good.v
+	tclsh scripts/swap_cell.tcl $(call equiv_dir,$*,equiv_bad)/in/net_good.v $(call equiv_dir,$*,equiv_bad)/in/net.v $(EQUIV_BAD_CELLS)
+	$(call equiv_run,$*,$(call equiv_dir,$*,equiv_bad))
+	$(call equiv_expect,$*,$(call equiv_dir,$*,equiv_bad),1,NOT-EQUIVALENT)
+	grep -h -m 3 "difference for\|suspect:" $(call equiv_dir,$*,equiv_bad)/run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] /equiv: /'
+	@echo "equiv: the proof of $* found the swapped cell"
