@@ -29,6 +29,6 @@ signoff-own: signoff-build
 
 # See each own check fail on its bad case
 signoff-bad:
-	$(MAKE) -k check-bad-floorplan check-bad-flat check-bad-budgets check-bad-tm2-spacing netsim-bad
+	$(MAKE) -k check-bad-floorplan check-bad-flat check-bad-budgets check-bad-tm2-spacing netsim-bad equiv-bad-c2c_strip
 	@echo "signoff: the flow gate must fail on its bad case"
 	! tclsh scripts/flow_gate.tcl c2c_strip route tests/cases/flow_gate tests/cases/flow_gate/pending
