@@ -5,7 +5,7 @@ CI_JOBS ?= 8
 
 .PHONY: ci ci-function ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
 
-ci: ci-function ci-flow ci-gate ci-early ci-floorplan ci-netsim
+ci: ci-function ci-flow ci-gate ci-equiv ci-early ci-floorplan ci-netsim
 	@echo "ci: every step passed"
 
 # Check the lock, the design descriptions, the benches, coverage and mutants
@@ -34,9 +34,9 @@ ci-early:
 	signoff run signoff/c2c_strip.toml --early build/c2c_strip/place/place.def --out $(CI_OUT)/c2c_strip_early
 	signoff run signoff/pienzara_c2c.toml -D strip_views=build/pienzara_c2c/partition --early build/pienzara_c2c/place/place.def --out $(CI_OUT)/pienzara_c2c_early
 
-# Prove the routed netlists equal to the RTL (not yet part of ci: the
-# proof of the routed strip was left undecided; see signoff/pending)
-ci-equiv: equiv-c2c_strip equiv-pienzara_c2c
+# Prove the routed netlists equal to the RTL, and see the proof fail on a
+# changed gate
+ci-equiv: equiv-c2c_strip equiv-pienzara_c2c equiv-bad-c2c_strip
 
 # Hold the placed layouts to the floorplan and scan targets
 ci-floorplan: check-c2c_strip check-bad-floorplan check-pienzara_c2c check-bad-floorplan-top
