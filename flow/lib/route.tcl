@@ -37,6 +37,19 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(KIT_RCX)] -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 puts "flow: [detailed_route_num_drvs] router violations after repair"
 
+# Repair limits with their margins on extracted wires, and route the changes
+# The routed repair acts only on limits that are broken on the flow's
+# extraction, while sign-off's slow corner reads wires about a tenth
+# heavier. A buffer left at 268 fF of its 300 fF limit read 302 fF there.
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+puts "flow: [detailed_route_num_drvs] router violations after the limit repair"
+
 check_antennas -report_file $stage_dir/antenna.rpt
 extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
 report_stage route [list router_violations [detailed_route_num_drvs] unrouted_nets [unrouted_nets]]
