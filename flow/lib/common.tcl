@@ -50,6 +50,9 @@ proc port_hold_margins {} {
 # Settings that every layout stage shares
 proc stage_settings {} {
     source $::env(KIT_RC)
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
     set_extraction_rules_file $::env(KIT_RCX)
     set_dont_use $::dont_use_cells
     set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -65,8 +65,14 @@ set control_reach 600.0
 set control_rows 2
 
 # Layers
+# Clock wires keep to Metal4 and Metal5, and the tree is estimated on
+# Metal4. Branches between the bands cross 1.2 mm through a channel, and
+# on the default layers their routed delay put the tap input registers
+# 0.53 ns after the mean clock at sign-off's slow corner, where the
+# estimate had balanced them.
 set signal_layers Metal1-Metal5
-set clock_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
+set clock_wire_layer Metal4
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 
