@@ -72,3 +72,29 @@ proc eco_place {} {
     repair_tie_fanout sg13g2_tielo/L_LO
     repair_tie_fanout sg13g2_tiehi/L_HI
 }
+
+# Put a delay cell behind each status output of the partitions
+# The top's status registers sit on a clock branch up to 0.14 ns after the
+# partitions' mean arrival, which left the status outputs' min budget of
+# 0.2 ns short by 0.08 ns at the fast corner. Status has about 1 ns of
+# setup to spare.
+proc eco_cts {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::partition_master} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match stat_* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lassign [$iterm getAvgXY] found x y
+            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+            insert_buffer -net [$net getName] -buffer_cell sg13g2_dlygate4sd1_1 \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name status_delay -net_name status_delay
+            incr count
+        }
+    }
+    puts "flow: $count status outputs of the partitions given a delay cell"
+    if {$count == 0} { error "flow: no status output of a partition found" }
+}
