@@ -52,18 +52,18 @@ false path and no multicycle path.
 Port budgets
 ------------
 
-Each side of a partition port gets half the period. The delays count from
-the mean clock arrival at the strip's registers (``at_mean_arrival`` of the
+Each port group of the partition has a budget outside the strip, first half
+the period on each side and now the frozen figures of the rebudget below.
+The delays count from the mean clock arrival at the strip's registers (``at_mean_arrival`` of the
 sign-off helper), so after the clock tree they follow its latency. Outputs
 carry 10 fF and inputs are driven by ``sg13g2_buf_4``.
 
-These are the first budgets. They are to be rebudgeted once from routed
-flat timing of the top with all four strips, and then frozen; the table
-keeps the first figures for that comparison. The slack columns give the
-worst slack inside the strip at its first routed layout that passed
-sign-off's slack check, on the flow's extracted wires (nominal RC) at both
-corners, in the flow's timing of the func clock. Sign-off reads its slow
-corner at max RC, where paths are up to 0.38 ns slower.
+The table gives the first budgets, which held until the rebudget below,
+with the worst slack inside the strip at its first routed layout that passed
+sign-off's slack check. The slack columns come from the flow's extracted
+wires (nominal RC) at both corners, in the flow's timing of the func clock.
+Sign-off reads its slow corner at max RC, where paths are up to 0.38 ns
+slower.
 
 .. list-table::
    :header-rows: 1
@@ -145,13 +145,18 @@ Rebudget from flat timing
 
 The budgets were rebudgeted once from routed flat timing of the top with all
 four strips, as the Flat timing guide describes under "The rebudget
-proposal". The flat figure is the part of the period that the top takes
-outside the strip, and the inside figure the part that the strip takes, each
-the worst over all four instances at both corners of ``func``. The earliest
-flat figure is the smallest over the same runs. The new budget splits the
-spare time equally between the two sides, so the same figures serve the
-shortest and the longest context. The margins are those of the flat figures
-under each budget, outside and inside the strip. All times are in ns.
+proposal", and then frozen. The flat figure is the part of the period that
+the top takes outside the strip, and the inside figure the part that the
+strip takes, each the worst over all four instances at both corners of
+``func``. The earliest flat figure is the smallest over the same runs. The
+new budget splits the spare time equally between the two sides, so the same
+figures serve the shortest and the longest context. For an output the inside
+margin also leaves out the 0.2 ns of setup uncertainty. All times are in ns.
+
+The first flat figures come from the run recorded as the first flat timing
+of the top. The frozen budgets are those of ``constraints/c2c_strip.sdc``
+and of the strip's sign-off configuration, and the after figures come from
+``make flat budgets`` on both levels rebuilt with them at commit a867717.
 
 .. list-table::
    :header-rows: 1
@@ -159,101 +164,106 @@ under each budget, outside and inside the strip. All times are in ns.
    * - group
      - dir
      - first max / min
-     - flat / inside
-     - margin out / in, first
-     - rebudget max / min
-     - margin out / in, rebudget
-     - earliest flat
+     - first flat / inside
+     - frozen max / min
+     - flat / inside after
+     - margin out / in after
+     - earliest flat after
    * - tap
      - in
      - 3.3333 / 0.1
      - 2.685 / 2.053
-     - 0.648 / 1.280
      - 3.65 / 0.05
-     - 0.965 / 0.964
-     - 0.100
+     - 1.814 / 1.829
+     - 1.836 / 1.188
+     - 0.133
    * - lead
      - in
      - 3.3333 / 0.1
      - 2.599 / 1.376
-     - 0.734 / 1.957
      - 3.95 / 0.15
-     - 1.351 / 1.341
-     - 0.185
+     - 3.438 / 1.238
+     - 0.512 / 1.479
+     - 0.231
    * - trail
      - in
      - 3.3333 / 0.1
      - 1.419 / 2.083
-     - 1.914 / 1.250
      - 3.00 / 0.10
-     - 1.581 / 1.584
-     - 0.158
+     - 1.388 / 2.245
+     - 1.612 / 1.422
+     - 0.186
    * - recipe
      - in
      - 3.3333 / 0.1
      - 3.188 / 1.176
-     - 0.145 / 2.157
      - 4.35 / 0.10
-     - 1.162 / 1.141
-     - 0.172
+     - 3.595 / 1.186
+     - 0.755 / 1.131
+     - 0.261
    * - reset
      - in
      - 3.3333 / 0.1
      - 2.274 / 2.665
-     - 1.059 / 0.668
      - 3.15 / 0.15
-     - 0.876 / 0.852
-     - 0.190
+     - 2.203 / 3.079
+     - 0.947 / 0.438
+     - 0.275
    * - flags
      - out
      - 3.3333 / 0.0
      - 1.805 / 1.430
-     - 1.528 / 1.703
      - 3.40 / 0.05
-     - 1.595 / 1.637
-     - 0.091
+     - 1.647 / 1.187
+     - 1.753 / 1.880
+     - 0.059
    * - status
      - out
      - 3.3333 / 0.0
      - 3.014 / 1.510
-     - 0.319 / 1.623
      - 4.00 / 0.20
-     - 0.986 / 0.957
-     - 0.234
+     - 3.666 / 0.835
+     - 0.334 / 1.632
+     - 0.311
    * - scan
      - in
      - 3.3333 / 0.1
      - 3.448 / 2.081
-     - -0.115 / 1.252
      - 4.00 / 0.05
-     - 0.552 / 0.586
-     - 0.078
+     - 3.002 / 2.206
+     - 0.998 / 0.461
+     - 0.087
    * - scan
      - out
      - 3.3333 / 0.0
      - 3.865 / 2.844
-     - -0.532 / 0.289
      - 3.90 / 0.10
-     - 0.035 / -0.277
-     - 0.150
+     - 3.803 / 2.411
+     - 0.097 / 0.156
+     - 0.136
 
-For an output the inside margin also leaves out the 0.2 ns of setup
-uncertainty. The shift budgets stay at 20 ns on each side.
+In ``shift`` every port has 20 ns as its max and keeps its func min, since
+the hold paths are the same at either period.
 
 Under the first budget only the scan ports were over, at ``u_strip3``, the
 farthest from the top's scan pins, and the scan inputs of ``u_strip1`` came
-22 ps early at the fast corner. The recipe ports of ``u_strip3`` had the
-least margin of the data ports. The scan outputs have no spare time in
-``func``, since the longest path out of a strip and the longest path on to
-the top's scan pin together take more than the period. They carry data in
-shift only, where more than 20 ns is left, so their rebudget stands in
-``func`` only as the figure that flat timing measured.
+22 ps early at the fast corner. After the rebudget every group of every
+instance meets its budget in both modes at both corners. The scan outputs
+are the closest, with 0.097 ns outside and 0.156 ns inside. They carry data
+in shift only, where more than 20 ns is left.
 
-The rebudget changes the strip's constraints from one budget for all data
-inputs and one for all data outputs to one budget for each group, with the
-values of the rebudget column. The constraints file is not changed yet. Until
-it is, ``make budgets`` judges the strips against the first budgets.
+Two changes at the top brought the after figures within the frozen mins.
+The first top built on the frozen strip had the lead inputs of ``u_strip1``
+and ``u_strip2`` at 0.137 ns against 0.15, and once its clock was routed on
+Metal4 and Metal5 the status output ``stat_clamp`` of ``u_strip1`` reached
+only 0.123 ns against 0.2, because the top's status registers sit on a clock
+branch up to 0.14 ns after the strips' mean arrival. The lead inputs passed
+with the new clock routing, and a delay cell behind each status output
+brought that group to 0.311 ns.
 
+``make budgets`` judges every instance against the frozen budgets that it
+reads from the strip's constraints, and prints a new proposal for
+reference only.
 
 Notes
 -----

@@ -275,8 +275,10 @@ proposal. It is marked ``no spare time`` and needs a change of the design on
 one side. The proposed minimum lies at least 0.025 ns below the earliest flat
 figure, rounded down to 0.05 ns.
 
-The proposal is only printed. The rebudget itself is a change of the strip's
-constraints and of the table in the constraints guide, and is recorded there.
+The proposal is only printed. The rebudget was made once from the first
+flat timing and then frozen in the strip's constraints, and the constraints
+guide records it under "Rebudget from flat timing" with the figures before
+and after.
 
 
 TopMetal2 spacing
