@@ -105,6 +105,11 @@ build/%/finish/layout.png: build/%/finish/final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=build/$*/finish/final.def IMAGE=$@ MACRO_LEFS="$(call macro_lefs,$*)" \
 	  openroad -exit scripts/layout_picture.tcl > build/$*/finish/picture.log 2>&1
 
+# Picture of the top without its supply grid, for the README
+build/pienzara_c2c/finish/top.png: build/pienzara_c2c/finish/final.odb scripts/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=build/pienzara_c2c/finish/final.def IMAGE=$@ RESOLUTION=5 \
+	  MACRO_LEFS="$(call macro_lefs,pienzara_c2c)" openroad -exit scripts/top_picture.tcl > build/pienzara_c2c/finish/top_picture.log 2>&1
+
 # Partition views
 build/%/abstract/block.lef: build/%/finish/final.odb $(COMMON) flow/lib/abstract.tcl $$(call level_files,$$*)
 	$(call layout,flow/lib/abstract.tcl,$*,abstract,build/$*/abstract/lef.log)

@@ -127,6 +127,85 @@ c2c_strip
      - 592,173 (570,003 at placement), 61.6%
      - 0.069 / 0.058; slack, electrical and clocks pass
      - ``c2c_strip_signoff_margins``
+   * - 10
+     - frozen, frozen port budgets (commit 62435b2)
+     - finish
+     - 0.000 (worst +0.551)
+     - 0.000 / 0.000
+     - 0.105
+     - 3 edges
+     - 0
+     - 594,949, 61.6%
+     - 0.125 / 0.033; one load 302.4 fF at max RC
+     - ``rebudget_closure``
+   * - 11
+     - as 10, limits repaired with margins on routed wires (da53a31)
+     - finish
+     - 0.000 (worst +0.551)
+     - 0.000 / 0.000
+     - 0.105
+     - 3 edges
+     - 0
+     - 594,962, 61.6%
+     - 0.125 / 0.033; slack, electrical and clocks pass
+     - ``rebudget_closure``
 
-The layout picture ``c2c_strip_layout.png`` shows run 9; it is made by
+The layout picture ``c2c_strip_layout.png`` shows run 11; it is made by
 ``make build/c2c_strip/finish/layout.png``.
+
+pienzara_c2c
+------------
+
+Runs of the top before these are recorded in ``top_place``, ``top_route``,
+``top_clock_tree`` and ``top_signoff_fixes``. Each run below was built on
+the finished partition's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL, change
+     - stage
+     - WNS at placement (ns)
+     - WNS / TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - sign-off
+     - record
+   * - 1
+     - frozen, recipe write decoded, strip budgets frozen (62435b2)
+     - finish
+     - 0.000 (worst +0.501)
+     - 0.000 / 0.000
+     - 0.101
+     - 3 edges
+     - 0
+     - 453,558
+     - 0.487 / -0.076; port skew 0.527 ns
+     - ``rebudget_closure``
+   * - 2
+     - as 1, clock on Metal4 and Metal5 (7a9077c)
+     - finish
+     - as run 1
+     - 0.000 / 0.000
+     - 0.066
+     - 3 edges
+     - 0
+     - 448,873
+     - 0.459 / 0.059 (on the previous partition views); status budget 0.123 ns
+     - ``rebudget_closure``
+   * - 3
+     - as 2, delay cells behind the status outputs (a867717)
+     - finish
+     - as run 1
+     - 0.000 / 0.000
+     - 0.101
+     - 3 edges
+     - 0
+     - 448,057
+     - 0.477 / 0.042; slack, electrical, clocks, sdc and constrained pass
+     - ``rebudget_closure``
+
+The layout picture ``top_layout.png`` shows run 3.
