@@ -208,4 +208,5 @@ the finished partition's views.
      - 0.477 / 0.042; slack, electrical, clocks, sdc and constrained pass
      - ``rebudget_closure``
 
-The layout picture ``top_layout.png`` shows run 3.
+The layout picture ``top_layout.png`` shows run 3; it is made by
+``make build/pienzara_c2c/finish/top.png``.
