@@ -1,12 +1,22 @@
 # Continuous integration
 
 CI_OUT  := build/ci
-CI_JOBS ?= 8
+CI_JOBS ?= 6
 
-.PHONY: ci ci-function ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
+.PHONY: ci ci-function ci-layout ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
 
-ci: ci-function ci-flow ci-gate ci-equiv ci-early ci-floorplan ci-netsim
+# Run the function checks beside the layout steps, which follow one another
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
 	@echo "ci: every step passed"
+
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) ci-gate
+	$(MAKE) ci-equiv
+	$(MAKE) ci-early
+	$(MAKE) ci-floorplan
+	$(MAKE) ci-netsim
 
 # Check the lock, the design descriptions, the benches, coverage and mutants
 ci-function:
