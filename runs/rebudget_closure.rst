@@ -130,6 +130,19 @@ Figures
      - 453,558 um2
      - 448,057 um2
 
+Flat timing on commit a867717 (``make flat budgets tm2-spacing``) passed
+in both modes at both corners, and every port group of every instance met
+its frozen budget::
+
+    flat: PASS func-slow WNS 0.000 TNS 0.000 worst hold 0.119 | u_strip0 setup 1.446 hold 0.866 | u_strip1 setup 2.434 hold 0.762 | u_strip2 setup 1.783 hold 0.727 | u_strip3 setup 0.845 hold 0.846
+    flat: PASS func-fast WNS 0.000 TNS 0.000 worst hold 0.041 | u_strip0 setup 4.467 hold 0.265 | u_strip1 setup 4.361 hold 0.223 | u_strip2 setup 4.185 hold 0.218 | u_strip3 setup 3.805 hold 0.269
+    flat: PASS shift-slow WNS 0.000 TNS 0.000 worst hold 0.119 | ...
+    flat: PASS shift-fast WNS 0.000 TNS 0.000 worst hold 0.041 | ...
+    budgets: PASS
+    tm2: PASS no wide TopMetal2 lines closer than 5 um over 50 um
+
+The worst flat setup slack was +0.102 ns (func, slow corner).
+
 The after figures of the top come from
 ``signoff run signoff/pienzara_c2c.toml --only slack,electrical,clocks,sdc,constrained``
 on commit a867717, and those of the strip from ``--only
