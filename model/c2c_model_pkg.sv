@@ -203,33 +203,45 @@ package c2c_model_pkg;
       return (v + 512) >> 10;
     endfunction
 
-    // Smallest difference of own pixel j under a recipe; clamped tells
-    // whether a clamp changed one of its offsets.
-    function int pixel_difference(recipe_t recipe, int j, output bit clamped);
-      int r [4];
-      int limited [4];
-      int x, center, best, value;
+    // Clamped offsets of own pixel j under a recipe; clamped tells whether a
+    // clamp changed one of them.
+    function void pixel_offsets(recipe_t recipe, int j, output int limited [4], output bit clamped);
+      int r;
       clamped = 0;
       for (int i = 0; i < 4; i++) begin
-        r[i]       = round_offset(raw_offset(recipe.component[i], j));
-        limited[i] = clamp_offset(r[i], (i % 2 == 0) ? DX_LIMIT : DY_LIMIT);
-        if (limited[i] != r[i]) clamped = 1;
+        r          = round_offset(raw_offset(recipe.component[i], j));
+        limited[i] = clamp_offset(r, (i % 2 == 0) ? DX_LIMIT : DY_LIMIT);
+        if (limited[i] != r) clamped = 1;
       end
+    endfunction
+
+    // Differences of own pixel j to its neighbors +v1, -v1, +v2 and -v2.
+    function void neighbor_differences(recipe_t recipe, int j, output int difference [4], output bit clamped);
+      int limited [4];
+      int x, center;
+      pixel_offsets(recipe, j, limited, clamped);
       x      = OVERLAP + j;
       center = int'(rows[4][x]);
-      best   = 255;
       for (int n = 0; n < 4; n++) begin
         int rx, ry;
-        rx    = (n / 2 == 0) ? limited[DX1] : limited[DX2];
-        ry    = (n / 2 == 0) ? limited[DY1] : limited[DY2];
+        rx = (n / 2 == 0) ? limited[DX1] : limited[DX2];
+        ry = (n / 2 == 0) ? limited[DY1] : limited[DY2];
         if (n % 2 == 1) begin
           rx = -rx;
           ry = -ry;
         end
-        value = center - neighbor(x, rx, ry);
-        if (value < 0) value = -value;
-        if (value < best) best = value;
+        difference[n] = center - neighbor(x, rx, ry);
+        if (difference[n] < 0) difference[n] = -difference[n];
       end
+    endfunction
+
+    // Smallest difference of own pixel j under a recipe.
+    function int pixel_difference(recipe_t recipe, int j, output bit clamped);
+      int difference [4];
+      int best;
+      neighbor_differences(recipe, j, difference, clamped);
+      best = 255;
+      for (int n = 0; n < 4; n++) if (difference[n] < best) best = difference[n];
       return best;
     endfunction
 

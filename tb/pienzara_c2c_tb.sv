@@ -1655,6 +1655,134 @@ module pienzara_c2c_tb;
     end
     $display("mirror: %0d record pairs compared", west.size());
     check_quiet();
+    neighbor_sweep();
+  endtask
+
+  // Neighbor sweep. Each strip tests one vector, whose dx runs from -12.5 to
+  // +12.6 pixels along the line at a dy of exactly one line, while the other
+  // vector points 1.5 lines away. Lines are flat and come as A, A, B with a
+  // new A a period, so that at center lines of type A the tested neighbor
+  // reads a row of the center's own value and the other three do not. With
+  // a threshold of 0 any change in the tested neighbor's value gives a hit.
+  localparam int SWEEP_START    = -12800;   // 1/1024 pixel
+  localparam int SWEEP_STEP     = 26000;    // 2^-20 pixel per pixel
+  localparam int SWEEP_FIRST    = 2;        // first period whose two A lines are inspected
+  localparam int SWEEP_PERIODS  = 8;        // periods a block, one for each row slot
+  localparam int SWEEP_BLOCKS   = 4;
+  localparam int SWEEP_COLUMNS  = 26;
+
+  localparam int SWEEP_BINS     = STRIPS * 4 * 2 * SWEEP_COLUMNS * 8 * 2;
+
+  // Tested tap columns by strip, neighbor, pixel of the pair, column, row slot and value polarity
+  bit sweep_covered [int];
+
+  // Strips 0 and 1 test v1 and strips 2 and 3 test v2, or the other way round.
+  function automatic recipe_set_t sweep_set(bit swapped);
+    recipe_set_t set;
+    for (int k = 0; k < STRIPS; k++) begin
+      bit tests_v2;
+      tests_v2 = (k >= 2) ^ swapped;
+      set.strip[k].component[tests_v2 ? DX2 : DX1] = component_word(SWEEP_START, SWEEP_STEP);
+      set.strip[k].component[tests_v2 ? DY2 : DY1] = component_word(1024, 0);
+      set.strip[k].component[tests_v2 ? DX1 : DX2] = component_word(0, 0);
+      set.strip[k].component[tests_v2 ? DY1 : DY2] = component_word(1536, 0);
+      set.strip[k].threshold = 8'd0;
+    end
+    return set;
+  endfunction
+
+  // Blocks 1 and 3 take the complements of blocks 0 and 2, so that every
+  // tap bit is read as 0 and as 1 in every row slot.
+  function automatic int sweep_level(int line);
+    byte unsigned levels [SWEEP_PERIODS] = '{8'h55, 8'h33, 8'h0F, 8'h69, 8'hA5, 8'hC3, 8'h1E, 8'h96};
+    int period, block, level;
+    period = line / 3;
+    block  = period < SWEEP_FIRST ? 0 : (period - SWEEP_FIRST) / SWEEP_PERIODS;
+    level  = levels[(period + SWEEP_PERIODS - SWEEP_FIRST) % SWEEP_PERIODS];
+    if (block % 2 == 1) level = 255 - level;
+    if (line % 3 == 2) level ^= 8'h80;
+    return level;
+  endfunction
+
+  // Check that the tested neighbor is the only one at difference 0, and
+  // note the tap columns and row slots that carry most of its weight.
+  function automatic void sweep_center(int center, recipe_set_t set, bit swapped, int live_number);
+    int period, tested_vector, sign;
+    period = center / 3;
+    sign   = center % 3;
+    for (int k = 0; k < STRIPS; k++) begin
+      tested_vector = ((k >= 2) ^ swapped) ? 1 : 0;
+      for (int j = 0; j < OWN_PIXELS; j++) begin
+        int difference [4];
+        int limited [4];
+        bit clamped;
+        int tested, rx, ry, fx, column, slot, polarity;
+        if (model.strip[k].edge_lead && j < OVERLAP) continue;
+        tested = 2 * tested_vector + sign;
+        model.strip[k].neighbor_differences(set.strip[k], j, difference, clamped);
+        for (int n = 0; n < 4; n++) if ((difference[n] == 0) != (n == tested)) begin
+          fail($sformatf("bench: strip %0d center line %0d own pixel %0d: neighbor differences %0d %0d %0d %0d, only %0d may be 0",
+                         k, center, j, difference[0], difference[1], difference[2], difference[3], tested));
+          return;
+        end
+        model.strip[k].pixel_offsets(set.strip[k], j, limited, clamped);
+        rx     = sign ? -limited[2 * tested_vector] : limited[2 * tested_vector];
+        ry     = sign ? -limited[2 * tested_vector + 1] : limited[2 * tested_vector + 1];
+        fx     = rx & 31;
+        if (fx == 16) continue;
+        column   = (rx >>> 5) + OVERLAP + j % 2 + (fx > 16 ? 1 : 0);
+        slot     = (live_number - 4 + (ry >>> 5)) % 8;
+        polarity = ((period - SWEEP_FIRST) / SWEEP_PERIODS) % 2;
+        sweep_covered[((((k * 4 + tested) * 2 + j % 2) * SWEEP_COLUMNS + column) * 8 + slot) * 2 + polarity] = 1;
+      end
+    end
+  endfunction
+
+  task automatic neighbor_sweep();
+    int lines, untested, reachable;
+    lines = 3 * (SWEEP_FIRST + SWEEP_BLOCKS * SWEEP_PERIODS) + 4;
+    write_set(sweep_set(0));
+    commit();
+    idle_taps(100);
+    $display("[%0d] neighbor sweep: %0d lines, strips 0 and 1 test v1, strips 2 and 3 test v2", cycle, lines);
+    for (int n = 0; n < lines; n++) begin
+      int center, period;
+      bit swapped;
+      center  = n - 4;
+      period  = center / 3;
+      swapped = period >= SWEEP_FIRST + 2 * SWEEP_PERIODS;
+      // swap the vectors from the third block on
+      if (center + 1 == 3 * (SWEEP_FIRST + 2 * SWEEP_PERIODS)) begin
+        $display("[%0d] neighbor sweep: strips 0 and 1 test v2, strips 2 and 3 test v1 from center line %0d",
+                 cycle, center + 1);
+        fork begin write_set(sweep_set(1)); commit(); end join_none
+      end
+      lattice_image_flat(sweep_level(n));
+      send_line(n == 0);
+      if (period >= SWEEP_FIRST && center % 3 != 2) sweep_center(center, sweep_set(swapped), swapped, lines_accepted - 1);
+    end
+    finish_records();
+
+    // Every tap column of every neighbor, each row slot, both values
+    untested  = 0;
+    reachable = 0;
+    for (int bin = 0; bin < SWEEP_BINS; bin++) begin
+      int p, column;
+      column = (bin / 16) % SWEEP_COLUMNS;
+      p      = (bin / (16 * SWEEP_COLUMNS)) % 2;
+      if (column < p || column > SWEEP_COLUMNS - 2 + p) continue;
+      reachable++;
+      if (!sweep_covered.exists(bin)) begin
+        if (untested < 4)
+          $display("    untested: strip %0d neighbor %0d pixel %0d tap column %0d slot %0d polarity %0d",
+                   bin / (32 * 4 * SWEEP_COLUMNS), (bin / (32 * SWEEP_COLUMNS)) % 4, p, column, (bin / 2) % 8, bin % 2);
+        untested++;
+      end
+    end
+    if (untested > 0) fail($sformatf("bench: the neighbor sweep left %0d of %0d tap columns and row slots untested",
+                                     untested, reachable));
+    $display("neighbor sweep: %0d of %0d tap columns and row slots tested", reachable - untested, reachable);
+    check_quiet();
   endtask
 
   // Early line starts: discarded and counted, their scan start and a pending
