@@ -185,7 +185,9 @@ package c2c_model_pkg;
       rows[ROWS - 1] = stream;
     endfunction
 
-    function int neighbor(int x, int rx, int ry);
+    // zero_tap (0 to 3 for a, b, d, e) reads that tap as 0, as a tap select
+    // that never picks its column would; -1 reads every tap.
+    function int neighbor(int x, int rx, int ry, int zero_tap = -1);
       int ix, fx, iy, fy;
       int a, b, d, e;
       int h0, h1, v;
@@ -193,40 +195,52 @@ package c2c_model_pkg;
       fx = rx & 31;
       iy = ry >>> 5;
       fy = ry & 31;
-      a  = int'(rows[4 + iy][x + ix]);
-      b  = int'(rows[4 + iy][x + ix + 1]);
-      d  = int'(rows[5 + iy][x + ix]);
-      e  = int'(rows[5 + iy][x + ix + 1]);
+      a  = zero_tap == 0 ? 0 : int'(rows[4 + iy][x + ix]);
+      b  = zero_tap == 1 ? 0 : int'(rows[4 + iy][x + ix + 1]);
+      d  = zero_tap == 2 ? 0 : int'(rows[5 + iy][x + ix]);
+      e  = zero_tap == 3 ? 0 : int'(rows[5 + iy][x + ix + 1]);
       h0 = a * (32 - fx) + b * fx;
       h1 = d * (32 - fx) + e * fx;
       v  = h0 * (32 - fy) + h1 * fy;
       return (v + 512) >> 10;
     endfunction
 
-    // Smallest difference of own pixel j under a recipe; clamped tells
-    // whether a clamp changed one of its offsets.
-    function int pixel_difference(recipe_t recipe, int j, output bit clamped);
+    // Clamped offsets of the four neighbors of own pixel j (+v1, -v1, +v2,
+    // -v2) in 1/32 pixel and line; clamped tells whether a clamp changed one.
+    function void neighbor_offsets(recipe_t recipe, int j, output int rx [4], output int ry [4],
+                                   output bit clamped);
       int r [4];
       int limited [4];
-      int x, center, best, value;
       clamped = 0;
       for (int i = 0; i < 4; i++) begin
         r[i]       = round_offset(raw_offset(recipe.component[i], j));
         limited[i] = clamp_offset(r[i], (i % 2 == 0) ? DX_LIMIT : DY_LIMIT);
         if (limited[i] != r[i]) clamped = 1;
       end
+      for (int n = 0; n < 4; n++) begin
+        rx[n] = (n / 2 == 0) ? limited[DX1] : limited[DX2];
+        ry[n] = (n / 2 == 0) ? limited[DY1] : limited[DY2];
+        if (n % 2 == 1) begin
+          rx[n] = -rx[n];
+          ry[n] = -ry[n];
+        end
+      end
+    endfunction
+
+    // Smallest difference of own pixel j under a recipe; clamped tells
+    // whether a clamp changed one of its offsets. With zero_neighbor >= 0,
+    // tap zero_tap of that neighbor reads 0 (see neighbor).
+    function int pixel_difference(recipe_t recipe, int j, output bit clamped,
+                                  input int zero_neighbor = -1, input int zero_tap = -1);
+      int rx [4];
+      int ry [4];
+      int x, center, best, value;
+      neighbor_offsets(recipe, j, rx, ry, clamped);
       x      = OVERLAP + j;
       center = int'(rows[4][x]);
       best   = 255;
       for (int n = 0; n < 4; n++) begin
-        int rx, ry;
-        rx    = (n / 2 == 0) ? limited[DX1] : limited[DX2];
-        ry    = (n / 2 == 0) ? limited[DY1] : limited[DY2];
-        if (n % 2 == 1) begin
-          rx = -rx;
-          ry = -ry;
-        end
-        value = center - neighbor(x, rx, ry);
+        value = center - neighbor(x, rx[n], ry[n], n == zero_neighbor ? zero_tap : -1);
         if (value < 0) value = -value;
         if (value < best) best = value;
       end
