@@ -42,6 +42,7 @@
       "+test=clamp",
       "+test=edge",
       "+test=inspection",
+      "+test=taps",
       "+test=overrun",
       "+test=reset",
       "+test=random +seed=1",

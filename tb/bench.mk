@@ -23,7 +23,7 @@ STRIP_BENCH_FILES = $(MODEL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(STRIP_RTL) tb
 TOP_BENCH_FILES   = $(MODEL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(TOP_RTL) tb/pienzara_c2c_tb.sv
 
 # One word a run; commas stand for the spaces between its plusargs.
-STRIP_RUNS := +test=workload +test=recipe +test=clamp +test=edge +test=inspection \
+STRIP_RUNS := +test=workload +test=recipe +test=clamp +test=edge +test=inspection +test=taps \
               +test=overrun +test=reset +test=random,+seed=1 +test=random,+seed=2 \
               +test=random,+seed=3
 TOP_RUNS   := +test=workload +test=scans +test=commit_sweep +test=commit_inflight \

@@ -103,6 +103,7 @@ module c2c_strip_tb;
   bit             cycle_open = 0;
   int             reset_from = NEVER;
   int             reset_until = NEVER;
+  int             idle_checked = 0;     // cycles with flag_valid low whose flag fields were checked
 
   typedef struct {
     int          epoch;
@@ -121,6 +122,8 @@ module c2c_strip_tb;
     logic [31:0] data;
   } cfg_t;
   cfg_t cfg_plan [$];
+  cfg_t reset_cfg;              // a cfg_* write for the last cycle of the next reset in send_line
+  bit   reset_cfg_set = 0;
 
   // stat_clamp events: a clear at a committing line start or reset, a set
   // from a line start until must_by
@@ -256,7 +259,14 @@ module c2c_strip_tb;
   function automatic void line_start(const ref pixel_t stream [STREAM_PIXELS], input bit sof,
                                      input bit commit, input int start);
     lines_sent++;
-    if (in_reset) return;
+    if (in_reset) begin
+      string carried;
+      carried = "";
+      if (sof) carried = {carried, ", scan start"};
+      if (commit) carried = {carried, ", commit"};
+      $display("[%0d] line start in reset%s: not taken", cycle, carried);
+      return;
+    end
     if (last_sol >= 0 && cycle - last_sol < MIN_LINE_PERIOD) begin
       overrun_t refused;
       refused = '{epoch: epoch, at: cycle, seen: 0};
@@ -310,14 +320,21 @@ module c2c_strip_tb;
   // Send one line: six lead pairs, 500 own pairs and six trail pairs on
   // consecutive cycles, then idle until `period` cycles after its first pair.
   // With reset_pair >= 0, rst_n falls with that pair for reset_length cycles
-  // and the line ends there, leaving the first cycle after reset open.
+  // and the line ends there, leaving the first cycle after reset open; with
+  // reset_through as well, its pairs go on in the reset and after it. A write
+  // set in reset_cfg is driven in the last cycle of that reset.
   task automatic send_line(const ref pixel_t stream [STREAM_PIXELS], input bit sof = 0,
                            input bit commit = 0, input int period = MIN_LINE_PERIOD,
-                           input int reset_pair = -1, input int reset_length = 4);
+                           input int reset_pair = -1, input int reset_length = 4,
+                           input bit reset_through = 0);
     int start;
     for (int q = 0; q < STREAM_PAIRS; q++) begin
       logic [15:0] pair;
-      if (q == reset_pair) schedule_reset(cycle + 1, reset_length);
+      if (q == reset_pair) begin
+        schedule_reset(cycle + 1, reset_length);
+        if (reset_cfg_set) schedule_cfg(cycle + reset_length, reset_cfg.address, reset_cfg.data);
+        reset_cfg_set = 0;
+      end
       next_cycle();
       if (q == 0) start = cycle;
       pair = {stream[2 * q + 1], stream[2 * q]};
@@ -338,7 +355,7 @@ module c2c_strip_tb;
         trail_data  = pair;
       end
       apply_cfg();
-      if (reset_pair >= 0 && q >= reset_pair && cycle == reset_until - 1) begin
+      if (reset_pair >= 0 && !reset_through && q >= reset_pair && cycle == reset_until - 1) begin
         next_cycle();
         apply_cfg();
         cycle_open = 1;
@@ -412,6 +429,14 @@ module c2c_strip_tb;
         fail("flag_valid, stat_clamp or stat_overrun unknown");
       if (flag_valid === 1'b1 && $isunknown({flag_hit, flag_diff, flag_eol}))
         fail("flag_hit, flag_diff or flag_eol unknown with flag_valid");
+      // the specification (Flags): in every cycle in which flag_valid is low,
+      // flag_hit, flag_diff and flag_eol are 0, in reset as well
+      if (flag_valid === 1'b0) begin
+        idle_checked++;
+        if ({flag_hit, flag_diff, flag_eol} !== 19'd0)
+          fail($sformatf("flag_valid low with flag_hit %b, flag_diff %h, flag_eol %b (all must be 0)",
+                         flag_hit, flag_diff, flag_eol));
+      end
     end
 
     while (expected_flags.size() > 0 && expected_flags[0].epoch < now_epoch)
@@ -482,19 +507,25 @@ module c2c_strip_tb;
     previous_overrun = stat_overrun;
   end
 
-  // stream order at the ports, as the partition expects it
+  // stream order at the ports, as the partition expects it: the last pair's
+  // position in its line, -1 between lines, -2 in what is left of a line that
+  // a reset cut (own and trail pairs with no line start, until a gap or a
+  // lead pair)
   int port_position = -1;
 
   always @(posedge clk) begin : port_order
     int valids;
     valids = lead_valid + tap_valid + trail_valid;
     if (rst_n !== 1'b1) begin
-      port_position = -1;
+      port_position = -2;
     end else begin
       if (valids > 1) fail("bench: more than one valid input in a cycle");
       if ((tap_sof || tap_commit) && !tap_sol) fail("bench: tap_sof or tap_commit without tap_sol");
       if (tap_sol && !tap_valid) fail("bench: tap_sol without tap_valid");
-      if (valids == 1) begin
+      if (port_position == -2 && (valids == 0 || lead_valid)) port_position = -1;
+      if (port_position == -2) begin
+        if (tap_sol) fail("bench: line start after a reset without its lead pairs");
+      end else if (valids == 1) begin
         int next;
         next = port_position + 1;
         if (lead_valid && !(next < LEAD_PAIRS && (next == 0 || port_position >= 0)))
@@ -779,6 +810,41 @@ module c2c_strip_tb;
       if (n == 0) schedule_cfg(cycle + 5, 4, {24'd0, other.threshold});
       send_line(stream, n == 3, n == 1, MIN_LINE_PERIOD);
     end
+    // Traffic through a reset. Nothing presented while rst_n is low is taken:
+    // the core domain is in reset (Resets), a line start there is not one
+    // after the reset (Lines and scans), and the reset recipe stands.
+    // 1. rst_n low for 6 cycles from own pair 200 of an accepted line, whose
+    //    pairs go on through the reset and after it with no line start; the
+    //    lattice dx1 written in the reset's last cycle is lost, so the
+    //    inspected lines, which use dx1 = 0 and an off-lattice v2, show it if
+    //    it were taken. The line start 520 cycles on is the first after the
+    //    reset.
+    reset_cfg     = '{at: 0, address: DX1, data: recipe.component[DX1]};
+    reset_cfg_set = 1;
+    for (int n = 0; n < 14; n++) begin
+      lattice_line(image, n, 6);
+      if (n == 1) begin
+        schedule_cfg(cycle + 40, DY1, recipe.component[DY1]);
+        schedule_cfg(cycle + 41, DX2, component_word(int'(2.5 * 1024), 0));
+        schedule_cfg(cycle + 42, DY2, component_word(int'(-1.0 * 1024), 0));
+        schedule_cfg(cycle + 43, 4, {24'd0, 8'd18});
+      end
+      send_line(stream, 0, n == 2, MIN_LINE_PERIOD, n == 0 ? LEAD_PAIRS + 200 : -1, 6, 1);
+    end
+    // 2. rst_n low for 7 cycles from the first lead pair of a line, so that its
+    //    line start, with tap_sof and tap_commit, is in the reset's last cycle
+    //    together with a threshold write of 0; its own pairs go on after the
+    //    reset. The next line start comes only 515 cycles later: it is the
+    //    first after the reset and accepted (a strip that took the one in
+    //    reset would refuse it), and with the threshold still 255 no pixel of
+    //    the inspected lines is a defect.
+    reset_cfg     = '{at: 0, address: 4, data: 32'd0};
+    reset_cfg_set = 1;
+    for (int n = 0; n < 13; n++) begin
+      lattice_line(image, n, 6);
+      if (n == 1) for (int i = 0; i < 4; i++) schedule_cfg(cycle + 30 + i, i, recipe.component[i]);
+      send_line(stream, n == 0, n == 0 || n == 2, n == 0 ? 515 : MIN_LINE_PERIOD, n == 0 ? 0 : -1, 7, 1);
+    end
     drain();
   endtask
 
@@ -821,6 +887,198 @@ module c2c_strip_tb;
     drain();
   endtask
 
+  // Tap coverage. Each neighbor of each pixel of a pair reads four taps: a and
+  // b at stream indices x + ix and x + ix + 1 of row c + iy, d and e at the
+  // same indices of row c + iy + 1 (Interpolation). A tap class is a neighbor
+  // (+v1, -v1, +v2, -v2), the pixel of the pair, the tap's column x + u - 12
+  // (u = 0 to 24, from ix = -12 to 11) and its row: the upper row by its slot
+  // (line number mod 8, Physical plan), the lower row by its slot or as the
+  // live row (iy = 3). A class is covered when a flag checked by the bench
+  // would change if that tap read 0, as when a tap select never picks its
+  // column, which the model finds by computing the flag again with the tap
+  // zeroed. (A class with a flat dynamic array keeps Verilator from
+  // unrolling these loops into the run.)
+  localparam int TAP_COLUMNS = 25;
+  localparam int TAP_ROWS    = 17;
+  localparam int TAP_CLASSES = 4 * 2 * TAP_COLUMNS * TAP_ROWS;
+
+  function automatic int modulo(int value, int divisor);
+    return ((value % divisor) + divisor) % divisor;
+  endfunction
+
+  class tap_coverage;
+    bit seen [];
+
+    function new();
+      seen = new[TAP_CLASSES];
+      foreach (seen[i]) seen[i] = 0;
+    endfunction
+
+    static function int index(int n, int p, int u, int row_class);
+      return ((n * 2 + p) * TAP_COLUMNS + u) * TAP_ROWS + row_class;
+    endfunction
+
+    static function int row_class(int row_line, int live_line, bit lower);
+      if (!lower) return modulo(row_line, 8);
+      return row_line == live_line ? 16 : 8 + modulo(row_line, 8);
+    endfunction
+
+    // Mark the classes that decide a flag of the live line's center line.
+    function void mark(c2c_strip_model model, int live_line, bit edge_strip, int pixels, int neighbors);
+      for (int j = 0; j < pixels; j++) begin
+        int rx [4];
+        int ry [4];
+        bit clamped;
+        if (edge_strip && j < OVERLAP) continue;
+        model.neighbor_offsets(model.active, j, rx, ry, clamped);
+        for (int n = 0; n < neighbors; n++) begin
+          int ix, fx, iy, fy;
+          ix = rx[n] >>> 5;
+          fx = rx[n] & 31;
+          iy = ry[n] >>> 5;
+          fy = ry[n] & 31;
+          for (int t = 0; t < neighbors; t++) begin   // the four taps a, b, d, e
+            int place;
+            if ((t % 2 == 1 && fx == 0) || (t >= 2 && fy == 0)) continue;   // a tap of weight 0
+            place = index(n, j % 2, ix + 12 + t % 2, row_class(live_line - 4 + iy + t / 2, live_line, t >= 2));
+            if (seen[place]) continue;
+            if (model.pixel_difference(model.active, j, clamped, n, t) != int'(model.diff[j])) seen[place] = 1;
+          end
+        end
+      end
+    endfunction
+
+    // Open classes of a lane in the rows upper_line and upper_line + 1.
+    function int open_classes(int lane, int upper_line, int live_line);
+      int count;
+      count = 0;
+      for (int place = index(lane, 0, 0, 0); place < index(lane + 1, 0, 0, 0); place++)
+        if (!seen[place] && (place % TAP_ROWS == row_class(upper_line, live_line, 0) ||
+                             place % TAP_ROWS == row_class(upper_line + 1, live_line, 1)))
+          count++;
+      return count;
+    endfunction
+
+    function int covered(int first, int last);
+      int count;
+      count = 0;
+      for (int place = first; place < last; place++) count += seen[place];
+      return count;
+    endfunction
+  endclass
+
+  tap_coverage taps_seen;
+
+  // Lines of the taps run: dark (48) or bright (200) with a texture of +-5,
+  // in the order dark, dark, bright, bright; from line TAPS_SHIFT_LINE on the
+  // order starts one line later, so that the pairs of equal rows start on odd
+  // lines as well as even ones.
+  localparam int TAPS_LINES      = 84;
+  localparam int TAPS_SHIFT_LINE = 46;
+  localparam int TAPS_DARK       = 48;
+  localparam int TAPS_BRIGHT     = 200;
+  localparam int TAPS_TEXTURE    = 5;
+
+  function automatic int taps_level(int line);
+    int shifted;
+    shifted = line + (line >= TAPS_SHIFT_LINE ? 1 : 0);
+    return modulo(shifted, 4) < 2 ? TAPS_DARK : TAPS_BRIGHT;
+  endfunction
+
+  // The recipe for center line c (live line c + 4). One neighbor, the lane
+  // under test, lies between rows c + k and c + k + 1 (fy = 8, 16 or 24),
+  // both of c's level, and its dx sweeps the whole range from -383/32 to
+  // +383/32 along the line (S = -383 * 32 with D = 25,125, or the reverse),
+  // so that every column offset is read. Its opposite then lies between rows
+  // c - k - 1 and c - k, at least one of the other level, and the other
+  // vector's two neighbors lie on rows c +- d of the other level, so that the
+  // lane under test is the nearest by far and decides the flag. Of the lanes
+  // and rows that allow this, the one with the most tap classes still open is
+  // taken.
+  function automatic recipe_t taps_recipe(int c, output int lane, output int k);
+    recipe_t recipe;
+    int      own, best, fy, ry, other, dx_start, dx_increment, sign, tested;
+    own  = taps_level(c);
+    best = -1;
+    lane = 0;
+    k    = 0;
+    for (int l = 0; l < 4; l++) begin
+      int candidate;
+      candidate = modulo(c + l, 4);
+      for (int row = -4; row <= 3; row++)
+        if (taps_level(c + row) == own && taps_level(c + row + 1) == own &&
+            (taps_level(c - row - 1) != own || taps_level(c - row) != own)) begin
+          int score;
+          score = taps_seen.open_classes(candidate, c + row, c + 4);
+          if (score > best) begin
+            best = score;
+            lane = candidate;
+            k    = row;
+          end
+        end
+    end
+    fy    = 8 + 8 * modulo(c, 3);
+    ry    = 32 * k + fy;
+    other = 2;
+    for (int d = 3; d >= 1; d--) if (taps_level(c + d) != own && taps_level(c - d) != own) other = d;
+    dx_start     = modulo(c, 2) == 0 ? -383 * 32 : 383 * 32;
+    dx_increment = modulo(c, 2) == 0 ? 25125 : -25125;
+    sign         = lane % 2 == 0 ? 1 : -1;   // a -v lane is the opposite of its vector
+    tested       = lane / 2;                 // 0 for v1, 1 for v2
+    recipe.component[2 * tested]           = component_word(sign * dx_start, sign * dx_increment);
+    recipe.component[2 * tested + 1]       = component_word(sign * ry * 32, 0);
+    recipe.component[2 * (1 - tested)]     = component_word(-dx_start, -dx_increment);
+    recipe.component[2 * (1 - tested) + 1] = component_word(other * 1024, 0);
+    recipe.threshold                       = 8'd4;
+    return recipe;
+  endfunction
+
+  // Every column offset and row of every neighbor of both pixels of a pair
+  // decides flags: a new recipe for each line, committed at its line start.
+  task automatic test_taps();
+    recipe_t recipe;
+    int      lane, k, listed;
+    string   lanes [4] = '{"+v1", "-v1", "+v2", "-v2"};
+    taps_seen = new();
+    start_run(0);
+    cfg_recipe(taps_recipe(-4, lane, k));
+    for (int n = 0; n < TAPS_LINES; n++) begin
+      for (int p = 0; p < STREAM_PIXELS; p++)
+        stream[p] = pixel_t'(taps_level(n) + random.range(-TAPS_TEXTURE, TAPS_TEXTURE));
+      // the recipe of the next line goes to the shadow during this one
+      if (n + 1 < TAPS_LINES) begin
+        recipe = taps_recipe(n + 1 - 4, lane, k);
+        for (int i = 0; i < 4; i++) schedule_cfg(cycle + 40 + 3 * i, i, recipe.component[i]);
+        schedule_cfg(cycle + 52, 4, {24'd0, recipe.threshold});
+        if (n + 1 >= ROWS - 1 && (n + 1) % 8 == 0)
+          $display("[%0d] line %0d: center line %0d tests %s between rows c%0d and c%0d",
+                   cycle, n + 1, n - 3, lanes[lane], k, k + 1);
+      end
+      send_line(stream, n == 0, 1);
+      if (model.inspected) taps_seen.mark(model, lines_accepted - 1, edge_lead, OWN_PIXELS, 4);
+    end
+    drain();
+    for (int n = 0; n < 4; n++)
+      $display("taps: neighbor %s, %0d of %0d tap classes decide a flag", lanes[n],
+               taps_seen.covered(tap_coverage::index(n, 0, 0, 0), tap_coverage::index(n + 1, 0, 0, 0)),
+               TAP_CLASSES / 4);
+    $display("taps: %0d of %0d tap classes decide a flag", taps_seen.covered(0, TAP_CLASSES), TAP_CLASSES);
+    listed = 0;
+    for (int place = 0; place < TAP_CLASSES; place++)
+      if (!taps_seen.seen[place]) begin
+        int r, u, p, n;
+        r = place % TAP_ROWS;
+        u = (place / TAP_ROWS) % TAP_COLUMNS;
+        p = (place / (TAP_ROWS * TAP_COLUMNS)) % 2;
+        n = place / (TAP_ROWS * TAP_COLUMNS * 2);
+        if (listed < 10)
+          fail($sformatf("bench: no flag decided by neighbor %s, pixel %0d of the pair, column x%s%0d, %s row %s",
+                         lanes[n], p, u < 12 ? "-" : "+", u < 12 ? 12 - u : u - 12, r < 8 ? "upper" : "lower",
+                         r == 16 ? "live" : $sformatf("slot %0d", r % 8)));
+        listed++;
+      end
+  endtask
+
   // run control
 
   initial begin : watchdog
@@ -845,12 +1103,13 @@ module c2c_strip_tb;
       "inspection": test_inspection();
       "overrun":    test_overrun();
       "reset":      test_reset();
+      "taps":       test_taps();
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("%s: %0d lines sent, %0d accepted, %0d inspected, %0d refused, %0d flag pairs checked, %0d hits, latency %0d to %0d",
+    $display("%s: %0d lines sent, %0d accepted, %0d inspected, %0d refused, %0d flag pairs checked, %0d hits, latency %0d to %0d, %0d cycles without flag_valid checked for zero flags",
              test_name, lines_sent, lines_accepted, lines_inspected, lines_refused, flags_checked,
-             hits_seen, min_latency == NEVER ? -1 : min_latency, max_latency);
+             hits_seen, min_latency == NEVER ? -1 : min_latency, max_latency, idle_checked);
     if (lines_inspected == 0) fail("no line was inspected");
     if (errors == 0) begin
       $display("BENCH PASS");
