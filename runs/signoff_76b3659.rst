@@ -41,8 +41,8 @@ bars:
     survivor 102 (control): rtl/strip/strip_input.sv:125: u_strip2.u_input.line_open stuck at 1
 
 The three survivors of the top are shown in ``tb/README.rst`` to be
-equivalent under every stimulus that the specification allows. The four of
-the strip still want better tests of the strip's own bench.
+equivalent under every stimulus that the specification allows. The strip's
+bench was improved after this run (below), which caught two of its four.
 
 Own checks
 ----------
@@ -75,3 +75,24 @@ the TopMetal2 spacing check, the four netlist simulations, the flow gate,
 and the equivalence proof on a strip netlist with one NAND turned into a
 NOR (``NOT-EQUIVALENT``, the swapped cell named as the suspect, after
 820 s).
+
+Benches after this run
+----------------------
+
+Commit 51a0a9a merged later changes of both benches: the top's ``mirror``
+run sweeps every neighbor over its tap columns and row slots, and the strip
+bench checks its flag outputs at 0 while ``flag_valid`` is low, drives its
+ports through resets and adds the ``taps`` run. The layout and RTL are those
+of 76b3659. On 51a0a9a, ``signoff run --only lock,design,bench,coverage,mutants``
+passed at both levels, and ``--only gatesim`` passed on the layouts of
+76b3659::
+
+    c2c_strip      PASS bench 14 of 14, coverage, mutants (28 of 30 caught, 20 of 20 in control)
+    pienzara_c2c   PASS bench 16 of 16, coverage, mutants (29 of 30 caught, 18 of 20 in control)
+    c2c_strip      PASS gatesim 22 of 22
+    pienzara_c2c   PASS gatesim 24 of 24
+
+The survivors left are those of ``tb/README.rst``: two registers of
+``strip_input`` without reset, and at the top ``cfg_we`` without reset,
+``tap_valid_q`` of strip 1 without reset and ``line_open`` of strip 2 stuck
+at 1, each argued there to change no output.
