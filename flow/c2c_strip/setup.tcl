@@ -60,6 +60,14 @@ set slew_margin 15
 set cap_margin 15
 set hold_margin 0.1
 
+# Routed repair margins
+# The routed rounds read each corner's wires as sign-off does.
+set routed_setup_margin 0.02
+set routed_hold_margin 0.02
+set routed_slew_margin 5
+set routed_cap_margin 5
+set routed_rounds 3
+
 # Share of each layer that global routing keeps free
 set route_layer_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

@@ -7,8 +7,7 @@ source flow/lib/common.tcl
 read_db $build/finish/final.odb
 set ::clock_tree_built 1
 foreach sdc $view_sdc_files { read_sdc $sdc }
-source $::env(KIT_RC)
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
+read_spef -corner $::env(CORNER) $build/finish/parasitics.$::env(CORNER).spef
 
 write_timing_model -corner $::env(CORNER) -library_name ${top}_$::env(CORNER) -cell_name $top \
     $stage_dir/block_$::env(CORNER).lib

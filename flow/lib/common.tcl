@@ -58,6 +58,29 @@ proc stage_settings {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Read the routed wires at each corner as sign-off does
+# The router's own extraction read the strip's worst slack 22 to 63 ps
+# away from sign-off's, so OpenROAD's extractor writes the parasitics from
+# a DEF of the layout, with the kit's rules and capacitance spread.
+proc corner_parasitics {} {
+    set def $::stage_dir/parasitics.def
+    set prefix $::stage_dir/parasitics
+    write_def $def
+    set log $::stage_dir/parasitics.log
+    if {[catch {exec env DEF=$def SPEF_PREFIX=$prefix openroad -no_splash -exit -threads $::env(THREADS) \
+            scripts/corner_parasitics.tcl > $log 2>@1}]} {
+        error "flow: extraction failed, see $log"
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $prefix.$corner.spef
+    }
+}
+
+# Count the slew, capacitance and fanout limits that are broken
+proc limit_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
 # Open the database of an earlier stage
 proc open_stage {name {tree_built 0}} {
     global build
@@ -120,6 +143,15 @@ proc cell_area {} {
     }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     expr {$area / double($dbu * $dbu)}
+}
+
+# Buffers that hold repair has added
+proc hold_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} { lappend found $inst }
+    }
+    return $found
 }
 
 # Instances of a master, sorted by name

@@ -16,9 +16,9 @@ write_def $stage_dir/final.def
 write_verilog -remove_cells $fill_cells $stage_dir/final.v
 puts "flow: saved $stage_dir/final.odb"
 
-# Time the layout on extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
-report_stage finish
+# Time the layout on each corner's extracted wires
+corner_parasitics
+report_stage finish [list limit_violations [limit_violations] hold_buffers [llength [hold_buffers]]]
 check_antennas -report_file $stage_dir/antenna.rpt
 
 # Report the worst slack inside the level for each port group

@@ -32,26 +32,40 @@ detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [spl
     -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
 puts "flow: [detailed_route_num_drvs] router violations"
 
-# Repair timing on extracted wires, routing each change
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(KIT_RCX)] -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
-puts "flow: [detailed_route_num_drvs] router violations after repair"
-
-# Repair limits with their margins on extracted wires, and route the changes
-# The routed repair acts only on limits that are broken on the flow's
-# extraction, while sign-off's slow corner reads wires about a tenth
-# heavier. A buffer left at 268 fF of its 300 fF limit read 302 fF there.
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
-puts "flow: [detailed_route_num_drvs] router violations after the limit repair"
+# Repair on the extracted wires of each corner, routing each change
+# Every round reads the slow corner at max RC and the fast one at min RC,
+# as sign-off does, so the routed margins only cover what a round's own
+# routing adds.
+set round 0
+while 1 {
+    corner_parasitics
+    report_stage routed_$round [list limit_violations [limit_violations]]
+    if {[sta::worst_slack -max] >= $routed_setup_margin && [sta::worst_slack -min] >= $routed_hold_margin
+        && [limit_violations] == 0} break
+    if {$round == $routed_rounds} {
+        puts "flow: the routed repair ends after $round rounds short of its margins"
+        break
+    }
+    incr round
+    global_route -start_incremental
+    repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+    repair_timing -setup -setup_margin $routed_setup_margin
+    repair_timing -hold -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+    if {[check_antennas] > 0} {
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+        detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+            -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+    }
+    puts "flow: [detailed_route_num_drvs] router violations after round $round"
+}
 
 check_antennas -report_file $stage_dir/antenna.rpt
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
-report_stage route [list router_violations [detailed_route_num_drvs] unrouted_nets [unrouted_nets]]
+report_stage route [list router_violations [detailed_route_num_drvs] unrouted_nets [unrouted_nets] \
+    limit_violations [limit_violations] routed_rounds $round hold_buffers [llength [hold_buffers]]]
 run_hook route
 save_stage route

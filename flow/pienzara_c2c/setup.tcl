@@ -117,6 +117,14 @@ set slew_margin 15
 set cap_margin 15
 set hold_margin 0.1
 
+# Routed repair margins
+# The routed rounds read each corner's wires as sign-off does.
+set routed_setup_margin 0.02
+set routed_hold_margin 0.02
+set routed_slew_margin 5
+set routed_cap_margin 5
+set routed_rounds 3
+
 # Hold margin of output ports: clock, ports, the SDC's min output delay, margin
 # Sign-off gives the AXI outputs no credit for the 0.3 ns source latency
 # range of axi_clk, which the flow's timer takes off as reconvergence
