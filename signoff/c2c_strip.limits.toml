@@ -32,3 +32,9 @@ uncertainty_ns = [0.05, 0.2]
 [[goal]]
 figure = "bench_flag_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 1,203.84 x 1,156.68 um (1.39 mm2)
+[[goal]]
+figure = "die_area_um2"
+min = 1392000
+max = 1393000

@@ -66,3 +66,15 @@ min = 8.0
 [[goal]]
 figure = "bench_line_rate_khz"
 min = 280.0
+
+# outline fixed at RTL freeze: 4,956.96 x 1,417.50 um (7.03 mm2), 3.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 7026000
+max = 7027000
+
+[[goal]]
+figure = "die_aspect"
+value = "width_um / height_um"
+min = 3.45
+max = 3.55
