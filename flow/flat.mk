@@ -12,23 +12,28 @@ TM2_LAYOUT     ?= build/$(FLAT_TOP)/finish/final.gds
 
 flat_runs := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)-$(c)))
 
-.PHONY: parasitics flat budgets tm2-spacing check-bad-flat check-bad-budgets check-bad-tm2-spacing \
+.PHONY: parasitics port-conditions flat budgets tm2-spacing check-bad-flat check-bad-budgets check-bad-tm2-spacing \
         $(addprefix flat-,$(flat_runs))
 
 # Parasitics of each finished level
-# A level's netlist is written after its database in the same session, so
-# it stands for the database here. Naming the database itself would have
-# make redo the layout stages whenever a script changes.
-flat_spef = build/$(1)/finish/$(2).spef
+# The finish stage writes each corner's parasitics as sign-off extracts
+# them, beside the netlist that stands for its database.
+flat_spef = build/$(1)/finish/parasitics.$(2).spef
 
 parasitics: $(foreach l,$(FLAT_TOP) $(FLAT_PARTITION),$(foreach c,$(FLAT_CORNERS),$(call flat_spef,$(l),$(c))))
 
 define flat_parasitics_rule
-build/%/finish/$(1).spef: build/%/finish/final.v scripts/flat_parasitics.tcl
-	$$(call layout,scripts/flat_parasitics.tcl,$$*,parasitics,build/$$*/finish/$(1)_spef.log,CORNER=$(1) DB=build/$$*/finish/final.odb SPEF=$$@ THREADS=$(FLAT_THREADS))
-	grep "^parasitics:" build/$$*/finish/$(1)_spef.log
+build/%/finish/parasitics.$(1).spef: build/%/finish/final.v
+	test -s $$@
 endef
-$(foreach c,slow fast,$(eval $(call flat_parasitics_rule,$(c))))
+$(foreach c,slow typ fast,$(eval $(call flat_parasitics_rule,$(c))))
+
+# Drivers and loads of the partition's ports in the routed top, from which
+# the partition's port conditions are derived
+port-conditions: build/$(FLAT_TOP)/finish/final.v $(call flat_spef,$(FLAT_TOP),slow) scripts/port_conditions.tcl
+	mkdir -p $(FLAT_OUT)
+	$(call layout,scripts/port_conditions.tcl,$(FLAT_TOP),ports,$(FLAT_OUT)/port_conditions.log,TOP_SPEF=$(call flat_spef,$(FLAT_TOP),slow) OUT=$(FLAT_OUT)/port_conditions.txt)
+	cat $(FLAT_OUT)/port_conditions.txt
 
 # One flat timing session a mode and corner
 # The partition's netlist stands in each instance, so only the kit's and

@@ -77,6 +77,9 @@ foreach level $levels {
     if {[dict exists $figures router_violations]} {
         judge flow-$level-drc [dict get $figures router_violations] max 0 $pending
     }
+    if {[dict exists $figures limit_violations]} {
+        judge flow-$level-limits [dict get $figures limit_violations] max 0 $pending
+    }
     if {[dict exists $figures unrouted_nets]} {
         judge flow-$level-unrouted [dict get $figures unrouted_nets] max 0 $pending
     }

@@ -49,19 +49,21 @@ set clock_cluster_diameter 60
 set clock_max_skew 0.3
 set clock_useful_skew 0.3
 
-# Repair margins
-# Sign-off reads the slow corner with 11% more wire resistance and
-# capacitance than the flow's extraction. Setup keeps 0.4 ns in hand, since
-# the offset-to-tap-select paths read up to 0.38 ns slower there, and slew
-# and load keep 15%, which the SRAM inputs (0.595 ns at the slow corner)
-# need too. Hold keeps 0.1 ns, which the SRAMs' data inputs need.
+# Repair margins before routing
+# Estimates before detailed routing read nominal wires at both corners, so
+# they keep in hand what the slow corner's max-RC wires take from the
+# wire-bound paths (up to 0.45 ns) and what the fast corner's min-RC wires
+# take from hold (0.07 ns), with slew and load alike (run record "Flow
+# timing correlated with sign-off").
 set setup_margin 0.4
+set global_route_setup_margin 0.4
+set hold_margin 0.1
 set slew_margin 15
 set cap_margin 15
-set hold_margin 0.1
 
 # Routed repair margins
-# The routed rounds read each corner's wires as sign-off does.
+# The routed rounds read each corner's extracted wires as sign-off does,
+# so they keep in hand only what a round's own new wires may take.
 set routed_setup_margin 0.02
 set routed_hold_margin 0.02
 set routed_slew_margin 5

@@ -109,16 +109,21 @@ set clock_useful_skew 0.3
 set clock_balance_cell sg13g2_buf_4
 set clock_balance_tolerance 0.05
 
-# Repair margins
-# Sign-off reads the slow corner on max-RC wires, so repair keeps setup,
-# slew and load in hand; hold keeps 0.1 ns for the SRAM data inputs.
+# Repair margins before routing
+# Estimates before detailed routing read nominal wires at both corners, so
+# they keep in hand what the slow corner's max-RC wires take from the
+# wire-bound paths (up to 0.45 ns) and what the fast corner's min-RC wires
+# take from hold (0.07 ns), with slew and load alike (run record "Flow
+# timing correlated with sign-off").
 set setup_margin 0.4
+set global_route_setup_margin 0.4
+set hold_margin 0.1
 set slew_margin 15
 set cap_margin 15
-set hold_margin 0.1
 
 # Routed repair margins
-# The routed rounds read each corner's wires as sign-off does.
+# The routed rounds read each corner's extracted wires as sign-off does,
+# so they keep in hand only what a round's own new wires may take.
 set routed_setup_margin 0.02
 set routed_hold_margin 0.02
 set routed_slew_margin 5
