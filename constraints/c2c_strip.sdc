@@ -42,8 +42,12 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
-# Load the outputs with a top-level register input and its wire
-set_load 0.01 [all_outputs]
+# Load the outputs as the routed top does
+# The heaviest net on each group in any instance of the routed top, with a
+# tenth added, as for the drivers.
+set_load 0.140 [get_ports flag_*]
+set_load 0.030 [get_ports stat_*]
+set_load 0.165 [get_ports scan_out*]
 
 # Budget the ports
 # Delays count from the mean clock arrival at the registers. In func each

@@ -65,7 +65,12 @@ if {$mode eq "func"} {
 }
 
 # Load the outputs
-set_load 0.01 [all_outputs]
+# The wire to the neighbor's first input, at 0.18 fF/um, and that input
+# (specification, "Port conditions at the chip").
+set_load 0.045 [get_ports {rec_tdata* rec_tvalid rec_tlast}]
+set_load 0.080 [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid
+    s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set_load 0.095 [get_ports scan_out*]
 
 # Budget the ports
 # Budgets count from the mean clock arrival at the registers.

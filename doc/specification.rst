@@ -518,3 +518,188 @@ record path.
      - 52.92 um
    * - south band
      - 207.90 um
+
+Port conditions at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block sits between the sensor receiver to the north and the classifier
+to the south, with the control hub across the die to the west. The chip
+places a driver at each input and a first input at each output, and the
+wire between them and the block's pin counts against the block. Wires are
+taken at 0.18 fF/um, the kit's figure for Metal2 to Metal4, and a receiving
+buffer input at 5 fF. The constraints of the top time each input with the
+weakest driver allowed below and its wire as the load of that driver, and
+each output with its wire and first input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - chip side
+     - driver
+     - wire
+     - load at the pin
+   * - sensor receiver clock
+     - ``clk``
+     - clock buffer at most 200 um from the pin
+     - ``sg13g2_buf_8``
+     - 40 fF
+     - 40 fF
+   * - sensor receiver taps
+     - ``tap_*``
+     - register output buffer at most 200 um from the pin
+     - ``sg13g2_buf_4``
+     - 40 fF
+     - 40 fF
+   * - resets
+     - ``rst_n``, ``axi_rst_n``
+     - reset buffer at most 400 um from the pin
+     - ``sg13g2_buf_4``
+     - 75 fF
+     - 75 fF
+   * - classifier
+     - ``rec_tready``
+     - register output buffer at most 200 um from the pin
+     - ``sg13g2_buf_4``
+     - 40 fF
+     - 40 fF
+   * - classifier
+     - ``rec_tdata``, ``rec_tvalid``, ``rec_tlast``
+     - first input at most 200 um from the pin
+     -
+     - 40 fF
+     - 45 fF
+   * - control hub clock
+     - ``axi_clk``
+     - clock buffer at most 400 um from the pin
+     - ``sg13g2_buf_8``
+     - 75 fF
+     - 75 fF
+   * - control hub
+     - ``s_axi_*`` inputs
+     - last repeater of the chip's route at most 400 um from the pin
+     - ``sg13g2_buf_4``
+     - 75 fF
+     - 75 fF
+   * - control hub
+     - ``s_axi_*`` outputs
+     - first repeater at most 400 um from the pin
+     -
+     - 75 fF
+     - 80 fF
+   * - test access
+     - ``scan_en``, ``test_mode``, ``scan_in``
+     - buffer at most 500 um from the pin
+     - ``sg13g2_buf_2``
+     - 90 fF
+     - 90 fF
+   * - test access
+     - ``scan_out``
+     - first input at most 500 um from the pin
+     -
+     - 90 fF
+     - 95 fF
+
+A driver may be stronger and a wire shorter than the table gives. The
+AXI4-Lite budget of 7.3 ns each way covers the chip's repeated route across
+the die up to the repeater nearest the pin.
+
+Partition port conditions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's drivers and loads come from the routed top. For each port
+group, the driver that makes the slowest edge at the partition's pin (the
+weakest driver against the heaviest net it drives) and the heaviest net on
+each output are taken over all four instances at the slow corner on max-RC
+wires, and a tenth is added to each load for later builds of the top. A
+register's output stage drives as a buffer of the same size, so the top's
+``sg13g2_sdfrbpq_1`` outputs count as ``sg13g2_buf_1``. One constraint set
+serves all four instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - worst driver in the top
+     - driver
+     - net in the top
+     - load
+   * - tap
+     - ``tap_*``
+     - ``sg13g2_sdfrbpq_1``, ``u_strip1/tap_data[1]``
+     - ``sg13g2_buf_1``
+     - 189 fF
+     - 210 fF
+   * - lead
+     - ``lead_*``, ``edge_lead``
+     - ``sg13g2_buf_2``, ``u_strip1/lead_data[1]``
+     - ``sg13g2_buf_2``
+     - 286 fF
+     - 315 fF
+   * - trail
+     - ``trail_*``
+     - ``sg13g2_sdfrbpq_1``, ``u_strip0/trail_data[4]``
+     - ``sg13g2_buf_1``
+     - 149 fF
+     - 165 fF
+   * - recipe
+     - ``cfg_*``
+     - ``sg13g2_buf_2``, ``u_strip1/cfg_wdata[28]``
+     - ``sg13g2_buf_2``
+     - 286 fF
+     - 315 fF
+   * - reset
+     - ``rst_n``
+     - ``sg13g2_buf_2``, ``u_strip3/rst_n``
+     - ``sg13g2_buf_2``
+     - 239 fF
+     - 265 fF
+   * - scan in
+     - ``scan_in``
+     - ``sg13g2_buf_2``, ``u_strip1/scan_in[4]``
+     - ``sg13g2_buf_2``
+     - 258 fF
+     - 285 fF
+   * - scan enable
+     - ``scan_en``
+     - ``sg13g2_buf_1``, ``u_strip0/scan_en``
+     - ``sg13g2_buf_1``
+     - 114 fF
+     - 125 fF
+   * - test mode
+     - ``test_mode``
+     - ``sg13g2_buf_4``, ``u_strip3/test_mode``
+     - ``sg13g2_buf_4``
+     - 420 fF
+     - 460 fF
+   * - clock
+     - ``clk``
+     - ``sg13g2_buf_8``, ``u_strip1/clk``
+     - ``sg13g2_buf_8``
+     - 102 fF
+     - 115 fF
+   * - flags
+     - ``flag_*``
+     - ``u_strip3/flag_diff[11]``
+     -
+     - 126 fF
+     - 140 fF
+   * - status
+     - ``stat_*``
+     - ``u_strip1/stat_overrun``
+     -
+     - 27 fF
+     - 30 fF
+   * - scan out
+     - ``scan_out``
+     - ``u_strip2/scan_out[7]``
+     -
+     - 147 fF
+     - 165 fF
+
+The figures were read from the routed top of the sign-off run of commit
+76b3659 (run record "Port conditions"). The partition's input budgets count
+to its pin, so the driver's own delay in the partition's constraints comes
+on top of the budget and leaves the partition that much in hand.

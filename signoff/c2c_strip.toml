@@ -19,141 +19,148 @@ sdc = ["constraints/c2c_strip.sdc", "constraints/c2c_strip_drive.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Port budgets
-# In func each port group has the budget frozen by the rebudget from routed
-# flat timing (constraints guide, "Rebudget from flat timing"); in shift
-# every port has 20 ns as its max and its func min.
+# Port budgets, drivers and loads
+# Drivers and loads are those of the routed top: the weakest driver and the
+# heaviest net of each group in any instance, with a tenth added
+# (specification, "Partition port conditions"). In func each port group has
+# the budget frozen by the rebudget from routed flat timing (constraints
+# guide, "Rebudget from flat timing"); in shift every port has 20 ns as its
+# max and its func min.
 [[timing.port]]
 name = ["tap_*"]
 modes = ["func"]
 input_ns = [0.05, 3.65]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_1"
+load_ff = 210
 
 [[timing.port]]
 name = ["lead_*", "edge_lead"]
 modes = ["func"]
 input_ns = [0.15, 3.95]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_2"
+load_ff = 315
 
 [[timing.port]]
 name = ["trail_*"]
 modes = ["func"]
 input_ns = [0.10, 3.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_1"
+load_ff = 165
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
 input_ns = [0.10, 4.35]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_2"
+load_ff = 315
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
 input_ns = [0.15, 3.15]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_2"
+load_ff = 265
 
 [[timing.port]]
 name = ["flag_*"]
 modes = ["func"]
 output_ns = [0.05, 3.40]
-driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 140
 
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
 output_ns = [0.20, 4.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 30
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.05, 4.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_2"
+load_ff = 285
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.10, 3.90]
-driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 165
 
 [[timing.port]]
 name = ["tap_*"]
 modes = ["shift"]
 input_ns = [0.05, 20.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_1"
+load_ff = 210
 
 [[timing.port]]
 name = ["lead_*", "edge_lead"]
 modes = ["shift"]
 input_ns = [0.15, 20.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_2"
+load_ff = 315
 
 [[timing.port]]
 name = ["trail_*"]
 modes = ["shift"]
 input_ns = [0.10, 20.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_1"
+load_ff = 165
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["shift"]
 input_ns = [0.10, 20.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_2"
+load_ff = 315
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
 input_ns = [0.15, 20.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_2"
+load_ff = 265
 
 [[timing.port]]
 name = ["flag_*"]
 modes = ["shift"]
 output_ns = [0.05, 20.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 140
 
 [[timing.port]]
 name = ["stat_*"]
 modes = ["shift"]
 output_ns = [0.20, 20.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 30
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.05, 20.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_2"
+load_ff = 285
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.10, 20.00]
-driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 165
 
 # Drivers and loads of the clock and test ports
 [[timing.port]]
-name = "*"
+name = ["clk"]
+driver = "sg13g2_buf_8"
+load_ff = 115
+
+[[timing.port]]
+name = ["scan_en"]
+driver = "sg13g2_buf_1"
+load_ff = 125
+
+[[timing.port]]
+name = ["test_mode"]
 driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 460
 
 # Scan
 [[inserted]]

@@ -31,6 +31,57 @@ lef = "$strip_views/block.lef"
 gds = "build/c2c_strip/finish/final.gds"
 lib = { slow = "$strip_views/block_slow.lib", typical = "$strip_views/block_typ.lib", fast = "$strip_views/block_fast.lib" }
 
+# Drivers and loads at the chip
+# The weakest driver that the chip may place at each input and the wire to
+# it, and the wire and first input at each output (specification, "Port
+# conditions at the chip").
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+load_ff = 40
+
+[[timing.port]]
+name = ["tap_*"]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = ["rst_n", "axi_rst_n"]
+driver = "sg13g2_buf_4"
+load_ff = 75
+
+[[timing.port]]
+name = ["rec_tready"]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = ["rec_tdata*", "rec_tvalid", "rec_tlast"]
+load_ff = 45
+
+[[timing.port]]
+name = ["axi_clk"]
+driver = "sg13g2_buf_8"
+load_ff = 75
+
+[[timing.port]]
+name = ["s_axi_awaddr*", "s_axi_awvalid", "s_axi_wdata*", "s_axi_wstrb*", "s_axi_wvalid", "s_axi_bready", "s_axi_araddr*", "s_axi_arvalid", "s_axi_rready"]
+driver = "sg13g2_buf_4"
+load_ff = 75
+
+[[timing.port]]
+name = ["s_axi_awready", "s_axi_wready", "s_axi_bresp*", "s_axi_bvalid", "s_axi_arready", "s_axi_rdata*", "s_axi_rresp*", "s_axi_rvalid"]
+load_ff = 80
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+driver = "sg13g2_buf_2"
+load_ff = 90
+
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 95
+
 # Scan ports in func
 # They carry no data in func; the constraints keep a 1 ns budget on them
 # so that the long chain wires to the partitions stay short.
@@ -46,14 +97,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.7]
 output_ns = [0.0, 2.7]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# Drivers and loads of the other ports
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
 
 # Reset inputs
 [[crossing]]
