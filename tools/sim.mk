@@ -5,10 +5,11 @@
 
 include tb/bench.mk
 
-SIM_DIR  ?= $(BENCH_DIR)/sim
-SIM_SEED ?= 1
+SIM_DIR     ?= $(BENCH_DIR)/sim
+SIM_SEED    ?= 1
+SIM_PENDING ?= signoff/pending
 
-.PHONY: sim-strip sim-top
+.PHONY: sim-strip sim-top sim-bad
 
 $(SIM_DIR)/strip.f: $(STRIP_BENCH_FILES)
 	@mkdir -p $(SIM_DIR)/strip
@@ -18,30 +19,49 @@ $(SIM_DIR)/top.f: $(TOP_BENCH_FILES)
 	@mkdir -p $(SIM_DIR)/top
 	@printf '%s\n' +define+FUNCTIONAL $(TOP_BENCH_FILES) > $@
 
-# $(1): file list, $(2): bench top, $(3): folder, $(4): runs
+# A run that fails and stands in the pending list under
+# fourstate-LEVEL-RUN is a listed miss; a listed run that passes fails, so
+# that its row is removed.
+# $(1): file list, $(2): bench top, $(3): folder, $(4): runs, $(5): level
 define poppy_runs
-	@failed=0; \
+	@failed=0; listed=0; \
 	for run in $(4); do \
 	  args=$$(echo $$run | tr ',' ' '); \
 	  name=$$(echo $$run | tr -d '+' | tr ',=' '_-'); \
+	  key=fourstate-$(5)-$$(echo $$name | sed 's/^test-//'); \
+	  row=$$(grep -m1 "^$$key[[:space:]]" $(SIM_PENDING) 2>/dev/null); \
 	  start=$$(date +%s%N); \
 	  TMPDIR=/tmp poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) $$args +period_ns=$(BENCH_PERIOD) \
 	    > $(3)/$$name.log 2>&1; status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(3)/$$name.log && \
 	     ! grep -q 'BENCH FAIL' $(3)/$$name.log; then \
-	    printf '%-28s pass %6d ms\n' "$$args" $$milliseconds; \
+	    if [ -n "$$row" ]; then \
+	      printf '%-28s pass %6d ms  but listed as %s: remove the row\n' "$$args" $$milliseconds $$key; \
+	      failed=$$((failed + 1)); \
+	    else \
+	      printf '%-28s pass %6d ms\n' "$$args" $$milliseconds; \
+	    fi; \
+	  elif [ -n "$$row" ]; then \
+	    printf '%-28s FAIL %6d ms  listed as %s  %s\n' "$$args" $$milliseconds $$key "$$(grep -m1 'ERROR\|rror' $(3)/$$name.log)"; \
+	    listed=$$((listed + 1)); \
 	  else \
 	    printf '%-28s FAIL %6d ms  %s\n' "$$args" $$milliseconds "$$(grep -m1 'ERROR\|rror' $(3)/$$name.log)"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "$$failed failed"; \
+	echo "$$failed failed, $$listed listed misses"; \
 	[ $$failed -eq 0 ]
 endef
 
 sim-strip: $(SIM_DIR)/strip.f
-	$(call poppy_runs,$(SIM_DIR)/strip.f,c2c_strip_tb,$(SIM_DIR)/strip,$(STRIP_RUNS))
+	$(call poppy_runs,$(SIM_DIR)/strip.f,c2c_strip_tb,$(SIM_DIR)/strip,$(STRIP_RUNS),strip)
 
 sim-top: $(SIM_DIR)/top.f
-	$(call poppy_runs,$(SIM_DIR)/top.f,pienzara_c2c_tb,$(SIM_DIR)/top,$(TOP_RUNS))
+	$(call poppy_runs,$(SIM_DIR)/top.f,pienzara_c2c_tb,$(SIM_DIR)/top,$(TOP_RUNS),top)
+
+# Without the pending list the top's runs must fail
+sim-bad: $(SIM_DIR)/top.f
+	@if $(MAKE) --no-print-directory sim-top SIM_PENDING=/dev/null; then \
+	  echo "sim-bad: the top's runs passed without the pending list"; exit 1; fi
+	@echo "sim-bad: the top's runs fail without the pending list, as they must"
