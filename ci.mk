@@ -18,8 +18,10 @@ ci-layout:
 	$(MAKE) ci-floorplan
 	$(MAKE) ci-netsim
 
-# Check the lock, the design descriptions, the benches, coverage and mutants
+# Check the lock, the design descriptions, the benches, coverage and
+# mutants, and run the benches in the four-state simulator
 ci-function:
+	$(MAKE) sim-strip sim-top sim-bad
 	@echo "ci: function checks of c2c_strip"
 	signoff run signoff/c2c_strip.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/c2c_strip_function
 	@echo "ci: function checks of pienzara_c2c"
