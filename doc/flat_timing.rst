@@ -20,7 +20,7 @@ Commands
    * - command
      - what it does
    * - ``make parasitics``
-     - extracts ``slow.spef`` and ``fast.spef`` of both finished levels
+     - checks that both finished levels have their corner parasitics
    * - ``make flat``
      - times every mode at every corner, one session each, and fails if any
        run has negative slack that is not pending
@@ -39,7 +39,7 @@ Commands
 Both levels must be finished first (``make finish-c2c_strip`` and
 ``make finish-pienzara_c2c``). The flat targets never start a layout stage.
 They take the finished netlist ``final.v`` of each level as the sign that its
-layout has changed, and extract again only then.
+layout has changed.
 
 Every run uses at most four threads. Set ``FLAT_THREADS`` to change that, and
 ``FLAT_MODES`` or ``FLAT_CORNERS`` to run fewer modes or corners.
@@ -48,10 +48,13 @@ Every run uses at most four threads. Set ``FLAT_THREADS`` to change that, and
 Parasitics
 ----------
 
-``make parasitics`` reads ``build/LEVEL/finish/final.odb`` of each level,
-extracts its routed wires with the kit's extraction rules and writes one SPEF
-file a corner into the same folder. The kit's rules are nominal only, so each
-corner scales the capacitance as sign-off timing does.
+The finish stage of each level writes a DEF of the finished layout, extracts
+its routed wires with OpenROAD and the kit's extraction rules
+(``scripts/corner_parasitics.tcl``), and writes one SPEF file a corner into
+the same folder. The kit's rules are nominal only, so each corner scales the
+capacitance as sign-off timing does. These are the parasitics that the
+routed repair, the partition's timing views and sign-off read too (run
+record "Flow timing correlated with sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -63,14 +66,16 @@ corner scales the capacitance as sign-off timing does.
    * - slow
      - 1.08 V, 125 C
      - max RC, capacitance times 1.12
-     - ``build/LEVEL/finish/slow.spef``
+     - ``build/LEVEL/finish/parasitics.slow.spef``
    * - fast
      - 1.32 V, -40 C (SRAMs -55 C)
      - min RC, capacitance times 0.88
-     - ``build/LEVEL/finish/fast.spef``
+     - ``build/LEVEL/finish/parasitics.fast.spef``
 
-The script stops with a failure when the database is missing or has no routed
-net. The log of each extraction is ``build/LEVEL/finish/CORNER_spef.log``.
+A typical-corner file (``parasitics.typ.spef``, capacitance unscaled) serves
+the typical timing view. The script stops with a failure when the DEF is
+missing or the written file has no nets. The log is
+``build/LEVEL/finish/parasitics.log``.
 
 
 The flat session

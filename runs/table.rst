@@ -150,6 +150,53 @@ c2c_strip
      - 0.125 / 0.033; slack, electrical and clocks pass
      - ``rebudget_closure``
 
+   * - 12
+     - as 11, routed rounds on each corner's extracted wires (8ace92a)
+     - finish
+     - 0.000 (worst +0.544)
+     - 0.000 / 0.000
+     - 0.091
+     - 3 edges
+     - 0
+     - 596,952, 61.6%
+     - 0.107 / 0.091; flow 0.108 / 0.091
+     - ``flow_correlation``
+   * - 13
+     - as 12, derived port conditions, margins 0.3 ns before global
+       routing and 0.05 ns at it
+     - finish
+     - 0.000 (worst +0.122)
+     - 0.000 / 0.000 (routed rounds from -0.507)
+     - 0.093
+     - -
+     - 0
+     - 603,234
+     - -
+     - ``flow_correlation``
+   * - 14
+     - as 13, global routes timed per corner on the kit's wire values
+     - route, stopped
+     - 0.000 (worst +0.302)
+     - -0.602 / -2.403 before the routed rounds
+     - 0.039
+     - -
+     - 0
+     - 603,027
+     - -
+     - ``flow_correlation``
+   * - 15
+     - as 13, margins before routing back at 0.4 ns, rules-based estimates
+       (cafcdd6)
+     - finish
+     - 0.000 (worst +0.302)
+     - 0.000 / 0.000
+     - 0.086
+     - 2 edges
+     - 0
+     - 596,063, 61.6%
+     - 0.182 / 0.086; flow 0.182 / 0.086
+     - ``flow_correlation``, ``port_conditions``
+
 The layout picture ``c2c_strip_layout.png`` shows run 11; it is made by
 ``make build/c2c_strip/finish/layout.png``.
 
@@ -207,6 +254,19 @@ the finished partition's views.
      - 448,057
      - 0.477 / 0.042; slack, electrical, clocks, sdc and constrained pass
      - ``rebudget_closure``
+
+   * - 4
+     - routed rounds on each corner's extracted wires, derived port
+       conditions, on strip run 15's views (cafcdd6)
+     - finish
+     - 0.000 (worst +0.490)
+     - 0.000 / 0.000
+     - 0.040
+     - 48 edges
+     - 0
+     - 450,316
+     - 0.468 / 0.046; flow 0.459 / 0.040
+     - ``flow_correlation``, ``port_conditions``
 
 The layout picture ``top_layout.png`` shows run 3; it is made by
 ``make build/pienzara_c2c/finish/top.png``.
