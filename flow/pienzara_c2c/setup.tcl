@@ -2,6 +2,7 @@
 
 set top pienzara_c2c
 set sdc_files {constraints/pienzara_c2c.sdc constraints/pienzara_c2c_drive.sdc}
+set view_sdc_files {constraints/pienzara_c2c.sdc}
 
 # Partition outline, from the LEF view that the level reads
 set partition_master c2c_strip
