@@ -63,8 +63,11 @@ flat:
 	  exit $$status
 
 # Port budgets of every instance against the partition's constraints
+# The table is kept beside the runs for the hand-off.
 budgets:
-	tclsh scripts/budget_check.tcl $(FLAT_OUT) "$(SDC_$(FLAT_PARTITION))" $(FLAT_PENDING) "$(flat_runs)"
+	set -o pipefail; tclsh scripts/budget_check.tcl $(FLAT_OUT) "$(SDC_$(FLAT_PARTITION))" $(FLAT_PENDING) "$(flat_runs)" \
+	  | tee $(FLAT_OUT)/budgets.txt.tmp
+	mv $(FLAT_OUT)/budgets.txt.tmp $(FLAT_OUT)/budgets.txt
 
 # TopMetal2 spacing of wide lines on the top
 tm2-spacing:

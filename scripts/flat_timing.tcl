@@ -10,7 +10,7 @@ set corner $::env(CORNER)
 set out $::env(OUT)
 set run $mode-$corner
 file mkdir $out
-file delete -force $out/summary.txt $out/ports.tsv
+file delete -force $out/summary.txt $out/ports.tsv $out/top_ports.txt
 set_thread_count $::env(THREADS)
 puts "flat: $run, reports in $out"
 
@@ -247,6 +247,46 @@ foreach instance $instances {
 }
 close $ports_file
 file rename -force $out/ports.tsv.[pid] $out/ports.tsv
+
+# Report the worst setup slack of each port group of the top
+# The reference lines give the clock's arrival at the register that the
+# port budgets count from, so that a timing view of the top, which holds
+# no register, can be compared on the same paths.
+proc worst_path_slack {handle group side ports} {
+    if {![llength $ports]} { return - }
+    set paths [find_timing_paths -$side $ports -path_delay max -group_path_count 1]
+    if {![llength $paths]} { return - }
+    set path [lindex $paths 0]
+    puts $handle "path $group $side [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+    format %.4f [get_property $path slack]
+}
+
+set top_groups {
+    tap   {tap_*}
+    rec   {rec_*}
+    axi   {s_axi_*}
+    reset {rst_n axi_rst_n}
+    scan  {scan_in* scan_out*}
+}
+set handle [open $out/top_ports.txt.[pid] w]
+foreach clock {clk axi_clk} {
+    set reference [lindex [at_mean_arrival $clock] 3]
+    if {$reference eq ""} { stop "no reference register for $clock" }
+    with_output_to_variable text { report_arrival -digits 5 $reference }
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        stop "no arrival of $clock at [get_full_name $reference]"
+    }
+    puts $handle [format "reference %s %s %.4f %.4f" $clock [get_full_name $reference] $early $late]
+}
+foreach {group patterns} $top_groups {
+    set inputs [get_ports -quiet -filter "direction == input" $patterns]
+    set outputs [get_ports -quiet -filter "direction == output" $patterns]
+    set in_setup [worst_path_slack $handle $group from $inputs]
+    set out_setup [worst_path_slack $handle $group to $outputs]
+    puts $handle [format "group %s %s in_setup %s out_setup %s" $group [join $patterns ,] $in_setup $out_setup]
+}
+close $handle
+file rename -force $out/top_ports.txt.[pid] $out/top_ports.txt
 
 # Judge the run against the pending list
 set failures {}
