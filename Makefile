@@ -164,3 +164,6 @@ include tools/equiv.mk
 
 # Flat timing, port budgets and TopMetal2 spacing
 -include flow/flat.mk
+
+# Hand-off views, which copy the flat timing
+-include handoff.mk

@@ -1,0 +1,63 @@
+# Hand-off views of both levels
+
+HANDOFF         := build/handoff
+HANDOFF_LEVELS  := c2c_strip pienzara_c2c
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_FLAT    := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)))
+HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: handoff
+
+# The top's views stand on the finished partition's views
+build/pienzara_c2c/abstract/% build/pienzara_c2c/sdc/%: VIEWS_c2c_strip = build/c2c_strip/abstract
+
+# Constraints of each mode with every figure resolved
+# As in the flat timing, the netlist stands for the finished database.
+define constraints_rule
+build/$(1)/sdc/%.sdc: build/$(1)/finish/final.v build/$(1)/finish/parasitics.slow.spef $(COMMON) flow/lib/constraints.tcl \
+                      $(SDC_$(1)) $(foreach b,$(BLOCKS_$(1)),build/$(b)/abstract/block_slow.lib)
+	$$(call layout,flow/lib/constraints.tcl,$(1),sdc,build/$(1)/sdc/$$*.log,CORNER=slow SIGNOFF_MODE=$$*)
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(eval $(call constraints_rule,$(l))))
+
+# Files of each level, named after the level
+handoff_level_files = $(HANDOFF)/$(1)/$(1).lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).lib) \
+                      $(HANDOFF)/$(1)/$(1).v $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(c).spef) \
+                      $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(m).sdc)
+
+define handoff_level_rule
+$(HANDOFF)/$(1)/$(1).lef: build/$(1)/abstract/block.lef
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/abstract/block_%.lib
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/finish/final.v
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).%.spef: build/$(1)/finish/parasitics.%.spef
+	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).%.sdc: build/$(1)/sdc/%.sdc
+	mkdir -p $$(@D) && cp $$< $$@
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rule,$(l))))
+
+# The top's layout holds the partition's four times
+$(HANDOFF)/pienzara_c2c/pienzara_c2c.gds: build/pienzara_c2c/finish/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+# Flat timing and the budget table, as the last runs left them
+$(HANDOFF)/flat/%/summary.txt: $(FLAT_OUT)/%/summary.txt
+	mkdir -p $(@D) && cp $(FLAT_OUT)/$*/* $(@D)/
+
+$(HANDOFF)/flat/budgets.txt: $(FLAT_OUT)/budgets.txt
+	mkdir -p $(@D) && cp $< $@
+
+handoff_files := $(foreach l,$(HANDOFF_LEVELS),$(call handoff_level_files,$(l))) \
+                 $(HANDOFF)/pienzara_c2c/pienzara_c2c.gds \
+                 $(foreach r,$(HANDOFF_FLAT),$(HANDOFF)/flat/$(r)/summary.txt) $(HANDOFF)/flat/budgets.txt
+
+# Manifest of every file, written last
+handoff: $(handoff_files) scripts/handoff_manifest.py
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/manifest.csv.tmp
+	mv $(HANDOFF)/manifest.csv.tmp $(HANDOFF)/manifest.csv
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/manifest.csv) - 1)) files in $(HANDOFF), listed in $(HANDOFF)/manifest.csv"
+
