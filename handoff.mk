@@ -7,7 +7,7 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_FLAT    := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)))
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff
+.PHONY: handoff views
 
 # The top's views stand on the finished partition's views
 build/pienzara_c2c/abstract/% build/pienzara_c2c/sdc/%: VIEWS_c2c_strip = build/c2c_strip/abstract
@@ -61,3 +61,8 @@ handoff: $(handoff_files) scripts/handoff_manifest.py
 	mv $(HANDOFF)/manifest.csv.tmp $(HANDOFF)/manifest.csv
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/manifest.csv) - 1)) files in $(HANDOFF), listed in $(HANDOFF)/manifest.csv"
 
+# Committed copies of both levels' views
+views: $(foreach l,$(HANDOFF_LEVELS),build/$(l)/abstract/block.lef $(foreach c,$(HANDOFF_CORNERS),build/$(l)/abstract/block_$(c).lib))
+	for level in $(HANDOFF_LEVELS); do \
+	  mkdir -p views/$$level && cp build/$$level/abstract/block.lef $(foreach c,$(HANDOFF_CORNERS),build/$$level/abstract/block_$(c).lib) views/$$level/; \
+	done

@@ -10,10 +10,11 @@ signoff:
 	$(MAKE) -k signoff-build signoff-c2c_strip signoff-pienzara_c2c signoff-own signoff-bad
 	@echo "signoff: every level and every own check passed"
 
-# Build both levels to GDS, the top on the finished partition's views
+# Build both levels to GDS and their views, the top on the finished
+# partition's views
 signoff-build:
 	$(MAKE) finish-c2c_strip abstract-c2c_strip
-	$(MAKE) finish-pienzara_c2c VIEWS_c2c_strip=build/c2c_strip/abstract
+	$(MAKE) finish-pienzara_c2c abstract-pienzara_c2c VIEWS_c2c_strip=build/c2c_strip/abstract
 
 # Run the sign-off command at each level, the partition first
 signoff-c2c_strip: signoff-build

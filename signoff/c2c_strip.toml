@@ -171,3 +171,12 @@ workload = "test=workload"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the strip has no reset synchronizer for test_mode to bypass, and its clock gates are forced on by scan_en"
+
+# Committed views, copied by make views from the abstract stage
+[[rebuilt]]
+committed = "views/c2c_strip/*.lef"
+built = "build/c2c_strip/abstract/*.lef"
+
+[[rebuilt]]
+committed = "views/c2c_strip/*.lib"
+built = "build/c2c_strip/abstract/*.lib"
