@@ -7,7 +7,7 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_FLAT    := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)))
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff views
+.PHONY: handoff views check-handoff check-bad-handoff
 
 # The top's views stand on the finished partition's views
 build/pienzara_c2c/abstract/% build/pienzara_c2c/sdc/%: VIEWS_c2c_strip = build/c2c_strip/abstract
@@ -60,6 +60,28 @@ handoff: $(handoff_files) scripts/handoff_manifest.py
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/manifest.csv.tmp
 	mv $(HANDOFF)/manifest.csv.tmp $(HANDOFF)/manifest.csv
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/manifest.csv) - 1)) files in $(HANDOFF), listed in $(HANDOFF)/manifest.csv"
+
+# Read-back check of the hand-off, as a chip team reads it
+# The check needs no target of its own: a missing file fails it.
+handoff_check = SRAM_LEF="$(strip $(call macro_lefs,c2c_strip))" SRAM_SLOW_LIB="$(strip $(call macro_libs,c2c_strip,slow))" \
+                tclsh scripts/check_handoff.tcl $(1) $(1)/check
+
+check-handoff: scripts/check_handoff.tcl scripts/handoff_session.tcl
+	$(call handoff_check,$(HANDOFF))
+
+# The check must fail on an abstract with a port renamed and the outline widened
+HANDOFF_BAD := build/handoff_bad
+check-bad-handoff: scripts/check_handoff.tcl scripts/handoff_session.tcl tests/cases/handoff_bad_lef.awk
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/pienzara_c2c
+	ln -s $(abspath $(HANDOFF))/c2c_strip $(abspath $(HANDOFF))/flat $(HANDOFF_BAD)/
+	for file in $(HANDOFF)/pienzara_c2c/*; do ln -s $(abspath $(HANDOFF))/pienzara_c2c/$$(basename $$file) $(HANDOFF_BAD)/pienzara_c2c/; done
+	rm $(HANDOFF_BAD)/pienzara_c2c/pienzara_c2c.lef
+	awk -f tests/cases/handoff_bad_lef.awk $(HANDOFF)/pienzara_c2c/pienzara_c2c.lef > $(HANDOFF_BAD)/pienzara_c2c/pienzara_c2c.lef
+	if $(call handoff_check,$(HANDOFF_BAD)) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  cat $(HANDOFF_BAD)/check.log; echo "check-bad-handoff: the check passed a bad abstract"; exit 1; fi
+	grep "^handoff: " $(HANDOFF_BAD)/check.log
+	grep -q "^handoff: FAIL size " $(HANDOFF_BAD)/check.log
+	grep -q "^handoff: FAIL ports-lef .*rec_tlast" $(HANDOFF_BAD)/check.log
 
 # Committed copies of both levels' views
 views: $(foreach l,$(HANDOFF_LEVELS),build/$(l)/abstract/block.lef $(foreach c,$(HANDOFF_CORNERS),build/$(l)/abstract/block_$(c).lib))

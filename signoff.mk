@@ -25,11 +25,11 @@ signoff-pienzara_c2c: signoff-build signoff-c2c_strip
 
 # Run the project's own checks on the finished layouts
 signoff-own: signoff-build
-	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract flat budgets tm2-spacing scan-sim reset-x-sim netlist-latency \
-	  check-c2c_strip check-pienzara_c2c equiv-c2c_strip equiv-pienzara_c2c
+	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract flat budgets handoff check-handoff tm2-spacing scan-sim reset-x-sim \
+	  netlist-latency check-c2c_strip check-pienzara_c2c equiv-c2c_strip equiv-pienzara_c2c
 
 # See each own check fail on its bad case
 signoff-bad:
-	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract check-bad-floorplan check-bad-floorplan-top check-bad-flat check-bad-budgets check-bad-tm2-spacing netsim-bad equiv-bad-c2c_strip
+	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract check-bad-floorplan check-bad-floorplan-top check-bad-flat check-bad-budgets check-bad-tm2-spacing check-bad-handoff netsim-bad equiv-bad-c2c_strip
 	@echo "signoff: the flow gate must fail on its bad case"
 	! tclsh scripts/flow_gate.tcl c2c_strip route tests/cases/flow_gate tests/cases/flow_gate/pending
