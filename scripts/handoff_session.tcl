@@ -137,12 +137,6 @@ switch $part {
         set ::clock_tree_built 1
         foreach sdc $::env(SDC) { read_sdc $sdc }
 
-        # Take the variation off the view's own arcs
-        # The view was written with the level's derates applied, so the
-        # wrapper's derates would count them a second time.
-        set_timing_derate -cell_delay -early 1.0 [get_cells u_$top]
-        set_timing_derate -cell_delay -late 1.0 [get_cells u_$top]
-
         foreach clock {clk axi_clk} {
             set words [at_mean_arrival $clock]
             puts "session: reference $clock [expr {[llength $words] > 2 ? [get_full_name [lindex $words 3]] : "none"}]"
