@@ -123,6 +123,10 @@ Each run writes into ``build/flat/MODE_CORNER/``.
        mean arrival at each strip's registers
    * - ``annotation.rpt``, ``electrical.rpt``
      - nets without parasitics, and slew, capacitance and fanout violators
+   * - ``top_ports.txt``
+     - the worst setup slack and path of each port group of the top, and
+       the arrival of ``clk`` and ``axi_clk`` at the register that the
+       top's port budgets count from
 
 Every run ends with one summary line, such as::
 
@@ -243,7 +247,8 @@ shown as ``untimed`` and is not judged.
 Reading the table
 ~~~~~~~~~~~~~~~~~
 
-``make budgets`` prints one row for each group, direction and instance.
+``make budgets`` prints one row for each group, direction and instance,
+and keeps the table in ``build/flat/budgets.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -79,3 +79,51 @@ transfer. The classifier may hold ``rec_tready`` low for any time. The queue
 then holds 512 records and each strip's FIFO four more, and later records are
 dropped and counted in ``DROPS``. Runs are never joined across strip
 boundaries, so a defect that spans columns 999 and 1000 gives two records.
+
+Hand-off
+--------
+
+``make handoff`` collects what you need to place the block into
+``build/handoff/``, once both levels are finished and ``make flat budgets``
+has run. ``manifest.csv`` there names each file with its view, corner or
+mode, the stage that made it, its checksum and the commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - contents
+   * - ``pienzara_c2c/pienzara_c2c.gds``
+     - the top's layout with the partition placed four times
+   * - ``LEVEL/LEVEL.lef``
+     - the abstract, with the supply pins at both ends of the top's
+       TopMetal2 straps and every used layer blocked
+   * - ``LEVEL/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the timing views, each written with one corner loaded
+   * - ``LEVEL/LEVEL.v``
+     - the final netlist
+   * - ``LEVEL/LEVEL.slow.spef``, ``.typ.spef``, ``.fast.spef``
+     - the extracted wires, as sign-off extracts them
+   * - ``LEVEL/LEVEL.func.sdc``, ``.shift.sdc``
+     - the constraints of each mode, with every port budget tied to its
+       reference register
+   * - ``flat/``
+     - the flat timing reports of both modes at both corners and the
+       budget table
+
+``make check-handoff`` reads these files back. It checks that the top's
+LEF, timing views and netlist agree on every port, that the outline is
+4,956.96 x 1,417.50 um, that each SDC loads on its netlist without a
+warning or an unconstrained endpoint, and that the slow timing view gives
+each port group of the top the setup slack that flat timing gives. The
+timing view counts port delays from the clock's edge at the pin, since it
+holds no register, so the check moves them by the clock's arrival at the
+reference register of the flat run.
+
+The timing view does not yet meet flat timing within 0.02 ns on every
+group. The reset inputs read 2.5 ns less slack in the view, because the
+view folds the clock's latency into the check of a path that the
+constraints bound from the pin. The AXI outputs read 0.53 ns less, and the
+other groups differ by 0.04 to 0.07 ns. Until this is resolved, time
+across the block's ports with the netlist and its parasitics rather than
+with the timing view.
