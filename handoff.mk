@@ -64,7 +64,7 @@ handoff: $(handoff_files) scripts/handoff_manifest.py
 # Read-back check of the hand-off, as a chip team reads it
 # The check needs no target of its own: a missing file fails it.
 handoff_check = SRAM_LEF="$(strip $(call macro_lefs,c2c_strip))" SRAM_SLOW_LIB="$(strip $(call macro_libs,c2c_strip,slow))" \
-                tclsh scripts/check_handoff.tcl $(1) $(1)/check
+                tclsh scripts/check_handoff.tcl $(1) $(1)_check
 
 check-handoff: scripts/check_handoff.tcl scripts/handoff_session.tcl
 	$(call handoff_check,$(HANDOFF))
@@ -72,7 +72,7 @@ check-handoff: scripts/check_handoff.tcl scripts/handoff_session.tcl
 # The check must fail on an abstract with a port renamed and the outline widened
 HANDOFF_BAD := build/handoff_bad
 check-bad-handoff: scripts/check_handoff.tcl scripts/handoff_session.tcl tests/cases/handoff_bad_lef.awk
-	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/pienzara_c2c
+	rm -rf $(HANDOFF_BAD) $(HANDOFF_BAD)_check && mkdir -p $(HANDOFF_BAD)/pienzara_c2c
 	ln -s $(abspath $(HANDOFF))/c2c_strip $(abspath $(HANDOFF))/flat $(HANDOFF_BAD)/
 	for file in $(HANDOFF)/pienzara_c2c/*; do ln -s $(abspath $(HANDOFF))/pienzara_c2c/$$(basename $$file) $(HANDOFF_BAD)/pienzara_c2c/; done
 	rm $(HANDOFF_BAD)/pienzara_c2c/pienzara_c2c.lef
