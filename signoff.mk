@@ -10,10 +10,11 @@ signoff:
 	$(MAKE) -k signoff-build signoff-c2c_strip signoff-pienzara_c2c signoff-own signoff-bad
 	@echo "signoff: every level and every own check passed"
 
-# Build both levels to GDS, the top on the finished partition's views
+# Build both levels to GDS and their views, the top on the finished
+# partition's views
 signoff-build:
 	$(MAKE) finish-c2c_strip abstract-c2c_strip
-	$(MAKE) finish-pienzara_c2c VIEWS_c2c_strip=build/c2c_strip/abstract
+	$(MAKE) finish-pienzara_c2c abstract-pienzara_c2c VIEWS_c2c_strip=build/c2c_strip/abstract
 
 # Run the sign-off command at each level, the partition first
 signoff-c2c_strip: signoff-build
@@ -24,11 +25,12 @@ signoff-pienzara_c2c: signoff-build signoff-c2c_strip
 
 # Run the project's own checks on the finished layouts
 signoff-own: signoff-build
-	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract flat budgets tm2-spacing scan-sim reset-x-sim netlist-latency sim-strip sim-top \
-	  check-c2c_strip check-pienzara_c2c equiv-c2c_strip equiv-pienzara_c2c
+	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract flat budgets handoff check-handoff tm2-spacing scan-sim reset-x-sim \
+	  netlist-latency sim-strip sim-top check-c2c_strip check-pienzara_c2c equiv-c2c_strip equiv-pienzara_c2c
 
 # See each own check fail on its bad case
 signoff-bad:
-	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract check-bad-floorplan check-bad-floorplan-top check-bad-flat check-bad-budgets check-bad-tm2-spacing netsim-bad sim-bad equiv-bad-c2c_strip
+	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract check-bad-floorplan check-bad-floorplan-top check-bad-flat check-bad-budgets \
+	  check-bad-tm2-spacing check-bad-handoff netsim-bad sim-bad equiv-bad-c2c_strip
 	@echo "signoff: the flow gate must fail on its bad case"
 	! tclsh scripts/flow_gate.tcl c2c_strip route tests/cases/flow_gate tests/cases/flow_gate/pending
