@@ -4,7 +4,10 @@ Integration notes
 These notes are for the chip team that places ``pienzara_c2c`` between the
 sensor receiver and the classifier. The behaviour at the ports is given in
 the Pienzara-C2C interface, and the design in the Pienzara-C2C
-specification.
+specification. The layout figures below were read from the finished top of
+the build of commit 2e3edb9, and the clock figures from the sign-off quick
+run of that build (``build/so_top_q/`` for the top, ``build/so_strip_q/``
+for the partition). They will be renewed from the release run.
 
 Camera and taps
 ---------------
@@ -50,16 +53,102 @@ margin at each end.
 Clocks and resets
 -----------------
 
-``axi_clk`` must be derived from ``clk`` by a divide-by-two outside the block,
-with every ``axi_clk`` rising edge coincident with a ``clk`` rising edge. At
-the block's pins an ``axi_clk`` edge may lag its ``clk`` edge by 0 to 0.3 ns
-and must never lead it. A chip-level tree that cannot hold this range must be
-timed again with its own figures.
+Clocks
+~~~~~~
 
-``rst_n`` and ``axi_rst_n`` may be asserted and released at any time, each
-for at least four cycles of its own clock. Each is synchronized inside the
-block on assertion and release, so its effect begins up to three cycles after
-the pin falls. In ``shift`` mode, ``test_mode`` bypasses both synchronizers.
+In ``func`` mode ``axi_clk`` must be derived from ``clk`` by a divide-by-two
+outside the block, with every ``axi_clk`` rising edge coincident with a
+``clk`` rising edge. At the block's pins an ``axi_clk`` edge may lag its
+``clk`` edge by 0 to 0.3 ns and must never lead it. A chip-level tree that
+cannot hold this range must be timed again with its own figures. In
+``shift`` mode both pins carry the same 25 MHz shift clock, in phase.
+
+Balance your tree against the arrival of each clock at the block's registers
+in the table below. The times are those of the routed tree without derates.
+They count from the edge at the input of the clock driver that the port
+conditions give (an ``sg13g2_buf_8``), whose delay of 0.06 ns (slow),
+0.04 ns (typical) and 0.03 ns (fast) is included.
+
+.. list-table:: Clock arrival inside the block (ns)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, top's registers, mean
+     - ``clk``, top's registers, range
+     - ``clk``, partitions' registers, mean of each
+     - ``axi_clk``, registers, mean
+     - ``axi_clk``, registers, range
+   * - slow, 1.08 V, 125 C
+     - 2.585
+     - 2.516 to 2.719
+     - 2.29 to 2.41
+     - 2.253
+     - 2.241 to 2.271
+   * - typical, 1.20 V, 25 C
+     - 1.673
+     - 1.602 to 1.784
+     - 1.49 to 1.58
+     - 1.418
+     - 1.407 to 1.432
+   * - fast, 1.32 V, -40 C
+     - 1.150
+     - 1.079 to 1.248
+     - 1.03 to 1.10
+     - 0.966
+     - 0.955 to 0.979
+
+Every register at a data pin of the block belongs to the top, except the
+partitions' scan chains. The top has 4,475 registers on ``clk`` and 574 on
+``axi_clk``.
+
+In each run's report (``report.json``), the figure
+``clock_arrival_<clock>_<mode>_<corner>_ns`` is the mean arrival at the
+level's own registers, and ``clock_latency_ns`` repeats the largest of them,
+the slow corner's ``clk``. The ``axi_clk`` figure of the top includes
+0.15 ns of source latency, the middle of its 0 to 0.3 ns range (2.403,
+1.568 and 1.116 ns). The table gives it from the pin, without that offset.
+
+The partitions' column is the sum of two parts. The clock reaches the four
+partitions' ``clk`` pins after 0.661 to 0.783 ns (slow), 0.454 to 0.540 ns
+(typical) and 0.331 to 0.400 ns (fast), ``u_strip0`` first and ``u_strip3``
+last. The partition's own tree then adds a mean of 1.626, 1.036 and
+0.696 ns (its quick run). The arrival at the partitions' pins is not one of
+the run's figures and was timed on the run's netlist and parasitics.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``axi_rst_n`` are asynchronous and low-active. You may assert
+and release either at any time, with no timing relation to either clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - held low at least
+     - domain in reset
+   * - ``rst_n``
+     - core (``clk``)
+     - 4 cycles of ``clk``
+     - from at most 3 cycles of ``clk`` after the pin is sampled low until
+       3 cycles after it is sampled high
+   * - ``axi_rst_n``
+     - AXI (``axi_clk``)
+     - 4 cycles of ``axi_clk``
+     - from at most 3 cycles of ``axi_clk`` after the pin is sampled low
+       until 3 cycles after it is sampled high
+
+Each reset passes through a two-stage synchronizer on assertion and release.
+The block bounds its own path from each pin to its synchronizer at one
+period of that reset's clock. A transfer may start on either interface in
+the first cycle after its domain leaves reset. While the core domain is in
+reset the top ignores the taps and holds ``rec_tvalid`` low. While the AXI
+domain is in reset the AXI4-Lite readies and response valids are low.
+
+In ``shift`` mode ``test_mode`` takes both reset pins around the
+synchronizers to every register of their domains, so hold both high while
+the chains shift.
 
 Recipes
 -------
@@ -68,14 +157,420 @@ A recipe is loaded over AXI4-Lite and takes effect through ``CTRL.COMMIT``.
 Strips 1 and 3 read east to west, so their dx start values and their dy
 increments are given with the opposite sign of the global values. The
 threshold resets to 255, at which no pixel is a defect, and a core reset
-returns every strip to that recipe. After a core reset the host must commit a
-recipe again.
+returns every strip to that recipe. A commit that was already waiting in the
+AXI domain is carried out after the core reset. Otherwise the host must
+commit a recipe again, and the AXI registers still hold the last one written.
 
 Records
 -------
 
-Records leave on AXI4-Stream at the east end of the south edge, one record a
+Records leave on AXI4-Stream between the two queue SRAMs near the east end
+of the south edge, one record a transfer, with ``rec_tlast`` high on every
 transfer. The classifier may hold ``rec_tready`` low for any time. The queue
 then holds 512 records and each strip's FIFO four more, and later records are
 dropped and counted in ``DROPS``. Runs are never joined across strip
 boundaries, so a defect that spans columns 999 and 1000 gives two records.
+
+Outline and pins
+----------------
+
+The die is 4,956.96 um wide and 1,417.50 um tall, with its origin (0, 0) at
+the lower left corner. The LEF abstract has the same size and origin. All
+signal pins stand on the routing tracks at the die edge, in the order of the
+tables below. A pin on the north or south edge is a Metal2 shape 0.20 um
+wide that reaches 0.72 um into the die. A pin on the west edge is a Metal3
+shape 0.20 um tall that reaches 0.72 um in. Positions are the pin centers.
+The east edge holds supply pins only.
+
+.. list-table:: North edge, Metal2 (x in um)
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - x
+     - pitch
+   * - ``rst_n``
+     - in
+     - 2,376.00
+     - 2.88
+   * - ``clk``
+     - in
+     - 2,378.88
+     - 2.88
+   * - ``tap_data[0:63]``
+     - in
+     - 2,381.76 (bit 0) to 2,563.20 (bit 63)
+     - 2.88
+   * - ``tap_valid``, ``tap_sol``, ``tap_sof``
+     - in
+     - 2,566.08, 2,568.96, 2,571.84
+     - 2.88
+
+The north pins form one row, centered near channel 1|2 in the middle of the
+die.
+
+.. list-table:: South edge, Metal2 (x in um)
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - x
+     - pitch
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 831.84, 834.72
+     - 2.88
+   * - ``scan_in[0:35]``
+     - in
+     - 837.60 to 938.40
+     - 2.88
+   * - ``scan_out[0:35]``
+     - out
+     - 941.28 to 1,042.08
+     - 2.88
+   * - ``rec_tdata[0:63]``
+     - out
+     - 4,004.16 to 4,125.12
+     - 1.92
+   * - ``rec_tvalid``, ``rec_tlast``
+     - out
+     - 4,127.04, 4,128.96
+     - 1.92
+   * - ``rec_tready``
+     - in
+     - 4,130.88
+     - 1.92
+
+.. list-table:: West edge, Metal3 (y in um)
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - y
+     - pitch
+   * - ``axi_clk``, ``axi_rst_n``
+     - in
+     - 26.46, 28.14
+     - 1.68
+   * - ``s_axi_awaddr[0:11]``
+     - in
+     - 29.82 to 48.30
+     - 1.68
+   * - ``s_axi_awready``, ``s_axi_awvalid``
+     - out, in
+     - 49.98, 51.66
+     - 1.68
+   * - ``s_axi_wdata[0:31]``
+     - in
+     - 53.34 to 105.42
+     - 1.68
+   * - ``s_axi_wready``
+     - out
+     - 107.10
+     - 1.68
+   * - ``s_axi_wstrb[0:3]``
+     - in
+     - 108.78 to 113.82
+     - 1.68
+   * - ``s_axi_wvalid``, ``s_axi_bready``
+     - in
+     - 115.50, 117.18
+     - 1.68
+   * - ``s_axi_bresp[0:1]``, ``s_axi_bvalid``
+     - out
+     - 118.86 to 122.22
+     - 1.68
+   * - ``s_axi_araddr[0:11]``
+     - in
+     - 123.90 to 142.38
+     - 1.68
+   * - ``s_axi_arready``, ``s_axi_arvalid``
+     - out, in
+     - 144.06, 145.74
+     - 1.68
+   * - ``s_axi_rdata[0:31]``
+     - out
+     - 147.42 to 199.50
+     - 1.68
+   * - ``s_axi_rready``
+     - in
+     - 201.18
+     - 1.68
+   * - ``s_axi_rresp[0:1]``, ``s_axi_rvalid``
+     - out
+     - 202.86 to 206.22
+     - 1.68
+
+The west pins form one unbroken row of 108 pins from 26.46 um to 206.22 um,
+beside the register block at the west end of the south band.
+
+Supply and routing layers
+-------------------------
+
+You feed the block at the west and east ends of its TopMetal2 straps. The
+straps run across the whole die from x = 0 to x = 4,956.96 um, and the last
+20 um of each strap at each end is a supply pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - centers (y in um)
+     - pitch
+   * - ``VDD``
+     - 39, on TopMetal2
+     - 10 um
+     - 12.78 to 1,380.78
+     - 36 um
+   * - ``VSS``
+     - 39, on TopMetal2
+     - 10 um
+     - 30.78 to 1,398.78
+     - 36 um
+
+A ``VDD`` strap and the ``VSS`` strap above it are 18 um apart center to
+center, which leaves 8 um between their edges. The kit's TopMetal2 rule for
+lines wider than 5 um (5 um of spacing where they run side by side for over
+50 um) also binds the wires that you bring to the strap ends. Below the
+straps the block has its own grid on TopMetal1, Metal5 and the Metal1 rails.
+The block's static drop of 3% at most (1.5% in the partition and 1.5% in the top)
+counts from the strap ends, so the drop of your grid up to them comes on top.
+
+The block routes signals on Metal1 to Metal5, has the partitions' grid on
+TopMetal1 and the top's straps on TopMetal2. These are all seven routing
+layers of the SG13G2 stack, so no layer remains for the chip over the
+block. Route signals, clocks and supply around the outline, and reach the
+supply only at the strap ends. The LEF abstract blocks every one of the
+seven layers over the whole outline.
+
+Port conditions
+---------------
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+The block was timed with the weakest driver and the heaviest wire that the
+chip may place at each pin, as the specification gives them (section "Port
+conditions at the chip"). Your side of each pin must stay within them:
+
+* Drive each input, the two clocks included, from a cell at least as strong
+  as the one given, placed no farther from the pin than given.
+* Load each output with no more than the given wire and first input.
+* Bring the AXI4-Lite signals across the die in a repeated route, with the
+  repeater nearest each pin within the given distance. The AXI4-Lite budget
+  below covers the route up to that repeater.
+
+A stronger driver or a shorter wire is always allowed. A weaker driver or a
+longer wire needs the block timed again with your figures.
+
+Budgets
+~~~~~~~
+
+Each port has a budget outside the block, counted from the mean arrival of
+its clock at the top's registers (the second and fifth columns of the clock
+table). For an input, the maximum is the latest time after that edge at which
+a new value may reach the pin. For an output, the maximum is the time that
+your side may take from the pin to its capturing register, setup included,
+before the next edge. Every minimum is 0, so an input may change at the edge
+and no earlier, and an output keeps its old value until the edge at least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - maximum (ns)
+     - minimum (ns)
+   * - ``tap_data``, ``tap_valid``, ``tap_sol``, ``tap_sof``
+     - in
+     - ``clk``
+     - 2.7
+     - 0.0
+   * - ``rec_tready``
+     - in
+     - ``clk``
+     - 2.7
+     - 0.0
+   * - ``rec_tdata``, ``rec_tvalid``, ``rec_tlast``
+     - out
+     - ``clk``
+     - 2.7
+     - 0.0
+   * - ``s_axi_*`` inputs
+     - in
+     - ``axi_clk``
+     - 7.3
+     - 0.0
+   * - ``s_axi_*`` outputs
+     - out
+     - ``axi_clk``
+     - 7.3
+     - 0.0
+   * - ``scan_in``
+     - in
+     - ``clk``
+     - 8.0 in ``shift``, 1.0 in ``func``
+     - 0.0
+   * - ``scan_out``
+     - out
+     - ``clk``
+     - 8.0 in ``shift``, 1.0 in ``func``
+     - 0.0
+
+The block therefore counts on your interface registers seeing the clock edge
+when its own registers do. A register of yours that launches an input before
+that edge, or captures an output after it, takes the difference out of the
+block's hold margin. In the quick run the block's outputs held their values
+0.61 ns (slow), 0.36 ns (typical) and 0.16 ns (fast) longer than the minimum
+asks.
+
+The scan ports carry data in ``shift`` only. Their budget in ``func`` keeps
+the chain wires between the partitions and the south pins short. The budgets
+of the taps, the record stream and AXI4-Lite hold in both modes.
+
+Scan
+----
+
+In ``shift`` mode you hold ``scan_en`` and ``test_mode`` at 1 and clock both
+clock pins at 25 MHz. ``test_mode`` forces every clock gate on and takes the
+resets around their synchronizers. In ``func`` mode hold both at 0. The block
+has 36 chains, each from ``scan_in[k]`` to ``scan_out[k]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - path
+     - flops each
+     - lockup latches
+   * - 0 to 2
+     - the top's own, on ``clk``
+     - 1,262
+     - none
+   * - 3
+     - the top's own, from ``clk`` to ``axi_clk``
+     - 1,262
+     - one, where the chain changes domain
+   * - 4 + 8k to 11 + 8k
+     - through chains 0 to 7 of partition ``u_strip<k>`` (k = 0 to 3)
+     - 528
+     - none, since the partition has one clock
+
+No chain inverts. A full load or unload takes 1,262 shift cycles
+(50.48 us at 25 MHz), set by the top's chains, and the partitions' chains
+are full after 528. The chain lengths were traced on the finished layouts of
+both levels.
+
+Views and corners
+-----------------
+
+``make handoff`` builds ``build/handoff/`` from the finished levels. Its
+``manifest.csv`` names each file with its view, corner or mode, the stage
+that made it and the commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - contents
+   * - ``pienzara_c2c/pienzara_c2c.lef``
+     - the top's abstract: outline, signal pins, the TopMetal2 supply pins
+       at the strap ends and an obstruction on every layer
+   * - ``pienzara_c2c/pienzara_c2c_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the top's timing views, with the partitions inside
+   * - ``c2c_strip/``
+     - the partition's abstract and timing views, as the top's build reads
+       them
+   * - ``LEVEL/LEVEL.v``
+     - the final netlist of each level
+   * - ``LEVEL/LEVEL.slow.spef``, ``.typ.spef``, ``.fast.spef``
+     - the extracted wires of each level at each corner
+   * - ``LEVEL/LEVEL.func.sdc``, ``.shift.sdc``
+     - the constraints of each mode, written with every figure resolved
+   * - ``pienzara_c2c/pienzara_c2c.gds``
+     - the top's layout, with the partition placed four times
+   * - ``flat/``
+     - the flat timing reports of both modes and the budget table
+
+Each timing view was written in a session of its own corner, from the
+constraints without their driving cells, so your drivers set the input
+slews. The wires were extracted with the kit's nominal rules and scaled as
+sign-off scales them. Only the capacitance is scaled, and the resistance
+stays nominal at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAMs
+     - wires
+     - views
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - max RC, capacitance times 1.12
+     - ``_slow.lib``, ``.slow.spef``
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+     - ``_typ.lib``, ``.typ.spef``
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - min RC, capacitance times 0.88
+     - ``_fast.lib``, ``.fast.spef``
+
+Sign-off times setup and hold at all three corners in both modes. Setup is
+closest at the slow corner and hold at the fast one. The typical corner
+serves the power estimate.
+
+Estimates and open items
+------------------------
+
+These parts of the sign-off rest on estimates, leave something out, or are
+open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - power
+     - an estimate at the typical corner from the workload's activity,
+       simulated without cell delays, so glitches are not counted. Sign-off
+       of commit 76b3659 gave 342.4 mW for the block, each partition counted
+       at the 78.8 mW of its own run.
+   * - IR drop
+     - static only, 1.5% at each level, passed at commit 76b3659. No
+       dynamic drop was analysed.
+   * - design rules
+     - the top's sign-off runs the kit's deck without its extra rules, which
+       run on one core and take over an hour at this size. The partition's
+       DRC runs the kit's deck as the sign-off command runs it, with nothing
+       left out. At the top, DRC and LVS take the partition as a black box, which passes in
+       its own run. Antenna ratios are held by sign-off's antenna check.
+   * - density fill
+     - the block carries filler cells but no metal or active fill. The
+       density rules are left to the chip's fill.
+   * - four-state simulation
+     - the top's bench run ``scans`` fails in the four-state simulator and
+       stands in the pending list of sign-off. ``rec_tdata`` and
+       ``s_axi_rdata`` are unknown after reset until first loaded, since
+       their registers have no reset. Your simulation sees them unknown
+       too. Read them only with ``rec_tvalid`` and ``s_axi_rvalid``.
+   * - SRAMs
+     - timed and simulated with the kit's models of
+       ``RM_IHPSG13_1P_256x64_c2_bm_bist``. The fast Liberty of the kit is
+       at -55 C, against -40 C for the cells.
+   * - scan capture
+     - only ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
+       (both at 1) are timed. A capture cycle with ``test_mode`` at 1 and
+       ``scan_en`` at 0 is not a mode of the sign-off.
+   * - clock figures
+     - from a quick run, which ran only the slack, clock, electrical and
+       constraint checks of sign-off.
