@@ -11,4 +11,5 @@ read_spef -corner $::env(CORNER) $build/finish/parasitics.$::env(CORNER).spef
 
 write_timing_model -corner $::env(CORNER) -library_name ${top}_$::env(CORNER) -cell_name $top \
     $stage_dir/block_$::env(CORNER).lib
+drop_writer_line $stage_dir/block_$::env(CORNER).lib
 puts "flow: wrote $stage_dir/block_$::env(CORNER).lib"

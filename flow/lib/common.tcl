@@ -34,16 +34,17 @@ proc read_constraints {{tree_built 0}} {
     port_hold_margins
 }
 
-# Tighten the hold of output ports by the level's margins, in the flow only
-# The flow's timer credits a clock's source latency range to an output
-# check against a reference pin as reconvergence pessimism; sign-off's
-# does not, so without a margin repair stops short of what it reads.
+# Tighten the hold of ports by the level's margins, in the flow only
 proc port_hold_margins {} {
     if {![info exists ::port_hold_margins]} return
-    foreach {clock patterns min_delay margin} $::port_hold_margins {
-        set ports [get_ports -filter "direction == output" $patterns]
-        if {![llength $ports]} { error "flow: no output port matches $patterns" }
-        set_output_delay {*}[at_mean_arrival $clock] -min [expr {$min_delay - $margin}] $ports
+    foreach {clock patterns direction min_delay margin} $::port_hold_margins {
+        set ports [get_ports -filter "direction == $direction" $patterns]
+        if {![llength $ports]} { error "flow: no $direction port matches $patterns" }
+        if {$direction eq "input"} {
+            set_input_delay {*}[at_mean_arrival $clock] -min [expr {$min_delay - $margin}] $ports
+        } else {
+            set_output_delay {*}[at_mean_arrival $clock] -min [expr {$min_delay - $margin}] $ports
+        }
     }
 }
 
@@ -143,6 +144,21 @@ proc cell_area {} {
     }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     expr {$area / double($dbu * $dbu)}
+}
+
+# Drop the writer's own first comment line from a written view
+# The views are committed beside the project's sources, which name no
+# tool; views/README.rst names the stage that writes them.
+proc drop_writer_line {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set first [string range $text 0 [string first \n $text]]
+    if {[regexp {^(#|/\*).*generated-by} $first]} {
+        set handle [open $path w]
+        puts -nonewline $handle [string range $text [string length $first] end]
+        close $handle
+    }
 }
 
 # Buffers that hold repair has added
