@@ -102,11 +102,15 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # Scan
 # The chains carry data in shift only, where the budget is a fifth of the
-# shift period. In func and in the flow the ports keep a budget of 1 ns,
-# since a chain of a partition runs up to 4.5 mm between its pins and
-# the west half of the south edge.
+# shift period. In func the ports keep a budget of 1 ns, since a chain of a
+# partition runs up to 4.5 mm between its pins and the west half of the
+# south edge. The flow holds them to 2 ns, so that the chain wires of
+# strip 3 also stay within the partition's own scan budgets in flat timing
+# (top runs 6 and 10).
 if {$mode eq "shift"} {
     set scan_budget 8.0
+} elseif {$mode eq "flow"} {
+    set scan_budget 2.0
 } else {
     set scan_budget 1.0
 }

@@ -73,28 +73,32 @@ proc eco_place {} {
     repair_tie_fanout sg13g2_tiehi/L_HI
 }
 
-# Put a delay cell behind each status output of the partitions
-# The top's status registers sit on a clock branch up to 0.14 ns after the
-# partitions' mean arrival, which left the status outputs' min budget of
-# 0.2 ns short by 0.08 ns at the fast corner. Status has about 1 ns of
-# setup to spare.
+# Put a delay cell behind each flag and status output of the partitions
+# The top's registers of clk sit up to 0.5 ns after the partitions' mean
+# arrival (flat timing, top runs 5 to 11), since the tree balances them
+# against each partition's latest register. That left the flags' min
+# budget of 0.05 ns short by up to 0.07 ns and the status outputs' of
+# 0.2 ns by up to 0.05 ns at the fast corner. Both groups have over 0.9 ns
+# of their max budgets to spare.
 proc eco_cts {} {
     set block [ord::get_db_block]
-    set count 0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cells {flag sg13g2_dlygate4sd3_1 stat sg13g2_dlygate4sd1_1}
+    set counts {flag 0 stat 0}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::partition_master} continue
         foreach iterm [$inst getITerms] {
-            if {![string match stat_* [[$iterm getMTerm] getName]]} continue
+            set group [lindex [split [[$iterm getMTerm] getName] _] 0]
+            if {![dict exists $cells $group]} continue
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
             lassign [$iterm getAvgXY] found x y
-            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-            insert_buffer -net [$net getName] -buffer_cell sg13g2_dlygate4sd1_1 \
+            insert_buffer -net [$net getName] -buffer_cell [dict get $cells $group] \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name status_delay -net_name status_delay
-            incr count
+                -buffer_name ${group}_delay -net_name ${group}_delay
+            dict incr counts $group
         }
     }
-    puts "flow: $count status outputs of the partitions given a delay cell"
-    if {$count == 0} { error "flow: no status output of a partition found" }
+    puts "flow: [dict get $counts flag] flag and [dict get $counts stat] status outputs of the partitions given a delay cell"
+    if {[dict get $counts flag] == 0 || [dict get $counts stat] == 0} { error "flow: no flag or status output of a partition found" }
 }

@@ -106,7 +106,13 @@ set feed_length 20.0
 set clock_fanout 8
 set clock_cluster_size 8
 set clock_max_skew 0.3
-set clock_useful_skew 0.3
+
+# No useful skew
+# Skew spent on the top's own paths moved its registers of clk up to
+# 0.5 ns after the partitions' (flat timing, top runs 5 to 8), which the
+# partitions' min budgets at their outputs and the top's input holds do
+# not allow. The top's setup has over 0.4 ns to spare without it.
+set clock_useful_skew 0.0
 set clock_balance_cell sg13g2_buf_4
 set clock_balance_tolerance 0.05
 
@@ -131,11 +137,17 @@ set routed_slew_margin 5
 set routed_cap_margin 5
 set routed_rounds 3
 
-# Hold margin of output ports: clock, ports, the SDC's min output delay, margin
+# Hold margins of ports: clock, ports, direction, the SDC's min delay, margin
 # Sign-off gives the AXI outputs no credit for the 0.3 ns source latency
 # range of axi_clk, which the flow's timer takes off as reconvergence
-# pessimism, so the flow holds them to the whole range.
-set port_hold_margins {axi_clk s_axi_* 0.0 0.3}
+# pessimism, so the flow holds them to the whole range. Flat timing counts
+# the budgets of clk from the mean arrival over every register, the
+# partitions' included, which reach clk up to 0.15 ns before the top's own
+# (top run 5), so the flow holds the inputs of clk that much harder.
+set port_hold_margins {
+    axi_clk s_axi_*                 output 0.0 0.3
+    clk     {tap_* scan_in* rec_tready} input  0.0 0.15
+}
 
 # Share of each layer that global routing keeps free
 # The bands are far less full than the partition, so Metal2 and Metal3
