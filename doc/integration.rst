@@ -497,7 +497,10 @@ that made it and the commit.
 
 Each timing view was written in a session of its own corner, from the
 constraints without their driving cells, so your drivers set the input
-slews. The wires were extracted with the kit's nominal rules and scaled as
+slews. The views carry the block's own 5% derates in their arcs, early and
+late, so time the block's instance without a derate of your own
+(``set_timing_derate -cell_delay 1.0`` on it). The top times its partitions'
+views the same way. The wires were extracted with the kit's nominal rules and scaled as
 sign-off scales them. Only the capacitance is scaled, and the resistance
 stays nominal at every corner.
 
@@ -524,6 +527,18 @@ stays nominal at every corner.
      - 1.32 V, -55 C
      - min RC, capacitance times 0.88
      - ``_fast.lib``, ``.fast.spef``
+
+``make check-handoff`` reads the hand-off back as you will. It checks that
+the top's LEF, each timing view and the netlist agree on every port's name,
+direction and width, that the LEF's outline is the frozen 4,956.96 x
+1,417.50 um, that each written SDC loads on its level's netlist without a
+warning and leaves no endpoint without a check or a bound, and that the
+slow timing view, timed in a one-instance wrapper with the top's func
+constraints, gives each port group the worst setup slack of flat timing
+within 20 ps. The resets are not compared, since a view cannot hold their
+bound from the pin that ignores the clock's latency. ``make
+check-bad-handoff`` sees the check fail on an abstract with a renamed port
+and a wider outline.
 
 Sign-off times setup and hold at all three corners in both modes. Setup is
 closest at the slow corner and hold at the fast one. The typical corner

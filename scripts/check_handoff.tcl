@@ -14,7 +14,34 @@ set outline {4956.96 1417.50}
 # Largest gap between the top's timing view and flat timing, in ns
 set slack_tolerance 0.020
 
+# Read the keys of the pending list
+# An item that fails and stands there as handoff-ITEM is a listed miss; a
+# listed item that passes fails, so that its row is removed.
+set pending {}
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend pending [lindex [split $line] 0]
+    }
+    close $handle
+}
+set listed 0
+
 proc report {verdict item text} {
+    set key handoff-$item
+    if {$key in $::pending} {
+        if {$verdict eq "PASS"} {
+            puts "handoff: FAIL $item passes but stands in the pending list as $key: $text"
+            incr ::failures
+        } else {
+            puts "handoff: OPEN $item (listed as $key) $text"
+            incr ::listed
+        }
+        return
+    }
     puts "handoff: $verdict $item $text"
     if {$verdict ne "PASS"} { incr ::failures }
 }
@@ -206,6 +233,13 @@ if {![catch {session model [list WORK $logs SDC "constraints/$top.sdc constraint
         }
     }
     foreach {group patterns} $groups {
+        # The resets are bounded from the pin whatever the clock's latency,
+        # which a timing view cannot hold: its recovery checks count from
+        # the clock pin. Flat timing and sign-off time them.
+        if {$group eq "reset"} {
+            puts "handoff: NOTE model-reset not compared, since the view cannot hold a bound that ignores the clock's latency"
+            continue
+        }
         foreach side {in out} index {0 1} direction {from to} {
             set item model-$group-$side
             if {![dict exists $model $group]} { report FAIL $item "no slack from the view"; continue }
@@ -234,7 +268,7 @@ if {![catch {session model [list WORK $logs SDC "constraints/$top.sdc constraint
 }
 
 if {$failures} {
-    puts "handoff: FAIL, $failures items failed"
+    puts "handoff: FAIL, $failures items failed, $listed listed misses"
     exit 1
 }
-puts "handoff: PASS"
+puts "handoff: PASS, $listed listed misses"

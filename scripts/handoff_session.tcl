@@ -137,6 +137,13 @@ switch $part {
         set ::clock_tree_built 1
         foreach sdc $::env(SDC) { read_sdc $sdc }
 
+        # Take the view as it is
+        # The view is written with the top's own 5% derates in its arcs, so
+        # its instance takes no second derate, as the top's constraints do
+        # for the partitions' views.
+        set_timing_derate -early -cell_delay 1.0 [get_cells u_$top]
+        set_timing_derate -late -cell_delay 1.0 [get_cells u_$top]
+
         foreach clock {clk axi_clk} {
             set words [at_mean_arrival $clock]
             puts "session: reference $clock [expr {[llength $words] > 2 ? [get_full_name [lindex $words 3]] : "none"}]"
