@@ -499,8 +499,16 @@ Each timing view was written in a session of its own corner, from the
 constraints without their driving cells, so your drivers set the input
 slews. The views carry the block's own 5% derates in their arcs, early and
 late, so time the block's instance without a derate of your own
-(``set_timing_derate -cell_delay 1.0`` on it). The top times its partitions'
-views the same way. The wires were extracted with the kit's nominal rules and scaled as
+(``set_timing_derate -cell_delay 1.0`` on it). The top's own sign-off does
+derate the partitions' views a second time, which reads their boundary
+paths up to 5% pessimistic there and is left so.
+
+The slow view's output arcs do not yet agree with flat timing. Timed in a
+wrapper, the view reads the record and scan outputs 0.18 and 0.27 ns more
+optimistic than flat timing, and the AXI outputs 0.30 ns more pessimistic,
+where flat timing credits the source latency range of ``axi_clk``. These
+stand in the pending list. Until they are resolved, time the block's
+outputs with its netlist and parasitics, or keep 0.3 ns of margin on them. The wires were extracted with the kit's nominal rules and scaled as
 sign-off scales them. Only the capacitance is scaled, and the resistance
 stays nominal at every corner.
 
