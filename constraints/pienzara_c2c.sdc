@@ -106,7 +106,7 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 # partition runs up to 4.5 mm between its pins and the west half of the
 # south edge. The flow holds them to 2 ns, so that the chain wires of
 # strip 3 also stay within the partition's own scan budgets in flat timing
-# (top runs 6 and 10).
+# (top runs 6, 7 and 11).
 if {$mode eq "shift"} {
     set scan_budget 8.0
 } elseif {$mode eq "flow"} {

@@ -75,7 +75,7 @@ proc eco_place {} {
 
 # Put a delay cell behind each flag and status output of the partitions
 # The top's registers of clk sit up to 0.5 ns after the partitions' mean
-# arrival (flat timing, top runs 5 to 11), since the tree balances them
+# arrival (flat timing, top runs 5 to 13), since the tree balances them
 # against each partition's latest register. That left the flags' min
 # budget of 0.05 ns short by up to 0.07 ns and the status outputs' of
 # 0.2 ns by up to 0.05 ns at the fast corner. Both groups have over 0.9 ns

@@ -108,10 +108,11 @@ set clock_cluster_size 8
 set clock_max_skew 0.3
 
 # No useful skew
-# Skew spent on the top's own paths moved its registers of clk up to
-# 0.5 ns after the partitions' (flat timing, top runs 5 to 8), which the
-# partitions' min budgets at their outputs and the top's input holds do
-# not allow. The top's setup has over 0.4 ns to spare without it.
+# The top's registers of clk already sit up to 0.5 ns after the
+# partitions' mean arrival, which the partitions' min budgets at their
+# outputs and the top's input holds can ill afford, and the top's setup
+# has over 0.4 ns to spare. The builder spent none of 0.3 ns here either
+# (top runs 9 and 10 came out alike).
 set clock_useful_skew 0.0
 set clock_balance_cell sg13g2_buf_4
 set clock_balance_tolerance 0.05
@@ -142,8 +143,9 @@ set routed_rounds 3
 # range of axi_clk, which the flow's timer takes off as reconvergence
 # pessimism, so the flow holds them to the whole range. Flat timing counts
 # the budgets of clk from the mean arrival over every register, the
-# partitions' included, which reach clk up to 0.15 ns before the top's own
-# (top run 5), so the flow holds the inputs of clk that much harder.
+# partitions' included, which reach clk before the top's own, and read the
+# tap and scan inputs up to 0.1 ns short of hold there (top run 5), so the
+# flow holds the inputs of clk 0.15 ns harder.
 set port_hold_margins {
     axi_clk s_axi_*                 output 0.0 0.3
     clk     {tap_* scan_in* rec_tready} input  0.0 0.15
