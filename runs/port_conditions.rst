@@ -77,6 +77,56 @@ corners):
      - 1.415
 
 Before is the finish stage of the strip on commit 8ace92a with the old
-conditions, after is strip run 13 of the run table. Every group keeps over
-0.5 ns, so the partition closed again without other changes. The top's own
-conditions changed its routed slack little (top run 4).
+conditions, after is strip run 15 of the run table. Every group keeps over
+0.5 ns, so the partition closed again without other changes.
+
+Effect on the top
+-----------------
+
+The top's own conditions changed its routed slack little (top run 4), but
+flat timing and the partitions' frozen budgets did not hold on the new
+partition (top runs 5 to 12). The partition's tree now spreads wider (its
+slow view gives a clock tree path of 1.08 to 1.75 ns, against 1.03 to
+1.50 ns before), and the top's tree, which balances its own registers
+against each partition's latest register, puts them 0.49 ns after the
+partitions' mean arrival at the slow corner and 0.28 ns at the fast one
+(0.16 and 0.09 ns before). Flat timing counts every budget from the mean
+over all registers, so::
+
+    flat: FAIL func-fast WNS 0.000 TNS 0.000 worst hold -0.048     (top run 5, tap_data[44])
+    budgets: flag   output u_strip2  20  3.400  0.426  0.426  0.050  -0.014  FAIL   (top run 8)
+    budgets: stat   output u_strip3   2  4.000  4.017  1.092  0.200   2.823  FAIL   (top run 8)
+
+Each fix went into the top's flow alone, where the cause lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - fix
+   * - hold of the tap, scan and stream-ready inputs in flat timing
+     - the flow holds the inputs of clk 0.15 ns harder than their budget
+   * - min budget of the flag outputs (0.05 ns)
+     - a ``sg13g2_dlygate4sd3_1`` behind each flag output of a partition
+   * - min budget of the status outputs (0.2 ns)
+     - a ``sg13g2_dlygate4sd1_1`` behind each status output
+   * - max budgets of strip 3's scan ports (4.0 and 3.9 ns)
+     - the flow times the top's scan ports at 2 ns instead of 1 ns
+
+Giving the partitions' views no second derate at the top (top run 5) was
+tried and taken back: it moved the top's hold repair and made the flag
+budgets worse. Turning off the tree's useful skew changed nothing (top runs
+9 and 10). With the four fixes (top run 13) flat timing passes in both
+modes at both corners and every port group of every instance stays within
+its frozen budget::
+
+    flat: PASS func-slow WNS 0.000 TNS 0.000 worst hold 0.321
+    flat: PASS func-fast WNS 0.000 TNS 0.000 worst hold 0.067
+    budgets: PASS
+
+Not done
+--------
+
+The tree's offset between the top's registers and the partitions' is not
+removed; the top's registers would need their tree balanced against each
+partition's mean arrival, which the views do not give.

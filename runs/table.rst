@@ -268,5 +268,106 @@ the finished partition's views.
      - 0.468 / 0.046; flow 0.459 / 0.040
      - ``flow_correlation``, ``port_conditions``
 
+   * - 5
+     - as 4, the partitions' views without a second derate at the top, views
+       written again, not committed
+     - finish
+     - as run 4
+     - 0.000 / 0.000
+     - 0.036
+     - -
+     - 0
+     - 448,765
+     - flat hold -0.048 (fast), -0.103 (slow) at the tap and scan inputs
+     - ``port_conditions``
+   * - 6
+     - as 5, clk inputs held 0.25 ns harder in the flow
+     - finish
+     - as run 4
+     - 0.000 / 0.000
+     - 0.074
+     - -
+     - 0
+     - 461,834
+     - flat passes; budgets miss flags min (4 instances), lead of strip 0, scan out of strip 3
+     - ``port_conditions``
+   * - 7
+     - second derate back, clk inputs held 0.15 ns harder
+     - finish
+     - as run 4
+     - 0.000 / 0.000
+     - 0.073
+     - -
+     - 0
+     - 462,333
+     - flat passes; budgets miss flags min (3), scan in and out of strip 3
+     - ``port_conditions``
+   * - 8
+     - as 7, flow scan budget 1.5 ns, delay cells behind flags and status
+     - finish
+     - as run 4
+     - 0.000 / 0.000
+     - 0.080
+     - -
+     - 0
+     - 462,258
+     - budgets miss flags min (2), status max of strip 3 (4.017)
+     - ``port_conditions``
+   * - 9
+     - as 8, larger flag delay cells, none behind status
+     - finish
+     - as run 4
+     - 0.000 / 0.000
+     - 0.081
+     - -
+     - 0
+     - 465,002
+     - budgets miss flags min (2), status min of strip 0, status max of strip 3
+     - ``port_conditions``
+   * - 10
+     - as 9, no useful skew in the top's tree
+     - finish
+     - as run 4
+     - 0.000 / 0.000
+     - 0.081
+     - -
+     - 0
+     - 465,002
+     - the same as run 9 in every figure
+     - ``port_conditions``
+   * - 11
+     - as 10, flag delay cells ``sg13g2_dlygate4sd3_1``
+     - finish
+     - as run 4
+     - 0.000 / 0.000
+     - 0.074
+     - -
+     - 0
+     - 464,329
+     - budgets miss scan out (3.906) and status max (4.055) of strip 3
+     - ``port_conditions``
+   * - 12
+     - as 11, flow scan budget 2 ns
+     - finish
+     - as run 4
+     - 0.000 / 0.000
+     - 0.070
+     - -
+     - 0
+     - 454,244
+     - budgets miss status min of strip 0 (0.152)
+     - ``port_conditions``
+   * - 13
+     - as 12, ``sg13g2_dlygate4sd1_1`` behind status (34161f9)
+     - finish
+     - as run 4
+     - 0.000 / 0.000
+     - 0.066
+     - -
+     - 0
+     - 452,406
+     - flat and budgets pass; sign-off slack, electrical, clocks, sdc and constrained pass
+     - ``port_conditions``
+
 The layout picture ``top_layout.png`` shows run 3; it is made by
 ``make build/pienzara_c2c/finish/top.png``.
