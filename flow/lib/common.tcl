@@ -75,6 +75,12 @@ proc corner_parasitics {} {
     foreach corner $::corners {
         read_spef -corner $corner $prefix.$corner.spef
     }
+
+    # Read the constraints again on the extracted wires
+    # The port budgets count from the register that the mean clock arrival
+    # names, which sign-off picks with its parasitics read. Picked on the
+    # earlier wires, it read the top's rec_tready path 64 ps apart.
+    read_constraints 1
 }
 
 # Count the slew, capacitance and fanout limits that are broken
