@@ -67,10 +67,12 @@ Before and after
 ----------------
 
 Before is the sign-off run of commit 76b3659. After is strip run 15 and top
-run 4, which also carry the derived port conditions (run record "Port
-conditions"); strip run 12 has the corner rounds alone. Sign-off figures
-are from ``signoff run --only slack,electrical,clocks,sdc,constrained`` on
-each layout, and power from the full runs.
+run 14, which also carry the derived port conditions and the top's closure
+on them (run record "Port conditions"); strip run 12 has the corner rounds
+alone. Sign-off figures are from ``signoff run --only
+slack,electrical,clocks,sdc,constrained`` on each layout, and power from
+the full runs. The flow's figures of the top are read in func; its own
+stage report reads the flow's tighter scan budget (0.345 ns).
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +100,7 @@ each layout, and power from the full runs.
      - 0.182 / 0.086
      - 596,063
      - 298
-     - see below
+     - 78.9
    * - top, 76b3659
      - 0.502 / 0.101
      - 0.477 / 0.042
@@ -110,13 +112,21 @@ each layout, and power from the full runs.
      - 0.468 / 0.046
      - 450,316
      - 1,023
-     - see below
+     - not run
+   * - top, run 14
+     - 0.384 / 0.030
+     - 0.394 / 0.032
+     - 454,436
+     - 1,097
+     - see the release record
 
 The strip's flow figures now equal sign-off's to 1 ps. The top's differ by
-9 ps (setup) and 6 ps (hold): the flow holds the AXI outputs to the whole
-0.3 ns source latency range of ``axi_clk``, which sign-off does not credit
-(top settings, port hold margins), and the router's timer and sign-off's
-treat the partitions' timing views alike only to a few picoseconds.
+10 ps (setup) and 2 ps (hold). Until top run 13 the flow read the
+constraints before the extracted wires, so that the register from which
+the port budgets count was picked on earlier wires: the top's
+``rec_tready`` path then read 0.471 ns in the flow and 0.407 ns in
+sign-off, 64 ps apart. Each routed round now reads the constraints again
+once the wires are read, as sign-off does (top run 14).
 
 Not checked
 -----------

@@ -197,7 +197,7 @@ c2c_strip
      - 0.182 / 0.086; flow 0.182 / 0.086
      - ``flow_correlation``, ``port_conditions``
 
-The layout picture ``c2c_strip_layout.png`` shows run 11; it is made by
+The layout picture ``c2c_strip_layout.png`` shows run 15; it is made by
 ``make build/c2c_strip/finish/layout.png``.
 
 pienzara_c2c
@@ -369,5 +369,18 @@ the finished partition's views.
      - flat and budgets pass; sign-off slack, electrical, clocks, sdc and constrained pass
      - ``port_conditions``
 
-The layout picture ``top_layout.png`` shows run 3; it is made by
+   * - 14
+     - as 13, constraints read again on each corner's extracted wires
+       (0e0b9cc)
+     - finish
+     - 0.000 (worst +0.473)
+     - 0.000 / 0.000 (func 0.384)
+     - 0.030
+     - 62 edges
+     - 0
+     - 454,436
+     - 0.394 / 0.032; flat and budgets pass
+     - ``flow_correlation``
+
+The layout picture ``top_layout.png`` shows run 14; it is made by
 ``make build/pienzara_c2c/finish/top.png``.
