@@ -13,7 +13,7 @@ drawn and mirrored. It lies in two files:
      - clocks, uncertainty, derates, case analysis of the test inputs,
        output loads and port budgets
    * - ``constraints/c2c_strip_drive.sdc``
-     - the driving cell of the inputs
+     - the driving cell of each input group and the wire that it drives
 
 The layout flow and sign-off read both files. The partition's timing views
 are written from the first file alone, because a driving cell on the clock
@@ -55,8 +55,12 @@ Port budgets
 Each port group of the partition has a budget outside the strip, first half
 the period on each side and now the frozen figures of the rebudget below.
 The delays count from the mean clock arrival at the strip's registers (``at_mean_arrival`` of the
-sign-off helper), so after the clock tree they follow its latency. Outputs
-carry 10 fF and inputs are driven by ``sg13g2_buf_4``.
+sign-off helper), so after the clock tree they follow its latency. The
+budgets below were set and frozen with every input driven by
+``sg13g2_buf_4`` and every output loaded with 10 fF. Each group now has the
+driver and load of the routed top (specification, "Partition port
+conditions"), and the frozen budgets still hold in flat timing with them
+(run record "Port conditions").
 
 The table gives the first budgets, which held until the rebudget below,
 with the worst slack inside the strip at its first routed layout that passed
