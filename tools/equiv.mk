@@ -19,8 +19,12 @@ EQUIV_RTL_pienzara_c2c          := rtl/strip/c2c_strip.sv
 # A proof that runs longer than this ends undecided, which fails
 EQUIV_WALL_S := 1200
 
-# Bad case: the first two-input NAND of the netlist turned into a NOR
-EQUIV_BAD_CELLS := sg13g2_nand2_1 sg13g2_nor2_1
+# Bad case: the AND gate in front of the register of flag_hit[0] turned
+# into an OR, which shows at a port one clock later. The first NAND of the
+# netlist, swapped before, lay too deep: eqcheck ended undecided after
+# 1120 s on the strip of release 1.0.
+EQUIV_BAD_CELLS    := sg13g2_and2_1 sg13g2_or2_1
+EQUIV_BAD_REGISTER := flag_hit[0]$$_DFF_PN0_
 
 # eqcheck refuses paths through a link, so it runs in the real build folder
 equiv_build = $(or $(realpath build),$(abspath build))
@@ -98,7 +102,7 @@ equiv-bad-%: build/%/route/route.odb $$(filter build/kit/%,$$(call macro_libs,$$
              tools/equiv.mk scripts/write_netlist.tcl scripts/strip_ports.tcl scripts/swap_cell.tcl
 	$(call equiv_inputs,$*,$(call equiv_dir,$*,equiv_bad))
 	mv $(call equiv_dir,$*,equiv_bad)/in/net.v $(call equiv_dir,$*,equiv_bad)/in/net_good.v
-	tclsh scripts/swap_cell.tcl $(call equiv_dir,$*,equiv_bad)/in/net_good.v $(call equiv_dir,$*,equiv_bad)/in/net.v $(EQUIV_BAD_CELLS)
+	tclsh scripts/swap_cell.tcl $(call equiv_dir,$*,equiv_bad)/in/net_good.v $(call equiv_dir,$*,equiv_bad)/in/net.v $(EQUIV_BAD_CELLS) '$(EQUIV_BAD_REGISTER)'
 	$(call equiv_run,$*,$(call equiv_dir,$*,equiv_bad))
 	$(call equiv_expect,$*,$(call equiv_dir,$*,equiv_bad),1,NOT-EQUIVALENT)
 	grep -h -m 3 "difference for\|suspect:" $(call equiv_dir,$*,equiv_bad)/run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] /equiv: /'
