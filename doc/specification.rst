@@ -703,3 +703,34 @@ The figures were read from the routed top of the sign-off run of commit
 76b3659 (run record "Port conditions"). The partition's input budgets count
 to its pin, so the driver's own delay in the partition's constraints comes
 on top of the budget and leaves the partition that much in hand.
+
+Static drop by level
+~~~~~~~~~~~~~~~~~~~~
+
+The drops of the two levels add on each rail, so the 3% of the
+requirements is shared as 1.5% in the partition and 1.5% in the top. Each
+level's worst static drop comes from its sign-off run on the release
+commit 0e0b9cc. The partition is fed over its TopMetal1 pins, and the top
+over its TopMetal2 straps at both ends, with each partition drawing the
+power of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+   * - ``c2c_strip``
+     - 0.175% (2.10 mV)
+     - 0.162% (1.95 mV)
+     - 1.5%
+   * - ``pienzara_c2c``
+     - 0.666% (7.99 mV)
+     - 0.674% (8.09 mV)
+     - 1.5%
+   * - sum
+     - 0.841%
+     - 0.836%
+     - 3%
+
