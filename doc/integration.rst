@@ -4,10 +4,9 @@ Integration notes
 These notes are for the chip team that places ``pienzara_c2c`` between the
 sensor receiver and the classifier. The behaviour at the ports is given in
 the Pienzara-C2C interface, and the design in the Pienzara-C2C
-specification. The layout figures below were read from the finished top of
-the build of commit 2e3edb9, and the clock figures from the sign-off quick
-run of that build (``build/so_top_q/`` for the top, ``build/so_strip_q/``
-for the partition). They will be renewed from the release run.
+specification. The pin and supply figures below were read from the
+finished top of commit 2e3edb9, whose outline, pins and straps release 1.0
+keeps. The clock figures come from the release run of commit 0e0b9cc.
 
 Camera and taps
 ---------------
@@ -64,56 +63,46 @@ cannot hold this range must be timed again with its own figures. In
 ``shift`` mode both pins carry the same 25 MHz shift clock, in phase.
 
 Balance your tree against the arrival of each clock at the block's registers
-in the table below. The times are those of the routed tree without derates.
-They count from the edge at the input of the clock driver that the port
-conditions give (an ``sg13g2_buf_8``), whose delay of 0.06 ns (slow),
-0.04 ns (typical) and 0.03 ns (fast) is included.
+in the table below. The times count from the edge at the input of the clock
+driver that the port conditions give (an ``sg13g2_buf_8``), at the slow
+corner on max-RC wires and at the fast corner on min-RC wires.
 
-.. list-table:: Clock arrival inside the block (ns)
+.. list-table:: Clock arrival inside the block (ns), release run
    :header-rows: 1
 
    * - corner
      - ``clk``, top's registers, mean
-     - ``clk``, top's registers, range
      - ``clk``, partitions' registers, mean of each
+     - ``clk`` at the partitions' pins
      - ``axi_clk``, registers, mean
-     - ``axi_clk``, registers, range
    * - slow, 1.08 V, 125 C
-     - 2.585
-     - 2.516 to 2.719
-     - 2.29 to 2.41
-     - 2.253
-     - 2.241 to 2.271
+     - 2.685
+     - 2.208 to 2.233
+     - 0.787 to 0.814
+     - 2.297
    * - typical, 1.20 V, 25 C
-     - 1.673
-     - 1.602 to 1.784
-     - 1.49 to 1.58
-     - 1.418
-     - 1.407 to 1.432
+     - 1.730
+     - not timed flat
+     - not timed flat
+     - 1.428
    * - fast, 1.32 V, -40 C
-     - 1.150
-     - 1.079 to 1.248
-     - 1.03 to 1.10
-     - 0.966
-     - 0.955 to 0.979
+     - 1.181
+     - 0.990 to 1.011
+     - 0.363 to 0.385
+     - 0.956
 
 Every register at a data pin of the block belongs to the top, except the
-partitions' scan chains. The top has 4,475 registers on ``clk`` and 574 on
-``axi_clk``.
+partitions' scan chains.
 
-In each run's report (``report.json``), the figure
-``clock_arrival_<clock>_<mode>_<corner>_ns`` is the mean arrival at the
-level's own registers, and ``clock_latency_ns`` repeats the largest of them,
-the slow corner's ``clk``. The ``axi_clk`` figure of the top includes
-0.15 ns of source latency, the middle of its 0 to 0.3 ns range (2.403,
-1.568 and 1.116 ns). The table gives it from the pin, without that offset.
-
-The partitions' column is the sum of two parts. The clock reaches the four
-partitions' ``clk`` pins after 0.661 to 0.783 ns (slow), 0.454 to 0.540 ns
-(typical) and 0.331 to 0.400 ns (fast), ``u_strip0`` first and ``u_strip3``
-last. The partition's own tree then adds a mean of 1.626, 1.036 and
-0.696 ns (its quick run). The arrival at the partitions' pins is not one of
-the run's figures and was timed on the run's netlist and parasitics.
+The top's figures are sign-off's ``clock_arrival_<clock>_func_<corner>_ns``
+of the release run, the mean arrival at the top's own registers. The
+``axi_clk`` figure there includes 0.15 ns of source latency, the middle of
+its 0 to 0.3 ns range (2.447, 1.578 and 1.106 ns); the table gives it from
+the pin. The partitions' columns come from flat timing of the same build
+(``build/flat/func_CORNER/ports.tsv``), which runs at the slow and fast
+corners only. The partitions' registers see ``clk`` up to 0.48 ns (slow)
+and 0.19 ns (fast) before the top's, since the top's tree is balanced
+against each partition's latest register.
 
 Resets
 ~~~~~~
@@ -423,9 +412,7 @@ and no earlier, and an output keeps its old value until the edge at least.
 The block therefore counts on your interface registers seeing the clock edge
 when its own registers do. A register of yours that launches an input before
 that edge, or captures an output after it, takes the difference out of the
-block's hold margin. In the quick run the block's outputs held their values
-0.61 ns (slow), 0.36 ns (typical) and 0.16 ns (fast) longer than the minimum
-asks.
+block's hold margin.
 
 The scan ports carry data in ``shift`` only. Their budget in ``func`` keeps
 the chain wires between the partitions and the south pins short. The budgets
@@ -566,10 +553,11 @@ open:
    * - power
      - an estimate at the typical corner from the workload's activity,
        simulated without cell delays, so glitches are not counted. Sign-off
-       of commit 76b3659 gave 342.4 mW for the block, each partition counted
-       at the 78.8 mW of its own run.
+       of the release (commit 0e0b9cc) gave 343.2 mW for the block, each
+       partition counted at the 78.9 mW of its own run.
    * - IR drop
-     - static only, 1.5% at each level, passed at commit 76b3659. No
+     - static only, at most 0.67% at the top and 0.18% in a partition, 0.84%
+       per rail in all against 3% (specification, "Static drop by level"). No
        dynamic drop was analysed.
    * - design rules
      - the top's sign-off runs the kit's deck without its extra rules, which
@@ -595,5 +583,5 @@ open:
        (both at 1) are timed. A capture cycle with ``test_mode`` at 1 and
        ``scan_en`` at 0 is not a mode of the sign-off.
    * - clock figures
-     - from a quick run, which ran only the slack, clock, electrical and
-       constraint checks of sign-off.
+     - from the release run; the partitions' arrivals from flat timing at
+       the slow and fast corners only.
