@@ -129,9 +129,12 @@ Each run writes into ``build/flat/MODE_CORNER/``.
    * - ``annotation.rpt``, ``electrical.rpt``
      - nets without parasitics, and slew, capacitance and fanout violators
    * - ``top_ports.txt``
-     - the worst setup slack and path of each port group of the top, and
-       the arrival of ``clk`` and ``axi_clk`` at the register that the
-       top's port budgets count from
+     - the worst setup slack and path of each port group of the top, with
+       the path's credit for clock reconvergence, and the arrival of
+       ``clk`` and ``axi_clk`` at the register that the top's port budgets
+       count from
+   * - ``top_ports.rpt``
+     - those paths in full, clock paths expanded
 
 Every run ends with one summary line, such as::
 

@@ -484,18 +484,36 @@ that made it and the commit.
 
 Each timing view was written in a session of its own corner, from the
 constraints without their driving cells, so your drivers set the input
-slews. The views carry the block's own 5% derates in their arcs, early and
-late, so time the block's instance without a derate of your own
-(``set_timing_derate -cell_delay 1.0`` on it). The top's own sign-off does
-derate the partitions' views a second time, which reads their boundary
-paths up to 5% pessimistic there and is left so.
+slews. A view's setup and hold checks carry the block's 5% derates, early
+and late. Its clock-to-output arcs carry none, since the view writer
+derates checks only. Derate the block's instance as you derate your own
+cells, with cell-delay derates (``set_timing_derate -cell_delay``), which
+leave its checks alone. The top's own sign-off reads the partitions' views
+in the same way, so nothing is derated twice.
 
-The slow view's output arcs do not yet agree with flat timing. Timed in a
-wrapper, the view reads the record and scan outputs 0.18 and 0.27 ns more
-optimistic than flat timing, and the AXI outputs 0.30 ns more pessimistic,
-where flat timing credits the source latency range of ``axi_clk``. These
-stand in the pending list. Until they are resolved, time the block's
-outputs with its netlist and parasitics, or keep 0.3 ns of margin on them. The wires were extracted with the kit's nominal rules and scaled as
+Timed so in a one-instance wrapper, the slow view gives each port group the
+worst setup slack of flat timing within 20 ps, except the scan ports.
+Flat timing credits the clock reconvergence between the path's register and
+the reference register, which share the block's tree. A register of yours
+shares none of it, so the view is compared with flat timing less that
+credit (0.056 ns on the record outputs, 0.479 ns on the AXI outputs, where
+it includes the source latency range of ``axi_clk``). The gaps are:
+
+* record outputs: 6 ps, view pessimistic;
+* AXI outputs: 3 ps, view pessimistic;
+* tap, stream-ready and AXI inputs: within 5 ps.
+
+The scan ports miss the 20 ps, and both stand in the pending list:
+
+* scan inputs: the view is 20.5 ps optimistic;
+* scan outputs: the view is 26 ps pessimistic.
+
+Both paths run on wire stages of 1.1 to 1.7 ns, where the view's tables
+interpolate coarsely. In shift mode, at 25 MHz, flat timing gives the scan
+ports about 28 ns of setup slack at the slow corner. If you time them in
+func, use the netlist and parasitics.
+
+The wires were extracted with the kit's nominal rules and scaled as
 sign-off scales them. Only the capacitance is scaled, and the resistance
 stays nominal at every corner.
 
@@ -529,8 +547,8 @@ direction and width, that the LEF's outline is the frozen 4,956.96 x
 1,417.50 um, that each written SDC loads on its level's netlist without a
 warning and leaves no endpoint without a check or a bound, and that the
 slow timing view, timed in a one-instance wrapper with the top's func
-constraints, gives each port group the worst setup slack of flat timing
-within 20 ps. The resets are not compared, since a view cannot hold their
+constraints and derates, gives each port group the worst setup slack of
+flat timing, less its reconvergence credit, within 20 ps. The resets are not compared, since a view cannot hold their
 bound from the pin that ignores the clock's latency. ``make
 check-bad-handoff`` sees the check fail on an abstract with a renamed port
 and a wider outline.

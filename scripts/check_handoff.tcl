@@ -196,14 +196,16 @@ foreach level [list $partition $top] {
 set handle [open $handoff/flat/func_slow/top_ports.txt]
 set flat {}
 set flat_paths {}
+set flat_crpr {}
 set references {}
 set groups {}
 foreach line [split [read $handle] \n] {
     if {$line eq ""} continue
     if {[regexp {^reference (\S+) (\S+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> clock pin early late]} {
         dict set references $clock [list $early $late]
-    } elseif {[regexp {^path (\S+) (from|to) (\S+) (\S+)$} $line -> group direction start end]} {
+    } elseif {[regexp {^path (\S+) (from|to) (\S+) (\S+) crpr (-?[0-9.]+)$} $line -> group direction start end crpr]} {
         dict set flat_paths $group,$direction "$start -> $end"
+        dict set flat_crpr $group,$direction $crpr
     } elseif {[regexp {^group (\S+) (\S+) in_setup (\S+) out_setup (\S+)$} $line -> group patterns in out]} {
         lappend groups $group $patterns
         dict set flat $group [list $in $out]
@@ -219,6 +221,11 @@ close $handle
 # register. Inputs are moved by that register's late arrival and outputs
 # by its early one, each less the clock's source latency of that side.
 # The resets are bounded from the pin and need no move.
+# Flat timing also credits the clock reconvergence between the path's own
+# register and the reference register, both inside the block on one tree.
+# A register outside the block, which is what the view serves, shares no
+# part of that tree, so the view is held to flat timing less that credit;
+# both figures are printed.
 set source_latency {clk {0.0 0.0} axi_clk {0.0 0.3}}
 set group_clock {tap clk rec clk axi axi_clk scan clk}
 if {![catch {session model [list WORK $logs SDC "constraints/$top.sdc constraints/${top}_drive.sdc" PORT_GROUPS $groups]} found]} {
@@ -257,11 +264,17 @@ if {![catch {session model [list WORK $logs SDC "constraints/$top.sdc constraint
                 lassign [dict get $source_latency $clock] source_early source_late
                 set shift [expr {$side eq "in" ? -($late - $source_late) : $early - $source_early}]
             }
+            if {![dict exists $flat_crpr $group,$direction]} {
+                report FAIL $item "flat timing gives no path and reconvergence credit for this side"
+                continue
+            }
+            set crpr [dict get $flat_crpr $group,$direction]
             set moved [expr {$view + $shift}]
-            set gap [expr {$moved - $reference}]
+            set gap [expr {$moved - ($reference - $crpr)}]
             set path [expr {[dict exists $paths $group,$direction] ? [join [dict get $paths $group,$direction] " -> "] : "-"}]
-            set flat_path [expr {[dict exists $flat_paths $group,$direction] ? [dict get $flat_paths $group,$direction] : "-"}]
-            set text [format "view %.3f flat %.3f ns, gap %+.3f ns (view %s, flat %s)" $moved $reference $gap $path $flat_path]
+            set flat_path [dict get $flat_paths $group,$direction]
+            set text [format "view %.4f flat %.4f less reconvergence credit %.4f ns, gap %+.4f ns (view %s, flat %s)" \
+                $moved $reference $crpr $gap $path $flat_path]
             report [expr {abs($gap) <= $slack_tolerance ? "PASS" : "FAIL"}] $item $text
         }
     }

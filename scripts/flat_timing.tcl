@@ -10,7 +10,7 @@ set corner $::env(CORNER)
 set out $::env(OUT)
 set run $mode-$corner
 file mkdir $out
-file delete -force $out/summary.txt $out/ports.tsv $out/top_ports.txt
+file delete -force $out/summary.txt $out/ports.tsv $out/top_ports.txt $out/top_ports.rpt
 set_thread_count $::env(THREADS)
 puts "flat: $run, reports in $out"
 
@@ -252,12 +252,20 @@ file rename -force $out/ports.tsv.[pid] $out/ports.tsv
 # The reference lines give the clock's arrival at the register that the
 # port budgets count from, so that a timing view of the top, which holds
 # no register, can be compared on the same paths.
-proc worst_path_slack {handle group side ports} {
+# Each path line also gives the path's clock reconvergence credit: the
+# reference register shares the top's tree with the path's own register,
+# which a capturing register outside the block would not.
+proc worst_path_slack {handle report group side ports} {
     if {![llength $ports]} { return - }
     set paths [find_timing_paths -$side $ports -path_delay max -group_path_count 1]
     if {![llength $paths]} { return - }
     set path [lindex $paths 0]
-    puts $handle "path $group $side [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+    set crpr [expr {[$path check_crpr] * 1e9}]
+    puts $handle [format "path %s %s %s %s crpr %.4f" $group $side [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] $crpr]
+    puts $report "Port group $group, worst setup path $side its ports"
+    with_output_to_variable text { report_checks -$side $ports -path_delay max -format full_clock_expanded -digits 4 }
+    puts $report $text
     format %.4f [get_property $path slack]
 }
 
@@ -269,6 +277,7 @@ set top_groups {
     scan  {scan_in* scan_out*}
 }
 set handle [open $out/top_ports.txt.[pid] w]
+set report [open $out/top_ports.rpt w]
 foreach clock {clk axi_clk} {
     set reference [lindex [at_mean_arrival $clock] 3]
     if {$reference eq ""} { stop "no reference register for $clock" }
@@ -281,11 +290,12 @@ foreach clock {clk axi_clk} {
 foreach {group patterns} $top_groups {
     set inputs [get_ports -quiet -filter "direction == input" $patterns]
     set outputs [get_ports -quiet -filter "direction == output" $patterns]
-    set in_setup [worst_path_slack $handle $group from $inputs]
-    set out_setup [worst_path_slack $handle $group to $outputs]
+    set in_setup [worst_path_slack $handle $report $group from $inputs]
+    set out_setup [worst_path_slack $handle $report $group to $outputs]
     puts $handle [format "group %s %s in_setup %s out_setup %s" $group [join $patterns ,] $in_setup $out_setup]
 }
 close $handle
+close $report
 file rename -force $out/top_ports.txt.[pid] $out/top_ports.txt
 
 # Judge the run against the pending list

@@ -137,12 +137,11 @@ switch $part {
         set ::clock_tree_built 1
         foreach sdc $::env(SDC) { read_sdc $sdc }
 
-        # Take the view as it is
-        # The view is written with the top's own 5% derates in its arcs, so
-        # its instance takes no second derate, as the top's constraints do
-        # for the partitions' views.
-        set_timing_derate -early -cell_delay 1.0 [get_cells u_$top]
-        set_timing_derate -late -cell_delay 1.0 [get_cells u_$top]
+        # The view's setup and hold checks carry the top's derates, but its
+        # clock-to-output arcs do not: the writer derates checks only. The
+        # constraints' cell-delay derates, which leave checks alone, are
+        # therefore kept on the view's instance, as the top's constraints
+        # keep them on the partitions' views.
 
         foreach clock {clk axi_clk} {
             set words [at_mean_arrival $clock]
@@ -159,6 +158,7 @@ switch $part {
                         set path [lindex $paths 0]
                         set slack [format %.4f [get_property $path slack]]
                         puts "session: path $group $side [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+                        report_checks -$side $ports -path_delay max -format full_clock_expanded -fields {slew cap input_pin} -digits 4
                     }
                 }
                 lappend found $slack
