@@ -6,7 +6,7 @@ sensor receiver and the classifier. The behaviour at the ports is given in
 the Pienzara-C2C interface, and the design in the Pienzara-C2C
 specification. The pin and supply figures below were read from the
 finished top of commit 2e3edb9, whose outline, pins and straps release 1.0
-keeps. The clock figures come from the release run of commit 0e0b9cc.
+keeps. The clock figures come from the release run of commit c8512f5.
 
 Camera and taps
 ---------------
@@ -571,7 +571,7 @@ open:
    * - power
      - an estimate at the typical corner from the workload's activity,
        simulated without cell delays, so glitches are not counted. Sign-off
-       of the release (commit 0e0b9cc) gave 343.2 mW for the block, each
+       of the release (commit c8512f5) gave 343.2 mW for the block, each
        partition counted at the 78.9 mW of its own run.
    * - IR drop
      - static only, at most 0.67% at the top and 0.18% in a partition, 0.84%

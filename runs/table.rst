@@ -381,6 +381,29 @@ the finished partition's views.
      - 454,436
      - 0.394 / 0.032; flat and budgets pass
      - ``flow_correlation``
+   * - 15
+     - as 14, trial: every slew and load repair leaves no wire over 600 um
+       unbuffered (not kept)
+     - finish
+     - 0.000 (worst +0.468)
+     - 0.000 / 0.000 (func 0.256)
+     - 0.049
+     - not read
+     - 0
+     - 456,701
+     - not run; flat passes, view read-back leaves the scan inputs only
+     - this table
+
+Run 15 asked whether shorter wires would cure the top's slow signal edges.
+The count is of pins over 1 ns of slew at the slow corner, with a 1 ns limit
+set in a session on the extracted wires. Run 14 has about 580 such pins, up
+to 2.01 ns at a partition's scan input. Run 15 has about 240, and needs 798
+hold buffers against 1,097. Its worst pin is at 2.49 ns, the input of a
+buffer that the repair left 3 mm from its driver along the band south of
+the partitions, close to the cells' 2.51 ns limit. The
+view read-back then met the 20 ps on the scan outputs (-17.5 ps) but not
+on the scan inputs (+22.2 ps). Run 14 stays the release layout; the top's
+slow edges stand in the README's known limits.
 
 The layout picture ``top_layout.png`` shows run 14; it is made by
 ``make build/pienzara_c2c/finish/top.png``.
