@@ -393,17 +393,39 @@ the finished partition's views.
      - 456,701
      - not run; flat passes, view read-back leaves the scan inputs only
      - this table
+   * - 16
+     - as 15, and setup repair removes no buffer (not kept)
+     - finish
+     - 0.000 (worst +0.229)
+     - 0.000 / 0.000 (func 0.354)
+     - 0.045
+     - not read
+     - 0
+     - 470,238
+     - not run; flat passes, partition budgets fail in 7 groups
+     - this table
 
-Run 15 asked whether shorter wires would cure the top's slow signal edges.
-The count is of pins over 1 ns of slew at the slow corner, with a 1 ns limit
-set in a session on the extracted wires. Run 14 has about 580 such pins, up
-to 2.01 ns at a partition's scan input. Run 15 has about 240, and needs 798
-hold buffers against 1,097. Its worst pin is at 2.49 ns, the input of a
-buffer that the repair left 3 mm from its driver along the band south of
-the partitions, close to the cells' 2.51 ns limit. The
-view read-back then met the 20 ps on the scan outputs (-17.5 ps) but not
-on the scan inputs (+22.2 ps). Run 14 stays the release layout; the top's
-slow edges stand in the README's known limits.
+Runs 15 and 16 asked whether shorter wires would cure the top's slow signal
+edges. The count is of pins over 1 ns of slew at the slow corner, with a
+1 ns limit set in a session on the extracted wires and the finished
+partition's views.
+
+* Run 14 has about 560 such pins, up to 2.00 ns at a partition's scan
+  input.
+* Run 15 has about 240, and needs 798 hold buffers against 1,097. Its worst
+  pin is at 2.49 ns, close to the cells' 2.51 ns limit: the input of a
+  buffer 3 mm from its driver, along the band south of the partitions.
+  Run 16, in which setup repair removes no buffer, has no such wire. The
+  view read-back of run 15 met the 20 ps on the scan outputs (-17.5 ps)
+  but not on the scan inputs (+22.2 ps).
+* Run 16 has about 190 such pins, up to 1.69 ns. It costs 3.5% more cell
+  area and 1,374 hold buffers, and its longer
+  buffered paths into and out of the partitions break their frozen budgets:
+  the lead, cfg, rst_n, flag and stat groups in func at the slow corner, and
+  flag at the fast one (``u_strip3`` cfg 5.139 ns against 4.350).
+
+Run 14 stays the release layout, and the top's slow edges stand in the
+README's known limits.
 
 The layout picture ``top_layout.png`` shows run 14; it is made by
 ``make build/pienzara_c2c/finish/top.png``.
