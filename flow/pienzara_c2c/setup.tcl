@@ -129,6 +129,12 @@ set hold_margin 0.1
 set slew_margin 15
 set cap_margin 15
 
+# Slew limit of the flow's repairs
+# The long wires of the bands and the partitions' outputs gave about 560
+# pins over 1 ns at the slow corner, up to 2.0 ns, where the cells allow
+# 2.5 ns (top runs 14 to 16).
+set flow_max_transition 1.2
+
 # Routed repair margins
 # The routed rounds read each corner's extracted wires as sign-off does,
 # so they keep in hand only what a round's own new wires may take.
