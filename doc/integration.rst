@@ -76,20 +76,20 @@ corner on max-RC wires and at the fast corner on min-RC wires.
      - ``clk`` at the partitions' pins
      - ``axi_clk``, registers, mean
    * - slow, 1.08 V, 125 C
-     - 2.685
-     - 2.208 to 2.233
-     - 0.787 to 0.814
-     - 2.297
+     - 2.439
+     - 2.011 to 2.110
+     - 0.562 to 0.608
+     - 2.087
    * - typical, 1.20 V, 25 C
-     - 1.730
+     - 1.559
      - not timed flat
      - not timed flat
-     - 1.428
+     - 1.302
    * - fast, 1.32 V, -40 C
-     - 1.181
-     - 0.990 to 1.011
-     - 0.363 to 0.385
-     - 0.956
+     - 1.059
+     - 0.908 to 0.974
+     - 0.268 to 0.298
+     - 0.877
 
 Every register at a data pin of the block belongs to the top, except the
 partitions' scan chains.
@@ -97,11 +97,11 @@ partitions' scan chains.
 The top's figures are sign-off's ``clock_arrival_<clock>_func_<corner>_ns``
 of the release run, the mean arrival at the top's own registers. The
 ``axi_clk`` figure there includes 0.15 ns of source latency, the middle of
-its 0 to 0.3 ns range (2.447, 1.578 and 1.106 ns); the table gives it from
+its 0 to 0.3 ns range (2.237, 1.452 and 1.027 ns); the table gives it from
 the pin. The partitions' columns come from flat timing of the same build
 (``build/flat/func_CORNER/ports.tsv``), which runs at the slow and fast
-corners only. The partitions' registers see ``clk`` up to 0.48 ns (slow)
-and 0.19 ns (fast) before the top's, since the top's tree is balanced
+corners only. The partitions' registers see ``clk`` up to 0.43 ns (slow)
+and 0.15 ns (fast) before the top's, since the top's tree is balanced
 against each partition's latest register.
 
 Resets
@@ -492,26 +492,16 @@ leave its checks alone. The top's own sign-off reads the partitions' views
 in the same way, so nothing is derated twice.
 
 Timed so in a one-instance wrapper, the slow view gives each port group the
-worst setup slack of flat timing within 20 ps, except the scan ports.
-Flat timing credits the clock reconvergence between the path's register and
-the reference register, which share the block's tree. A register of yours
-shares none of it, so the view is compared with flat timing less that
-credit (0.056 ns on the record outputs, 0.479 ns on the AXI outputs, where
-it includes the source latency range of ``axi_clk``). The gaps are:
+worst setup slack of flat timing within 20 ps. Flat timing credits the
+clock reconvergence between the path's register and the reference
+register, which share the block's tree. A register of yours shares none of
+it, so the view is compared with flat timing less that credit (0.024 ns on
+the record outputs, 0.473 ns on the AXI outputs, where it includes the
+source latency range of ``axi_clk``). The gaps of the release build are:
 
-* record outputs: 6 ps, view pessimistic;
-* AXI outputs: 3 ps, view pessimistic;
-* tap, stream-ready and AXI inputs: within 5 ps.
-
-The scan ports miss the 20 ps, and both stand in the pending list:
-
-* scan inputs: the view is 20.5 ps optimistic;
-* scan outputs: the view is 26 ps pessimistic.
-
-Both paths run on wire stages of 1.1 to 1.7 ns, where the view's tables
-interpolate coarsely. In shift mode, at 25 MHz, flat timing gives the scan
-ports about 28 ns of setup slack at the slow corner. If you time them in
-func, use the netlist and parasitics.
+* outputs: record 8.5 ps, AXI 1.9 ps, view pessimistic; scan 2.7 ps, view
+  optimistic;
+* inputs: within 3.6 ps, the scan inputs 1.3 ps.
 
 The wires were extracted with the kit's nominal rules and scaled as
 sign-off scales them. Only the capacitance is scaled, and the resistance
@@ -571,7 +561,7 @@ open:
    * - power
      - an estimate at the typical corner from the workload's activity,
        simulated without cell delays, so glitches are not counted. Sign-off
-       of the release (commit c8512f5) gave 343.2 mW for the block, each
+       of the release gave 343.1 mW for the block, each
        partition counted at the 78.9 mW of its own run.
    * - IR drop
      - static only, at most 0.67% at the top and 0.18% in a partition, 0.84%

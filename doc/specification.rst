@@ -704,6 +704,15 @@ The figures were read from the routed top of the sign-off run of commit
 to its pin, so the driver's own delay in the partition's constraints comes
 on top of the budget and leaves the partition that much in hand.
 
+The released top does not stay within these conditions on every group. On
+sign-off's parasitics it loads the scan outputs with up to 433 fF and the
+status outputs with up to 85 fF, and gives slower edges or heavier nets on
+the lead, recipe, scan-input and clock pins (run record "Port conditions",
+section "The conditions on the released top"). The crossings are timed on
+the real wires by flat timing and held to the frozen budgets there, and
+both pass. The partition's own sign-off under the heavier conditions was
+not run.
+
 Static drop by level
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -726,11 +735,11 @@ power of its own run.
      - 0.162% (1.95 mV)
      - 1.5%
    * - ``pienzara_c2c``
-     - 0.666% (7.99 mV)
-     - 0.674% (8.09 mV)
+     - 0.639% (7.67 mV)
+     - 0.673% (8.07 mV)
      - 1.5%
    * - sum
-     - 0.841%
-     - 0.836%
+     - 0.814%
+     - 0.835%
      - 3%
 

@@ -113,8 +113,11 @@ Each fix went into the top's flow alone, where the cause lies:
    * - max budgets of strip 3's scan ports (4.0 and 3.9 ns)
      - the flow times the top's scan ports at 2 ns instead of 1 ns
 
-Giving the partitions' views no second derate at the top (top run 5) was
-tried and taken back: it moved the top's hold repair and made the flag
+Giving the partitions' views no derate at the top (top run 5) was tried and
+taken back. That derate is not a second one: the views carry the 5% in
+their checks only, and the top's cell-delay derate adds it to their
+clock-to-output arcs (integration notes, "Views and corners"). Taking it off
+moved the top's hold repair and made the flag
 budgets worse. Turning off the tree's useful skew changed nothing (top runs
 9 and 10). With the four fixes (top run 13) flat timing passes in both
 modes at both corners and every port group of every instance stays within
@@ -130,3 +133,38 @@ Not done
 The tree's offset between the top's registers and the partitions' is not
 removed; the top's registers would need their tree balanced against each
 partition's mean arrival, which the views do not give.
+
+The conditions on the released top
+-----------------------------------
+
+``make port-conditions`` was run again on the released top (top run 17)
+and on the top before its flow held edges to 1.2 ns (top run 14), both on
+sign-off's parasitics at the slow corner. The derivation above read the
+router's own extraction of an earlier top. The frozen conditions are the
+partition's constraints; a mark (over) is where the top exceeds them in
+load, or in slew against the edge that the derivation took::
+
+    group      frozen driver, load   derived slew   run 14: net, slew       run 17: net, slew
+    tap        buf_1, 210 fF         1.19 ns        142 fF, 0.91 ns         146 fF, 0.92 ns
+    lead       buf_2, 315 fF         0.90 ns        154 fF, 0.97 (over)     160 fF, 1.01 (over)
+    trail      buf_1, 165 fF         0.94 ns        142 fF, 0.90 ns         142 fF, 0.90 ns
+    recipe     buf_2, 315 fF         0.93 ns        189 fF, 1.19 (over)     397 fF (over), 1.10 (over)
+    reset      buf_2, 265 fF         0.78 ns        214 fF, 0.76 ns         173 fF, 0.60 ns
+    scan_in    buf_2, 285 fF         0.84 ns        512 fF (over), 2.00     415 fF (over), 0.99 (over)
+    scan_en    buf_1, 125 fF         0.72 ns        132 fF (over), 0.84     80 fF, 0.51 ns
+    test_mode  buf_4, 460 fF         0.77 ns        345 fF, 0.66 ns         330 fF, 0.46 ns
+    clock      buf_8, 115 fF         0.10 ns        122 fF (over), 0.07     173 fF (over), 0.15 (over)
+    flags      140 fF                               13 fF                   11 fF
+    status     30 fF                                79 fF (over)            85 fF (over)
+    scan_out   165 fF                               538 fF (over)           433 fF (over)
+
+So the partition was closed under lighter conditions than the released top
+gives it on the lead, recipe, scan, clock and status groups; run 14, the
+earlier release candidate, broke them as well. The crossings themselves are
+judged on the real wires: flat timing of both netlists with sign-off's
+parasitics passes in both modes at both corners, every partition port
+group of every instance stays within its frozen budget, and the top's
+sign-off holds the partition views' pins to their slew and capacitance
+limits under the real loads. What stays open is the partition's own
+sign-off under these conditions; deriving them again would reopen the
+partition's closure, and was not done.

@@ -14,16 +14,16 @@ c2c_strip,timed_endpoints,18322
 c2c_strip,wire_length_um,2.85755e+06
 pienzara_c2c,bench_line_rate_khz,288.46
 pienzara_c2c,bench_pixels_per_cycle,8
-pienzara_c2c,cell_area_um2,454436
+pienzara_c2c,cell_area_um2,455576
 pienzara_c2c,core_area_um2,6.98631e+06
 pienzara_c2c,die_area_um2,7.02649e+06
 pienzara_c2c,excepted_endpoints,2124
 pienzara_c2c,exceptions,8
-pienzara_c2c,hold_slack_ns,0.032012
+pienzara_c2c,hold_slack_ns,0.034849
 pienzara_c2c,max_delays_ns,60
 pienzara_c2c,period_ns,6.66665
-pienzara_c2c,power_mw,343.247
-pienzara_c2c,setup_slack_ns,0.393665
+pienzara_c2c,power_mw,343.055
+pienzara_c2c,setup_slack_ns,0.616621
 pienzara_c2c,synth_cells,13395
 pienzara_c2c,timed_endpoints,23658
-pienzara_c2c,wire_length_um,2.14951e+06
+pienzara_c2c,wire_length_um,2.16342e+06

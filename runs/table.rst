@@ -404,6 +404,17 @@ the finished partition's views.
      - 470,238
      - not run; flat passes, partition budgets fail in 7 groups
      - this table
+   * - 17
+     - as 14, the flow's repairs hold every edge to 1.2 ns (799f116)
+     - finish
+     - 0.000 (worst +0.474)
+     - 0.000 / 0.000 (func 0.608)
+     - 0.028
+     - not read
+     - 0
+     - 455,576
+     - 0.617 / 0.035; flat, budgets and view read-back pass
+     - this table, ``release_1_0``
 
 Runs 15 and 16 asked whether shorter wires would cure the top's slow signal
 edges. The count is of pins over 1 ns of slew at the slow corner, with a
@@ -424,8 +435,15 @@ partition's views.
   the lead, cfg, rst_n, flag and stat groups in func at the slow corner, and
   flag at the fast one (``u_strip3`` cfg 5.139 ns against 4.350).
 
-Run 14 stays the release layout, and the top's slow edges stand in the
-README's known limits.
+Run 17 limits the slew instead of the wire length. It sets a limit of
+1.2 ns on the whole design in the flow's sessions only, which the repairs
+meet with their 15% margin before routing and 5% after it; sign-off keeps
+to the cells' limit. About 13 pins stay over 1 ns, up to 1.10 ns, and
+948 hold buffers are needed. The flow's func setup slack rises from 0.345
+to 0.608 ns for 0.25% more cell area. Flat timing and every partition
+budget pass, and the top's timing view meets flat timing within 20 ps on
+every port group, the scan ports included. Run 17 is the layout of
+release 1.0.
 
-The layout picture ``top_layout.png`` shows run 14; it is made by
+The layout picture ``top_layout.png`` shows run 17; it is made by
 ``make build/pienzara_c2c/finish/top.png``.
