@@ -6,7 +6,7 @@ sensor receiver and the classifier. The behaviour at the ports is given in
 the Pienzara-C2C interface, and the design in the Pienzara-C2C
 specification. The pin and supply figures below were read from the
 finished top of commit 2e3edb9, whose outline, pins and straps release 1.0
-keeps. The clock figures come from the release run of commit c8512f5.
+keeps. The clock figures come from the release run of commit 585724a.
 
 Camera and taps
 ---------------

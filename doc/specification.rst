@@ -719,7 +719,7 @@ Static drop by level
 The drops of the two levels add on each rail, so the 3% of the
 requirements is shared as 1.5% in the partition and 1.5% in the top. Each
 level's worst static drop comes from its sign-off run on the release
-commit c8512f5. The partition is fed over its TopMetal1 pins, and the top
+commit 585724a. The partition is fed over its TopMetal1 pins, and the top
 over its TopMetal2 straps at both ends, with each partition drawing the
 power of its own run.
 
