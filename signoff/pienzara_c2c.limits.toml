@@ -75,6 +75,6 @@ max = 7027000
 
 [[goal]]
 figure = "die_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 3.45
 max = 3.55
