@@ -24,6 +24,14 @@ if {$tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
+# Edge limit
+# One limit on every signal edge, in the flow, at sign-off and in the
+# hand-off constraints (specification, "Sizes and margins"): the kit's
+# delay tables are characterized in fine steps up to 1.263 ns of input
+# edge and then in one step to 2.5 ns, so the limit keeps every lookup
+# within the fine steps.
+set_max_transition 1.2 [current_design]
+
 # Variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -53,21 +61,23 @@ set_load 0.165 [get_ports scan_out*]
 # Delays count from the mean clock arrival at the registers. In func each
 # port group has the frozen budget of the rebudget from routed flat timing
 # (constraints guide, "Rebudget from flat timing"): max and min outside the
-# strip, in ns. In shift every port gets 20 ns as its max and keeps its func
-# min, since the paths are the same at either period. The flow, which names
-# no mode, times the func budgets.
+# strip, in ns. The mins were set to zero once the top's tree was
+# balanced against the partitions' port registers (constraints guide,
+# "Budgets of the balanced top"). In shift every port gets 20 ns as its
+# max and keeps its func min, since the paths are the same at either
+# period. The flow, which names no mode, times the func budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set groups {
-    tap    input  {tap_*}              3.65 0.05
-    lead   input  {lead_* edge_lead}   3.95 0.15
-    trail  input  {trail_*}            3.00 0.10
-    recipe input  {cfg_*}              4.35 0.10
-    reset  input  {rst_n}              3.15 0.15
-    flags  output {flag_*}             3.40 0.05
-    status output {stat_*}             4.00 0.20
-    scan   input  {scan_in*}           4.00 0.05
-    scan   output {scan_out*}          3.90 0.10
+    tap    input  {tap_*}              3.65 0.00
+    lead   input  {lead_* edge_lead}   3.95 0.00
+    trail  input  {trail_*}            3.00 0.00
+    recipe input  {cfg_*}              4.35 0.00
+    reset  input  {rst_n}              3.15 0.00
+    flags  output {flag_*}             3.40 0.00
+    status output {stat_*}             4.00 0.00
+    scan   input  {scan_in*}           4.00 0.00
+    scan   output {scan_out*}          3.90 0.00
 }
 foreach {group direction names budget_max budget_min} $groups {
     if {$mode eq "shift"} {

@@ -45,6 +45,14 @@ if {$tree_built} {
     set_propagated_clock [get_clocks {clk axi_clk}]
 }
 
+# Edge limit
+# One limit on every signal edge, in the flow, at sign-off and in the
+# hand-off constraints (specification, "Sizes and margins"): the kit's
+# delay tables are characterized in fine steps up to 1.263 ns of input
+# edge and then in one step to 2.5 ns, so the limit keeps every lookup
+# within the fine steps.
+set_max_transition 1.2 [current_design]
+
 # Variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

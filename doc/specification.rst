@@ -519,6 +519,20 @@ record path.
    * - south band
      - 207.90 um
 
+Every signal edge at both levels is held to 1.2 ns at every corner. The
+kit's cell tables are characterized at input edges of 0.019, 0.097, 0.174,
+0.329, 0.641, 1.263 and 2.507 ns, so beyond 1.263 ns a delay is drawn
+from one straight line across a step of 1.24 ns; the cells' own limit of
+2.5 ns would let delays be taken from there. 1.2 ns keeps every lookup
+within the finer steps, 0.06 ns short of the last of them. The SRAMs'
+input tables end at 0.595 ns (slow) and 0.380 ns (fast), and their own
+limits, which the sign-off reads from their views, hold those pins
+tighter. The partition's stated input conditions (below) give edges of
+0.25 to 1.07 ns at its pins, within the limit; the tap group's first
+driver, ``sg13g2_buf_1`` into 210 fF, would give 1.32 ns and was replaced.
+Both levels' constraints set the limit, so that the flow, sign-off and the
+hand-off constraints hold the same figure.
+
 Port conditions at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

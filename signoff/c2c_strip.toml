@@ -6,6 +6,10 @@ synth = "build/c2c_strip/synth/netlist.v"
 def = "build/c2c_strip/finish/final.def"
 gds = "build/c2c_strip/finish/final.gds"
 
+# Edge limit that the constraints set (specification, "Sizes and margins")
+[timing]
+max_slew_ns = 1.2
+
 # Modes
 [[mode]]
 name = "func"
@@ -23,127 +27,128 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Drivers and loads are those of the routed top: the weakest driver and the
 # heaviest net of each group in any instance, with a tenth added
 # (specification, "Partition port conditions"). In func each port group has
-# the budget frozen by the rebudget from routed flat timing (constraints
-# guide, "Rebudget from flat timing"); in shift every port has 20 ns as its
-# max and its func min.
+# the max budget frozen by the rebudget from routed flat timing (constraints
+# guide, "Rebudget from flat timing") and a min of zero (constraints guide,
+# "Budgets of the balanced top"); in shift every port has 20 ns as its max
+# and its func min.
 [[timing.port]]
 name = ["tap_*"]
 modes = ["func"]
-input_ns = [0.05, 3.65]
-driver = "sg13g2_buf_1"
+input_ns = [0.00, 3.65]
+driver = "sg13g2_buf_2"
 load_ff = 210
 
 [[timing.port]]
 name = ["lead_*", "edge_lead"]
 modes = ["func"]
-input_ns = [0.15, 3.95]
+input_ns = [0.00, 3.95]
 driver = "sg13g2_buf_2"
 load_ff = 315
 
 [[timing.port]]
 name = ["trail_*"]
 modes = ["func"]
-input_ns = [0.10, 3.00]
-driver = "sg13g2_buf_1"
-load_ff = 165
+input_ns = [0.00, 3.00]
+driver = "sg13g2_buf_2"
+load_ff = 190
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.10, 4.35]
+input_ns = [0.00, 4.35]
 driver = "sg13g2_buf_2"
 load_ff = 315
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.15, 3.15]
+input_ns = [0.00, 3.15]
 driver = "sg13g2_buf_2"
 load_ff = 265
 
 [[timing.port]]
 name = ["flag_*"]
 modes = ["func"]
-output_ns = [0.05, 3.40]
+output_ns = [0.00, 3.40]
 load_ff = 140
 
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
-output_ns = [0.20, 4.00]
+output_ns = [0.00, 4.00]
 load_ff = 30
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.05, 4.00]
+input_ns = [0.00, 4.00]
 driver = "sg13g2_buf_2"
 load_ff = 285
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.10, 3.90]
+output_ns = [0.00, 3.90]
 load_ff = 165
 
 [[timing.port]]
 name = ["tap_*"]
 modes = ["shift"]
-input_ns = [0.05, 20.00]
-driver = "sg13g2_buf_1"
+input_ns = [0.00, 20.00]
+driver = "sg13g2_buf_2"
 load_ff = 210
 
 [[timing.port]]
 name = ["lead_*", "edge_lead"]
 modes = ["shift"]
-input_ns = [0.15, 20.00]
+input_ns = [0.00, 20.00]
 driver = "sg13g2_buf_2"
 load_ff = 315
 
 [[timing.port]]
 name = ["trail_*"]
 modes = ["shift"]
-input_ns = [0.10, 20.00]
-driver = "sg13g2_buf_1"
-load_ff = 165
+input_ns = [0.00, 20.00]
+driver = "sg13g2_buf_2"
+load_ff = 190
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["shift"]
-input_ns = [0.10, 20.00]
+input_ns = [0.00, 20.00]
 driver = "sg13g2_buf_2"
 load_ff = 315
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.15, 20.00]
+input_ns = [0.00, 20.00]
 driver = "sg13g2_buf_2"
 load_ff = 265
 
 [[timing.port]]
 name = ["flag_*"]
 modes = ["shift"]
-output_ns = [0.05, 20.00]
+output_ns = [0.00, 20.00]
 load_ff = 140
 
 [[timing.port]]
 name = ["stat_*"]
 modes = ["shift"]
-output_ns = [0.20, 20.00]
+output_ns = [0.00, 20.00]
 load_ff = 30
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.05, 20.00]
+input_ns = [0.00, 20.00]
 driver = "sg13g2_buf_2"
 load_ff = 285
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.10, 20.00]
+output_ns = [0.00, 20.00]
 load_ff = 165
 
 # Drivers and loads of the clock and test ports

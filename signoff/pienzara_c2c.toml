@@ -11,6 +11,10 @@ synth = "build/pienzara_c2c/synth/netlist.v"
 def = "build/pienzara_c2c/finish/final.def"
 gds = "build/pienzara_c2c/finish/final.gds"
 
+# Edge limit that the constraints set (specification, "Sizes and margins")
+[timing]
+max_slew_ns = 1.2
+
 # Modes
 [[mode]]
 name = "func"

@@ -32,15 +32,6 @@ proc read_constraints {{tree_built 0}} {
     set ::clock_tree_built $tree_built
     foreach sdc $::sdc_files { read_sdc $sdc }
     port_hold_margins
-    flow_max_transition
-}
-
-# Hold every signal edge to the level's own slew limit, in the flow only
-# The cells allow 2.5 ns at the slow corner. A level may ask its repairs
-# for less; sign-off keeps to the cells' limit.
-proc flow_max_transition {} {
-    if {![info exists ::flow_max_transition]} return
-    set_max_transition $::flow_max_transition [current_design]
 }
 
 # Tighten the hold of ports by the level's margins, in the flow only

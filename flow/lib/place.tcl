@@ -7,6 +7,16 @@ open_stage floorplan
 # Place for wire length alone, to find where the scan flops lie
 global_placement -density $place_density
 
+# Give every load of a tie cell a tie cell of its own, beside it
+# Synthesis shares one tie cell among thousands of pins, the reset pins of
+# the registers without a reset among them, and the timing-driven
+# placement then buffered those nets into trees. The flow's timer follows
+# no edge on a constant net, while sign-off does: such a tree ended in
+# 1.55 ns edges at the slow corner, over the edge limit (strip run 16).
+# The separation keeps the repairs from merging the tie cells again.
+repair_tie_fanout -separation 0.5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 0.5 sg13g2_tiehi/L_HI
+
 # Stitch the chains by location
 scan_stitch $scan_chains $scan_in_format $scan_out_format $scan_domains $scan_avoid_last 40
 
