@@ -116,13 +116,13 @@ build/%/abstract/block.lef: build/%/finish/final.odb $(COMMON) flow/lib/abstract
 
 # One session for each corner, since a view written with several corners
 # loaded takes the slow clock-to-output at every corner
-build/%/abstract/block_slow.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,slow)
+build/%/abstract/block_slow.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl flow/lib/view_clock.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,slow)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/slow.log,CORNER=slow)
 
-build/%/abstract/block_typ.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,typ)
+build/%/abstract/block_typ.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl flow/lib/view_clock.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,typ)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/typ.log,CORNER=typ)
 
-build/%/abstract/block_fast.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
+build/%/abstract/block_fast.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl flow/lib/view_clock.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/fast.log,CORNER=fast)
 
 # Floorplan and scan check of the placed layout, by the level's own script

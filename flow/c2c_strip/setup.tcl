@@ -4,6 +4,11 @@ set top c2c_strip
 set sdc_files {constraints/c2c_strip.sdc constraints/c2c_strip_drive.sdc}
 set view_sdc_files {constraints/c2c_strip.sdc}
 
+# Clock insertion that the timing views state: the mean over the registers
+# of the functional ports (flow library, view clock)
+set view_clock_port clk
+set view_skip_ports {scan_* test_mode rst_n}
+
 # Outline, derived in the floorplan guide
 set die_width  1203.84
 set die_height 1156.68

@@ -15,6 +15,7 @@ global_route -congestion_iterations 50 -congestion_report_file $stage_dir/conges
 # the changes
 estimate_parasitics -global_routing
 report_stage global_route_first
+run_hook global_route_first
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup_margin $global_route_setup_margin -hold_margin $hold_margin
 detailed_placement

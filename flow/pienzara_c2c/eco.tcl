@@ -65,40 +65,163 @@ proc eco_floorplan {} {
     }
 }
 
-# Give every load of a tie cell a tie cell of its own
-# Synthesis shares one tie cell of each kind across the die, among them
-# the zero lead pairs of strips 0 and 3 at both ends.
+# Give each partition pin its buffer, before repair, so that the repairs
+# and the tree work around them
 proc eco_place {} {
-    repair_tie_fanout sg13g2_tielo/L_LO
-    repair_tie_fanout sg13g2_tiehi/L_HI
+    partition_pin_buffers
 }
 
-# Put a delay cell behind each flag and status output of the partitions
-# The top's registers of clk sit up to 0.5 ns after the partitions' mean
-# arrival (flat timing, top runs 5 to 13), since the tree balances them
-# against each partition's latest register. That left the flags' min
-# budget of 0.05 ns short by up to 0.07 ns and the status outputs' of
-# 0.2 ns by up to 0.05 ns at the fast corner. Both groups have over 0.9 ns
-# of their max budgets to spare.
-proc eco_cts {} {
+# Put a buffer beside each partition pin that the settings name
+# The buffer and its short net to the pin are left untouched by every
+# later repair: an input's buffer stays the stated driver, with only its
+# own net as the load, and an output pin drives only its buffer's input.
+proc partition_pin_buffers {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set cells {flag sg13g2_dlygate4sd3_1 stat sg13g2_dlygate4sd1_1}
-    set counts {flag 0 stat 0}
+    set counts {}
+    set ties 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::partition_master} continue
         foreach iterm [$inst getITerms] {
-            set group [lindex [split [[$iterm getMTerm] getName] _] 0]
-            if {![dict exists $cells $group]} continue
             set net [$iterm getNet]
-            if {$net eq "NULL"} continue
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            set base [regsub {\[.*$} $pin ""]
+            set entry {}
+            foreach {patterns direction cell} $::partition_pin_buffers {
+                foreach pattern $patterns {
+                    if {[string match $pattern $base]} { set entry [list $direction $cell $pattern] }
+                }
+            }
+            if {$entry eq ""} continue
+            lassign $entry direction cell pattern
+            if {($direction eq "input") != [$iterm isInputSignal]} {
+                error "flow: $pin of [$inst getName] is not an $direction"
+            }
+            if {$direction eq "input"} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+                }
+                if {[string match sg13g2_tie* $driver]} {
+                    incr ties
+                    continue
+                }
+            }
             lassign [$iterm getAvgXY] found x y
-            insert_buffer -net [$net getName] -buffer_cell [dict get $cells $group] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name ${group}_delay -net_name ${group}_delay
-            dict incr counts $group
+            set at [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            set name [regsub -all {[^A-Za-z0-9]} $base _]_pin
+            if {$direction eq "input"} {
+                set buffer [insert_buffer -load_pins [get_pins [$inst getName]/$pin] -buffer_cell $cell \
+                    -location $at -buffer_name $name -net_name $name]
+                set_dont_touch $buffer
+            } else {
+                set buffer [insert_buffer -net [$net getName] -buffer_cell $cell -location $at \
+                    -buffer_name $name -net_name $name]
+            }
+            set stub [$iterm getNet]
+            if {[llength [$stub getITerms]] != 2 || [llength [$stub getBTerms]] != 0} {
+                error "flow: the net at [$inst getName]/$pin holds more than the pin and its buffer"
+            }
+            set_dont_touch [$stub getName]
+            dict incr counts $direction
         }
     }
-    puts "flow: [dict get $counts flag] flag and [dict get $counts stat] status outputs of the partitions given a delay cell"
-    if {[dict get $counts flag] == 0 || [dict get $counts stat] == 0} { error "flow: no flag or status output of a partition found" }
+    puts "flow: buffers at [dict get $counts input] input and [dict get $counts output] output pins of the partitions;\
+        $ties inputs held by tie cells left as they are"
+}
+
+# Balance the clocks again on the first global routes
+# The tree is built and balanced on wires estimated from placement, and
+# the routed clk tree came out about 0.3 ns (slow) and 0.17 ns (fast)
+# later than that estimate against the compact axi_clk tree, and one
+# partition's clk pin 0.28 ns earlier than the others' (top run 18). The
+# global routes are close to the routed wires, so each partition whose
+# port registers arrive before the top's own registers at the slow corner
+# gets buffers ahead of its clk pin, and axi_clk gets more buffers in its
+# chain until its mean arrival trails clk's by the setting axi_clock_lag
+# at the fast corner, where the crossings' hold is decided.
+proc eco_global_route_first {} {
+    balance_partition_clocks
+    balance_axi_clock
+}
+
+# The insertion that a partition's view gives at a corner
+proc view_insertion {corner} {
+    foreach lib $::env(MACRO_[string toupper $corner]_LIBS) {
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        if {![regexp "cell\\s*\\(\\s*\"?$::partition_master\"?\\s*\\)" $text]} continue
+        if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
+            return $value
+        }
+        error "flow: no clock tree path in $lib"
+    }
+    error "flow: no view of $::partition_master at the $corner corner"
+}
+
+# Re-estimate the clocks after a buffer went in
+proc route_estimate {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+
+# Clock arrival midway between early and late at a pin, at a corner
+proc pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "flow: no clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc balance_partition_clocks {} {
+    set insertion [view_insertion slow]
+    global_route -start_incremental
+    foreach inst [get_cells -filter "ref_name == $::partition_master" *] {
+        set name [get_full_name $inst]
+        set pin [get_pins $name/clk]
+        set added 0
+        while 1 {
+            set gap [expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow] - $insertion}]
+            if {$gap <= $::clock_balance_tolerance || $added >= 8} break
+            set net [get_nets -of_objects $pin]
+            lassign [[[ord::get_db_block] findITerm $name/clk] getAvgXY] found x y
+            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+            insert_buffer -load_pins $pin -buffer_cell $::partition_clock_cell \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10}]] \
+                -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
+            incr added
+            route_estimate
+        }
+        puts [format "clock: %d buffers of %s ahead of %s/clk leave its port registers %.3f ns before the top's at the slow corner" \
+            $added $::partition_clock_cell $name $gap]
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+proc balance_axi_clock {} {
+    set axi_port [[ord::get_db_block] findBTerm axi_clk]
+    lassign [$axi_port getFirstPinLocation] found port_x port_y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set at [list [expr {$port_x / double($dbu) + 30}] [expr {$port_y / double($dbu)}]]
+    global_route -start_incremental
+    set added 0
+    while 1 {
+        set gap [expr {[mean_clock_arrival clk fast] - [mean_clock_arrival axi_clk fast] + $::axi_clock_lag}]
+        if {$gap <= $::clock_balance_tolerance || $added >= 20} break
+        set net [[$axi_port getNet] getName]
+        insert_buffer -net $net -buffer_cell $::clock_balance_cell -location $at \
+            -buffer_name axi_clk_delay -net_name axi_clk_delay
+        incr added
+        route_estimate
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "clock: %d more buffers of %s after axi_clk put its mean arrival %.3f ns after clk's at the fast corner and %.3f ns at the slow one" \
+        $added $::clock_balance_cell [expr {[mean_clock_arrival axi_clk fast] - [mean_clock_arrival clk fast]}] \
+        [expr {[mean_clock_arrival axi_clk slow] - [mean_clock_arrival clk slow]}]]
 }

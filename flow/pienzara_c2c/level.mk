@@ -32,5 +32,5 @@ $(partition_views)/source.txt: partition-stamp
 
 $(partition_views)/block.lef: $(partition_views)/block_slow.lib ;
 
-$(partition_views)/block_%.lib: $(partition_views)/source.txt $(foreach c,slow typ fast,$(call macro_libs,c2c_strip,$(c))) flow/pienzara_c2c/partition_views.tcl constraints/c2c_strip.sdc
+$(partition_views)/block_%.lib: $(partition_views)/source.txt $(foreach c,slow typ fast,$(call macro_libs,c2c_strip,$(c))) flow/pienzara_c2c/partition_views.tcl flow/lib/view_clock.tcl constraints/c2c_strip.sdc
 	$(call layout,flow/pienzara_c2c/partition_views.tcl,c2c_strip,views,$(partition_views)/$*.log,CORNER=$* VIEWS=$(partition_views) PARTITION_STAGE=$(PARTITION_STAGE))

@@ -90,6 +90,8 @@ proc add_gate_areas {lef} {
 
 # Write the timing view, and the outline and pins once
 write_timing_model -library_name c2c_strip_$corner -cell_name c2c_strip $views/block_$corner.lib
+source flow/lib/view_clock.tcl
+set_clock_tree_path $views/block_$corner.lib [port_register_insertion clk {scan_* test_mode rst_n}]
 puts "views: wrote $views/block_$corner.lib"
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/block.lef

@@ -115,6 +115,18 @@ set clock_max_skew 0.3
 # (top runs 9 and 10 came out alike).
 set clock_useful_skew 0.0
 set clock_balance_cell sg13g2_buf_4
+set partition_clock_cell sg13g2_buf_16
+
+# Lag of axi_clk's mean arrival behind clk's, at the tree and again after
+# the first global routes
+# The mean counts axi_clk's source latency at the middle of its 0 to
+# 0.3 ns range, so with the means equal an axi_clk register launches up to
+# 0.15 ns before a clk register captures. The 512 recipe copies then took
+# 1,038 hold buffers, two a bit (top run 19), where the paths the other
+# way, from clk to axi_clk, end at the few status and read-data registers.
+# The axi_clk tree trails by half the range, so that its earliest edge
+# meets clk's mean.
+set axi_clock_lag 0.15
 set clock_balance_tolerance 0.05
 
 # Repair margins before routing
@@ -129,12 +141,6 @@ set hold_margin 0.1
 set slew_margin 15
 set cap_margin 15
 
-# Slew limit of the flow's repairs
-# The long wires of the bands and the partitions' outputs gave about 560
-# pins over 1 ns at the slow corner, up to 2.0 ns, where the cells allow
-# 2.5 ns (top runs 14 to 16).
-set flow_max_transition 1.2
-
 # Routed repair margins
 # The routed rounds read each corner's extracted wires as sign-off does,
 # so they keep in hand only what a round's own new wires may take.
@@ -147,14 +153,22 @@ set routed_rounds 3
 # Hold margins of ports: clock, ports, direction, the SDC's min delay, margin
 # Sign-off gives the AXI outputs no credit for the 0.3 ns source latency
 # range of axi_clk, which the flow's timer takes off as reconvergence
-# pessimism, so the flow holds them to the whole range. Flat timing counts
-# the budgets of clk from the mean arrival over every register, the
-# partitions' included, which reach clk before the top's own, and read the
-# tap and scan inputs up to 0.1 ns short of hold there (top run 5), so the
-# flow holds the inputs of clk 0.15 ns harder.
+# pessimism, so the flow holds them to the whole range.
 set port_hold_margins {
     axi_clk s_axi_*                 output 0.0 0.3
-    clk     {tap_* scan_in* rec_tready} input  0.0 0.15
+}
+
+# Buffers at the partitions' pins: pins, direction, cell
+# Each partition pin gets a buffer of its own beside it, on a short net
+# that no repair may change, so that the top keeps the drivers and loads
+# that the partition's constraints state (specification, "Partition port
+# conditions"). An input's buffer is at least as strong as the stated
+# driver; an output's buffer takes the top's wire off the partition's pin.
+# Inputs held by tie cells are left as they are.
+set partition_pin_buffers {
+    {tap_* lead_* edge_lead trail_* cfg_* rst_n scan_in* scan_en} input  sg13g2_buf_2
+    {test_mode}                                                   input  sg13g2_buf_4
+    {flag_* stat_* scan_out*}                                     output sg13g2_buf_2
 }
 
 # Share of each layer that global routing keeps free
