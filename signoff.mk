@@ -25,12 +25,12 @@ signoff-pienzara_c2c: signoff-build signoff-c2c_strip
 
 # Run the project's own checks on the finished layouts
 signoff-own: signoff-build
-	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract flat budgets handoff check-handoff tm2-spacing scan-sim reset-x-sim \
+	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract flat budgets port-conditions handoff check-handoff tm2-spacing scan-sim reset-x-sim \
 	  netlist-latency sim-strip sim-top check-c2c_strip check-pienzara_c2c equiv-c2c_strip equiv-pienzara_c2c
 
 # See each own check fail on its bad case
 signoff-bad:
 	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract check-bad-floorplan check-bad-floorplan-top check-bad-flat check-bad-budgets \
-	  check-bad-tm2-spacing check-bad-handoff netsim-bad sim-bad equiv-bad-c2c_strip
+	  check-bad-port-conditions check-bad-tm2-spacing check-bad-handoff netsim-bad sim-bad equiv-bad-c2c_strip
 	@echo "signoff: the flow gate must fail on its bad case"
 	! tclsh scripts/flow_gate.tcl c2c_strip route tests/cases/flow_gate tests/cases/flow_gate/pending

@@ -13,6 +13,7 @@ TM2_LAYOUT     ?= build/$(FLAT_TOP)/finish/final.gds
 flat_runs := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)-$(c)))
 
 .PHONY: parasitics port-conditions flat budgets tm2-spacing check-bad-flat check-bad-budgets check-bad-tm2-spacing \
+        check-bad-port-conditions \
         $(addprefix flat-,$(flat_runs))
 
 # Parasitics of each finished level
@@ -28,12 +29,31 @@ build/%/finish/parasitics.$(1).spef: build/%/finish/final.v
 endef
 $(foreach c,slow typ fast,$(eval $(call flat_parasitics_rule,$(c))))
 
-# Drivers and loads of the partition's ports in the routed top, from which
-# the partition's port conditions are derived
-port-conditions: build/$(FLAT_TOP)/finish/final.v $(call flat_spef,$(FLAT_TOP),slow) scripts/port_conditions.tcl
+# Drivers and loads of the partition's ports in the routed top
+# The table gives every pin of the four instances at the slow corner on
+# sign-off's parasitics; the check compares each group's worst pin with
+# the drivers and loads that the partition's constraints state.
+PORTS_TABLE := $(FLAT_OUT)/port_conditions.tsv
+ports_check = $(FLAT_PYTHON) scripts/port_conditions.py $(1) --drive-sdc $(word 2,$(SDC_$(FLAT_PARTITION))) \
+              --load-sdc $(word 1,$(SDC_$(FLAT_PARTITION))) --liberty $(KIT_SLOW_LIB)
+
+$(PORTS_TABLE): build/$(FLAT_TOP)/finish/final.v $(call flat_spef,$(FLAT_TOP),slow) scripts/port_conditions.tcl \
+                $(call macro_libs,$(FLAT_TOP),slow)
 	mkdir -p $(FLAT_OUT)
-	$(call layout,scripts/port_conditions.tcl,$(FLAT_TOP),ports,$(FLAT_OUT)/port_conditions.log,TOP_SPEF=$(call flat_spef,$(FLAT_TOP),slow) OUT=$(FLAT_OUT)/port_conditions.txt)
-	cat $(FLAT_OUT)/port_conditions.txt
+	$(call layout,scripts/port_conditions.tcl,$(FLAT_TOP),ports,$(FLAT_OUT)/port_conditions.log,CORNER=slow TOP_SPEF=$(call flat_spef,$(FLAT_TOP),slow) OUT=$@)
+
+port-conditions: $(PORTS_TABLE) scripts/port_conditions.py $(SDC_$(FLAT_PARTITION))
+	set -o pipefail; $(call ports_check,$(PORTS_TABLE)) | tee $(FLAT_OUT)/port_conditions.txt
+
+# The check must fail on the same table with the scan outputs loaded by
+# 433 fF and the tap inputs driven by sg13g2_buf_1
+check-bad-port-conditions: $(PORTS_TABLE) scripts/port_conditions.py tests/cases/port_conditions_bad.awk
+	awk -f tests/cases/port_conditions_bad.awk $(PORTS_TABLE) > $(FLAT_OUT)/port_conditions_bad.tsv
+	if $(call ports_check,$(FLAT_OUT)/port_conditions_bad.tsv) > $(FLAT_OUT)/port_conditions_bad.log 2>&1; then \
+	  cat $(FLAT_OUT)/port_conditions_bad.log; echo "check-bad-port-conditions: the check passed exceeded conditions"; exit 1; fi
+	cat $(FLAT_OUT)/port_conditions_bad.log
+	grep -q "^ports: scan_out .* load .* FAIL$$" $(FLAT_OUT)/port_conditions_bad.log
+	grep -q "^ports: tap .* driver .* FAIL$$" $(FLAT_OUT)/port_conditions_bad.log
 
 # One flat timing session a mode and corner
 # The partition's netlist stands in each instance, so only the kit's and
@@ -51,11 +71,15 @@ flat_session = mkdir -p $(4) && \
 	  TOP_SPEF=$(call flat_spef,$(FLAT_TOP),$(2)) PARTITION_SPEF=$(call flat_spef,$(FLAT_PARTITION),$(2)) \
 	  SDC="$(SDC_$(FLAT_TOP)) $(3)" PENDING=$(5) OUT=$(4))
 
+# The summary is the run's result: a run that fails leaves none, so that
+# nothing copies a summary older than its inputs.
 define flat_run_rule
-flat-$(1)-$(2): $(call flat_inputs,$(2)) scripts/flat_timing.tcl $(SDC_$(FLAT_TOP))
+$(FLAT_OUT)/$(1)_$(2)/summary.txt: $(call flat_inputs,$(2)) scripts/flat_timing.tcl $(SDC_$(FLAT_TOP)) $(FLAT_PENDING)
 	@echo "flat: $(1) at the $(2) corner, log in $(FLAT_OUT)/$(1)_$(2)/flat.log"
 	@$$(call flat_session,$(1),$(2),,$(FLAT_OUT)/$(1)_$(2),$(FLAT_PENDING)); status=$$$$?; \
-	  grep "^flat:" $(FLAT_OUT)/$(1)_$(2)/flat.log || tail -20 $(FLAT_OUT)/$(1)_$(2)/flat.log; exit $$$$status
+	  grep "^flat:" $(FLAT_OUT)/$(1)_$(2)/flat.log || tail -20 $(FLAT_OUT)/$(1)_$(2)/flat.log; \
+	  if [ $$$$status -ne 0 ]; then rm -f $$@; fi; exit $$$$status
+flat-$(1)-$(2): $(FLAT_OUT)/$(1)_$(2)/summary.txt
 endef
 $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(eval $(call flat_run_rule,$(m),$(c)))))
 
@@ -69,10 +93,14 @@ flat:
 
 # Port budgets of every instance against the partition's constraints
 # The table is kept beside the runs for the hand-off.
-budgets:
+$(FLAT_OUT)/budgets.txt: $(foreach r,$(flat_runs),$(FLAT_OUT)/$(subst -,_,$(r))/summary.txt) scripts/budget_check.tcl \
+                         $(SDC_$(FLAT_PARTITION)) $(FLAT_PENDING)
 	set -o pipefail; tclsh scripts/budget_check.tcl $(FLAT_OUT) "$(SDC_$(FLAT_PARTITION))" $(FLAT_PENDING) "$(flat_runs)" \
 	  | tee $(FLAT_OUT)/budgets.txt.tmp
 	mv $(FLAT_OUT)/budgets.txt.tmp $(FLAT_OUT)/budgets.txt
+
+budgets: $(FLAT_OUT)/budgets.txt
+	cat $(FLAT_OUT)/budgets.txt
 
 # TopMetal2 spacing of wide lines on the top
 tm2-spacing:

@@ -209,6 +209,41 @@ foreach key [concat top all $instances] {
 }
 puts [format "flat: mean clk arrival %.3f ns at all registers, %.3f at the top's own" $clock_mean(all) $clock_mean(top)]
 
+# Average the clock's arrival at each instance's port registers
+# These are the registers inside the instance that its functional data
+# ports reach or are reached from; the top's tree is balanced so that its
+# own registers arrive with them.
+foreach instance $instances {
+    set registers {}
+    foreach pin [get_pins $instance/*] {
+        set group [port_group [get_property $pin name]]
+        if {$group eq "" || $group in {rst_n scan}} continue
+        if {[get_property $pin direction] eq "input"} {
+            set found [get_fanout -from $pin -endpoints_only -flat]
+        } else {
+            set found [get_fanin -to $pin -startpoints_only -flat]
+        }
+        foreach other $found {
+            if {[get_property $other is_port] || ![string match $instance/* [get_full_name $other]]} continue
+            set cell [get_cells -of_objects $other]
+            if {![get_property $cell is_sequential]} continue
+            dict set registers [get_full_name $cell] $cell
+        }
+    }
+    set total 0.0
+    set count 0
+    dict for {name cell} $registers {
+        set window [arrival_window [get_pins -of_objects $cell -filter "is_clock"]]
+        if {![llength $window]} continue
+        set total [expr {$total + ([lindex $window 0] + [lindex $window 1]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} { stop "no port register of $instance has a clk arrival" }
+    set port_mean($instance) [expr {$total / $count}]
+    puts [format "flat: %s port registers %d, mean clk arrival %.3f ns; the top's own registers %+.3f ns from it" \
+        $instance $count $port_mean($instance) [expr {$clock_mean(top) - $port_mean($instance)}]]
+}
+
 # Time each instance's ports
 set ports_file [open $out/ports.tsv.[pid] w]
 puts $ports_file "# clock instance mean_register_arrival clock_pin_arrival registers"
@@ -325,6 +360,10 @@ puts $handle "unannotated_nets $unannotated"
 puts $handle [format "clock_mean_all_ns %.3f" $clock_mean(all)]
 puts $handle [format "clock_mean_top_ns %.3f" $clock_mean(top)]
 foreach line $instance_lines { puts $handle "instance $line" }
+foreach instance $instances {
+    puts $handle [format "port_registers_mean_ns %s %.3f top_offset_ns %.3f" $instance $port_mean($instance) \
+        [expr {$clock_mean(top) - $port_mean($instance)}]]
+}
 foreach name {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF} {
     puts $handle "input $::env($name)"
 }

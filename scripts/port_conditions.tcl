@@ -1,9 +1,12 @@
-# Drivers and loads of the partition's ports in the routed top
+# Drivers, loads and edges at the partition's pins in the routed top
 
-# Run in the layout tool on the top, with TOP_SPEF (slow corner) and OUT in
-# the environment. For each port group, the input pin with the slowest edge
-# over all instances gives the group's driver and net, and the heaviest net
-# on an output pin gives its load.
+# Run in the layout tool on the finished top, with TOP_SPEF (slow corner,
+# as sign-off extracts it) and OUT in the environment. Writes one line for
+# each connected pin of each instance of the partition: the instance, pin,
+# port group, direction, the cell and pin that drive the net (inputs), the
+# load outside the partition's own pin and that pin's own capacitance in
+# fF, and the edge at the pin in ns (inputs). scripts/port_conditions.py compares them with the
+# partition's constraints.
 source flow/lib/common.tcl
 read_db build/pienzara_c2c/finish/final.odb
 read_constraints 1
@@ -25,56 +28,69 @@ set groups {
     scan_out  {scan_out*}
 }
 
-# Read a net's total capacitance at the slow corner
-proc net_load {net} {
-    sta::redirect_string_begin
-    report_net -corner slow -digits 5 [get_full_name $net]
-    set text [sta::redirect_string_end]
-    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
-        error "ports: no capacitance for [get_full_name $net]"
-    }
-    expr {$high eq "" ? $low : $high}
-}
-
-# Find the slowest edge and the heaviest net of each group
-set partitions [get_cells -filter "ref_name == c2c_strip" *]
-if {[llength $partitions] != 4} {
-    puts "ports: FAIL [llength $partitions] instances of c2c_strip, not 4"
+proc fail {message} {
+    puts "ports: FAIL $message"
     exit 1
 }
-set out [open $::env(OUT) w]
-puts $out [format "%-10s %-6s %-26s %-20s %8s %8s" group dir pin driver net_ff slew_ns]
-foreach {group patterns} $groups {
-    set worst {}
-    foreach inst $partitions {
-        foreach pin [get_pins -quiet [get_full_name $inst]/$patterns] {
-            set net [get_nets -of_objects $pin]
-            set load [expr {[net_load $net] * 1000.0}]
-            if {[get_property $pin direction] eq "input"} {
-                set slew [get_property $pin slew_max]
-                set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-                set cell port
-                if {$driver ne ""} {
-                    set cell [get_property [get_cells [file dirname [get_full_name $driver]]] ref_name]
-                }
-                if {$worst eq "" || $slew > [lindex $worst 4]} {
-                    set worst [list input [get_full_name $pin] $cell $load $slew]
-                }
-            } else {
-                if {$worst eq "" || $load > [lindex $worst 3]} {
-                    set worst [list output [get_full_name $pin] - $load -]
-                }
-            }
+
+proc pin_group {name} {
+    set base [regsub {\[.*$} $name ""]
+    foreach {group patterns} $::groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $base]} { return $group }
         }
     }
-    if {$worst eq ""} {
-        puts "ports: FAIL no pin of group $group"
-        exit 1
+    return ""
+}
+
+set partitions [get_cells -filter "ref_name == c2c_strip" *]
+if {[llength $partitions] != 4} { fail "[llength $partitions] instances of c2c_strip, not 4" }
+
+set out [open $::env(OUT).tmp w]
+puts $out [join {instance pin group direction driver_cell driver_pin load_ff own_ff slew_ns} \t]
+set count 0
+foreach inst $partitions {
+    foreach pin [get_pins [get_full_name $inst]/*] {
+        set name [get_property $pin name]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set group [pin_group $name]
+        if {$group eq ""} {
+            # Supply pins carry no group; any other pin must have one
+            if {[string match VDD* $name] || [string match VSS* $name]} continue
+            fail "pin [get_full_name $pin] is in no port group"
+        }
+        set own [get_property [get_lib_pins c2c_strip/$name] capacitance]
+        set total [get_property $net capacitance]
+        if {![string is double -strict $own] || ![string is double -strict $total]} {
+            fail "no capacitance at [get_full_name $pin]"
+        }
+        set load [expr {($total - $own) * 1000.0}]
+        set direction [get_property $pin direction]
+        if {$direction eq "input"} {
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $drivers] == 1} {
+                set driver_cell [get_property [get_cells -of_objects $drivers] ref_name]
+                set driver_pin [get_property $drivers lib_pin_name]
+            } elseif {[llength $drivers] == 0 && [llength [get_ports -quiet -of_objects $net]]} {
+                set driver_cell port
+                set driver_pin [get_full_name [get_ports -of_objects $net]]
+            } else {
+                fail "[llength $drivers] drivers on the net of [get_full_name $pin]"
+            }
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} { fail "no edge at [get_full_name $pin]" }
+            set slew [format %.4f $slew]
+        } else {
+            set driver_cell -
+            set driver_pin -
+            set slew -
+        }
+        puts $out [join [list [get_full_name $inst] $name $group $direction $driver_cell $driver_pin \
+            [format %.1f $load] [format %.1f [expr {$own * 1000.0}]] $slew] \t]
+        incr count
     }
-    lassign $worst direction pin cell load slew
-    set line [format "%-10s %-6s %-26s %-20s %8.1f %8s" $group $direction $pin $cell $load $slew]
-    puts $out $line
-    puts "ports: $line"
 }
 close $out
-puts "ports: wrote $::env(OUT)"
+file rename -force $::env(OUT).tmp $::env(OUT)
+puts "ports: $count pins of [llength $partitions] instances written to $::env(OUT)"
