@@ -34,22 +34,35 @@ detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [spl
     -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
 puts "flow: [detailed_route_num_drvs] router violations"
 
+# The value of a level's step, or the default where the level has none
+proc hook_value {name default} {
+    global level
+    if {[info procs eco_$name] eq "" && [file exists flow/$level/eco.tcl]} {
+        source flow/$level/eco.tcl
+    }
+    if {[info procs eco_$name] eq ""} { return $default }
+    return [eco_$name]
+}
+
 # Repair on the extracted wires of each corner, routing each change
 # Every round reads the slow corner at max RC and the fast one at min RC,
 # as sign-off does, so the routed margins only cover what a round's own
 # routing adds.
+# A level may also ask for a round until its clocks stand balanced on the
+# extracted wires, and make its own changes ahead of a round's repairs.
 set round 0
 while 1 {
     corner_parasitics
     report_stage routed_$round [list limit_violations [limit_violations]]
     if {[sta::worst_slack -max] >= $routed_setup_margin && [sta::worst_slack -min] >= $routed_hold_margin
-        && [limit_violations] == 0} break
+        && [limit_violations] == 0 && [hook_value routed_clocks_met 1]} break
     if {$round == $routed_rounds} {
         puts "flow: the routed repair ends after $round rounds short of its margins"
         break
     }
     incr round
     global_route -start_incremental
+    run_hook routed_round
     repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
     repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin

@@ -75,6 +75,9 @@ proc eco_place {} {
 # The buffer and its short net to the pin are left untouched by every
 # later repair: an input's buffer stays the stated driver, with only its
 # own net as the load, and an output pin drives only its buffer's input.
+# Left free, an output's buffer was sized down to sg13g2_buf_1 on a
+# status path with slack to spare, which then took the top 43 ps over
+# the status outputs' max budget (top run 25).
 proc partition_pin_buffers {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -114,11 +117,11 @@ proc partition_pin_buffers {} {
             if {$direction eq "input"} {
                 set buffer [insert_buffer -load_pins [get_pins [$inst getName]/$pin] -buffer_cell $cell \
                     -location $at -buffer_name $name -net_name $name]
-                set_dont_touch $buffer
             } else {
                 set buffer [insert_buffer -net [$net getName] -buffer_cell $cell -location $at \
                     -buffer_name $name -net_name $name]
             }
+            set_dont_touch $buffer
             set stub [$iterm getNet]
             if {[llength [$stub getITerms]] != 2 || [llength [$stub getBTerms]] != 0} {
                 error "flow: the net at [$inst getName]/$pin holds more than the pin and its buffer"
@@ -142,8 +145,11 @@ proc partition_pin_buffers {} {
 # chain until its mean arrival trails clk's by the setting axi_clock_lag
 # at the fast corner, where the crossings' hold is decided.
 proc eco_global_route_first {} {
-    balance_partition_clocks
-    balance_axi_clock
+    global_route -start_incremental
+    balance_partition_clocks global
+    balance_axi_clock global
+    global_route -end_incremental
+    estimate_parasitics -global_routing
 }
 
 # The insertion that a partition's view gives at a corner
@@ -162,10 +168,15 @@ proc view_insertion {corner} {
 }
 
 # Re-estimate the clocks after a buffer went in
-proc route_estimate {} {
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    global_route -start_incremental
+# On global routes the new nets are routed and the estimate renewed. On
+# extracted wires a round's routing is open, and the few short nets that
+# are new go without parasitics until the round's extraction.
+proc clock_estimate {wires} {
+    if {$wires eq "global"} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
 }
 
 # Clock arrival midway between early and late at a pin, at a corner
@@ -177,51 +188,73 @@ proc pin_arrival {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
-proc balance_partition_clocks {} {
+# How far the top's registers trail a partition's port registers at the
+# slow corner
+proc partition_clock_gap {pin insertion} {
+    expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow] - $insertion}
+}
+
+# How far axi_clk's mean arrival falls short of its lag behind clk's at
+# the fast corner
+proc axi_clock_gap {} {
+    expr {[mean_clock_arrival clk fast] - [mean_clock_arrival axi_clk fast] + $::axi_clock_lag}
+}
+
+proc balance_partition_clocks {wires} {
     set insertion [view_insertion slow]
-    global_route -start_incremental
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst [get_cells -filter "ref_name == $::partition_master" *] {
         set name [get_full_name $inst]
         set pin [get_pins $name/clk]
         set added 0
         while 1 {
-            set gap [expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow] - $insertion}]
+            set gap [partition_clock_gap $pin $insertion]
             if {$gap <= $::clock_balance_tolerance || $added >= 8} break
-            set net [get_nets -of_objects $pin]
             lassign [[[ord::get_db_block] findITerm $name/clk] getAvgXY] found x y
-            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
             insert_buffer -load_pins $pin -buffer_cell $::partition_clock_cell \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10}]] \
                 -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
             incr added
-            route_estimate
+            clock_estimate $wires
         }
-        puts [format "clock: %d buffers of %s ahead of %s/clk leave its port registers %.3f ns before the top's at the slow corner" \
-            $added $::partition_clock_cell $name $gap]
+        puts [format "clock: %d buffers of %s ahead of %s/clk on %s wires leave the top's registers %.3f ns after its port registers at the slow corner" \
+            $added $::partition_clock_cell $name $wires $gap]
     }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
 }
 
-proc balance_axi_clock {} {
+proc balance_axi_clock {wires} {
     set axi_port [[ord::get_db_block] findBTerm axi_clk]
     lassign [$axi_port getFirstPinLocation] found port_x port_y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set at [list [expr {$port_x / double($dbu) + 30}] [expr {$port_y / double($dbu)}]]
-    global_route -start_incremental
     set added 0
-    while 1 {
-        set gap [expr {[mean_clock_arrival clk fast] - [mean_clock_arrival axi_clk fast] + $::axi_clock_lag}]
-        if {$gap <= $::clock_balance_tolerance || $added >= 20} break
+    while {[axi_clock_gap] > $::clock_balance_tolerance && $added < 20} {
         set net [[$axi_port getNet] getName]
         insert_buffer -net $net -buffer_cell $::clock_balance_cell -location $at \
             -buffer_name axi_clk_delay -net_name axi_clk_delay
         incr added
-        route_estimate
+        clock_estimate $wires
     }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    puts [format "clock: %d more buffers of %s after axi_clk put its mean arrival %.3f ns after clk's at the fast corner and %.3f ns at the slow one" \
-        $added $::clock_balance_cell [expr {[mean_clock_arrival axi_clk fast] - [mean_clock_arrival clk fast]}] \
+    puts [format "clock: %d more buffers of %s after axi_clk on %s wires put its mean arrival %.3f ns after clk's at the fast corner and %.3f ns at the slow one" \
+        $added $::clock_balance_cell $wires [expr {[mean_clock_arrival axi_clk fast] - [mean_clock_arrival clk fast]}] \
         [expr {[mean_clock_arrival axi_clk slow] - [mean_clock_arrival clk slow]}]]
+}
+
+# Whether the clocks stand balanced on the extracted wires of a routed round
+proc eco_routed_clocks_met {} {
+    set insertion [view_insertion slow]
+    set worst [axi_clock_gap]
+    foreach inst [get_cells -filter "ref_name == $::partition_master" *] {
+        set gap [partition_clock_gap [get_pins [get_full_name $inst]/clk] $insertion]
+        if {$gap > $worst} { set worst $gap }
+    }
+    puts [format "clock: on the extracted wires the clocks fall %.3f ns short of balance at worst" $worst]
+    expr {$worst <= $::clock_balance_tolerance}
+}
+
+# Balance the clocks again on the extracted wires, ahead of a routed
+# round's repairs
+proc eco_routed_round {} {
+    balance_partition_clocks extracted
+    balance_axi_clock extracted
 }
