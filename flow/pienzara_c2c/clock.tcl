@@ -8,6 +8,17 @@
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
     -useful_skew $clock_useful_skew
 
+# Drive the clk port's net from one buffer beside the pin
+# The builder placed the tree's first two buffers 440 um and 1,080 um from
+# the pin, which loaded the chip's clock driver with 236 fF of the top's
+# wire, against 40 fF for the chip's own side (top run 26).
+set clk_port [[ord::get_db_block] findBTerm clk]
+lassign [$clk_port getFirstPinLocation] found port_x port_y
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+insert_buffer -net [[$clk_port getNet] getName] -buffer_cell $clock_root_cell \
+    -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) - 10}]] \
+    -buffer_name clk_root -net_name clk_root
+
 # Balance axi_clk against clk
 # The two clocks come from one source outside, and their crossings are
 # ordinary synchronous paths. The partitions' own latency leaves the

@@ -152,17 +152,35 @@ proc eco_global_route_first {} {
     estimate_parasitics -global_routing
 }
 
-# The insertion that a partition's view gives at a corner
-proc view_insertion {corner} {
+# The insertion that a partition's view gives at a corner, for the edge
+# that reaches its clk pin
+# The view's clock tree path is a table over the edge at the pin; read at
+# its sharpest edge it stood 57 ps short of the 0.13 ns edge that the top
+# gives, and the partitions' port registers came out up to 0.1 ns after
+# the top's registers (top run 27).
+proc view_insertion {corner pin} {
     foreach lib $::env(MACRO_[string toupper $corner]_LIBS) {
         set handle [open $lib]
         set text [read $handle]
         close $handle
         if {![regexp "cell\\s*\\(\\s*\"?$::partition_master\"?\\s*\\)" $text]} continue
-        if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
-            return $value
+        if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(([^)]*)\) \{\s*values\("([^"]+)"} $text -> template values]} {
+            error "flow: no clock tree path in $lib"
         }
-        error "flow: no clock tree path in $lib"
+        set pattern {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"}
+        if {![regexp [string map [list TEMPLATE $template] $pattern] $text -> index]} {
+            error "flow: no index of $template in $lib"
+        }
+        set slews [split $index ,]
+        set values [split $values ,]
+        set slew [get_property $pin slew_max]
+        set last [expr {[llength $slews] - 1}]
+        for {set k 1} {$k < $last && $slew > [lindex $slews $k]} {incr k} {}
+        set x0 [lindex $slews [expr {$k - 1}]]
+        set x1 [lindex $slews $k]
+        set y0 [lindex $values [expr {$k - 1}]]
+        set y1 [lindex $values $k]
+        return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
     }
     error "flow: no view of $::partition_master at the $corner corner"
 }
@@ -190,8 +208,8 @@ proc pin_arrival {pin corner} {
 
 # How far the top's registers trail a partition's port registers at the
 # slow corner
-proc partition_clock_gap {pin insertion} {
-    expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow] - $insertion}
+proc partition_clock_gap {pin} {
+    expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow] - [view_insertion slow $pin]}
 }
 
 # How far axi_clk's mean arrival falls short of its lag behind clk's at
@@ -201,14 +219,13 @@ proc axi_clock_gap {} {
 }
 
 proc balance_partition_clocks {wires} {
-    set insertion [view_insertion slow]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst [get_cells -filter "ref_name == $::partition_master" *] {
         set name [get_full_name $inst]
         set pin [get_pins $name/clk]
         set added 0
         while 1 {
-            set gap [partition_clock_gap $pin $insertion]
+            set gap [partition_clock_gap $pin]
             if {$gap <= $::clock_balance_tolerance || $added >= 8} break
             lassign [[[ord::get_db_block] findITerm $name/clk] getAvgXY] found x y
             insert_buffer -load_pins $pin -buffer_cell $::partition_clock_cell \
@@ -242,10 +259,9 @@ proc balance_axi_clock {wires} {
 
 # Whether the clocks stand balanced on the extracted wires of a routed round
 proc eco_routed_clocks_met {} {
-    set insertion [view_insertion slow]
     set worst [axi_clock_gap]
     foreach inst [get_cells -filter "ref_name == $::partition_master" *] {
-        set gap [partition_clock_gap [get_pins [get_full_name $inst]/clk] $insertion]
+        set gap [partition_clock_gap [get_pins [get_full_name $inst]/clk]]
         if {$gap > $worst} { set worst $gap }
     }
     puts [format "clock: on the extracted wires the clocks fall %.3f ns short of balance at worst" $worst]

@@ -115,6 +115,7 @@ set clock_max_skew 0.3
 # (top runs 9 and 10 came out alike).
 set clock_useful_skew 0.0
 set clock_balance_cell sg13g2_buf_4
+set clock_root_cell sg13g2_buf_16
 set partition_clock_cell sg13g2_buf_16
 
 # Lag of axi_clk's mean arrival behind clk's, at the tree and again after
