@@ -269,6 +269,73 @@ brought that group to 0.311 ns.
 reads from the strip's constraints, and prints a new proposal for
 reference only.
 
+Budgets of the balanced top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen mins above were met while the top's registers of ``clk``
+arrived 0.25 to 0.36 ns after the partitions' port registers, which held
+the top's data back at the partition's pins, and while delay cells stood
+behind the flag and status outputs. Once the top's tree was balanced
+against the partitions' port registers (run record "The top's tree
+balanced to the partitions' port registers"), the top's shortest paths
+reach a partition's pin at about the mean clock: one group or another came
+5 to 28 ps under its min in each of top runs 20, 22 and 23 (lead 0.145,
+flags 0.023, taps 0.022 against 0.15, 0.05 and 0.05 ns), each a different
+group, with every hold check of the flat timing met.
+
+Every min budget is therefore zero: the top promises only that data
+reaches or leaves a partition's pin no earlier than the partition's mean
+clock, and the partition holds its own inputs and outputs from there. The
+max budgets stay frozen. The partition closed under the zero mins with
+hold to spare at every group (its finish report at strip run 20: 0.197 ns
+at the tap inputs the least of the inputs, 0.191 ns at the status outputs
+the least of the outputs), and on release 1.1's layouts the earliest flat
+figure over all four instances and both corners of ``func`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - dir
+     - min
+     - earliest flat
+   * - tap
+     - in
+     - 0.00
+     - 0.066 (u_strip3)
+   * - lead
+     - in
+     - 0.00
+     - 0.146 (u_strip2)
+   * - trail
+     - in
+     - 0.00
+     - 0.157 (u_strip1)
+   * - recipe
+     - in
+     - 0.00
+     - 0.201 (u_strip0)
+   * - reset
+     - in
+     - 0.00
+     - 0.332 (u_strip2)
+   * - flags
+     - out
+     - 0.00
+     - 0.086 (u_strip2)
+   * - status
+     - out
+     - 0.00
+     - 0.245 (u_strip0)
+   * - scan
+     - in
+     - 0.00
+     - 0.235 (u_strip0)
+   * - scan
+     - out
+     - 0.00
+     - 0.190 (u_strip0)
+
 Notes
 -----
 

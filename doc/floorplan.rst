@@ -185,6 +185,33 @@ first VDD strap is centred at x = 18.24 um), so that in a mirrored copy every
 strap falls on a strap of the same net. The top joins the straps from
 TopMetal2 with vias alone.
 
+Clock tree
+----------
+
+``clk`` enters on the north edge. The tree builder clusters the leaves by
+eight within 60 um and may spend 0.3 ns of skew in all, of it up to
+0.3 ns as useful skew on the data paths (the strip's clock settings).
+
+The spread of the tree is intended within those bounds. Release 1.0's
+partition (strip run 15) had a slow view whose clock tree path ran from
+1.08 to 1.75 ns. Its earliest end was an SRAM clock pin; the four SRAMs
+arrive at 1.08 to 1.46 ns. The registers ran from 1.28 to 1.75 ns about a
+mean of 1.42 ns, 3,966 of the 4,224 within 0.1 ns of it; the late ones
+were registers that the builder delayed on purpose, the tap input
+registers by 0.26 ns and one register behind a buffer of its own by
+0.33 ns. In release 1.1's partition (strip run 20) the registers run from
+1.13 to 1.37 ns about 1.23 ns, 4,133 within 0.1 ns of the mean. The SRAMs
+arrive 0.2 to 0.3 ns early there too (0.90 to 1.02 ns). Nothing asks for
+that offset: the paths from and into the SRAMs keep 0.64 to 1.51 ns of
+setup slack, so no timing relies on it. Figures are nominal delays at the
+slow corner without drivers, as the views are written (run record "The
+top's tree balanced to the partitions' port registers").
+
+The timing views give the mean insertion of the 114 registers on the
+functional ports as their clock tree path (1.245 ns slow, 0.817 ns
+typical, 0.569 ns fast in release 1.1), since those are the registers that
+the top's own registers exchange data with.
+
 Scan chains
 -----------
 

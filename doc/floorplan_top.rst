@@ -272,15 +272,43 @@ Clock tree
 ----------
 
 The tree of ``clk`` drives the four partitions' ``clk`` pins, the top's
-registers and the queue SRAMs, with leaves of eight. The partition views
-carry the latency of the partitions' own trees, which the builder takes as
-insertion delay, so the partitions' pins get their edge early. This leaves
-the registers of ``clk`` about 1.4 ns behind those of ``axi_clk`` at the
-slow corner. A chain of ``sg13g2_buf_4`` after the ``axi_clk`` port then
-brings the mean arrival of both clocks to within 50 ps at the slow corner,
-counting the source latency of ``axi_clk`` at the middle of its range. The
-chain took 11 or 12 buffers in the runs so far, and the clock log prints
-its length and the gap that is left at both corners.
+registers and the queue SRAMs, with leaves of eight, from one
+``sg13g2_buf_16`` beside the ``clk`` pin, so that the chip's clock driver
+sees a short net. The partition views
+give the mean insertion of the partition's port registers, which the
+builder takes as insertion delay at each ``clk`` pin, so that the top's
+registers are balanced against the registers that they exchange data with
+(run record "The top's tree balanced to the partitions' port registers").
+This leaves the registers of ``clk`` about 1.0 to 1.3 ns behind those of
+``axi_clk`` at the slow corner. A chain of ``sg13g2_buf_4`` after the
+``axi_clk`` port brings the mean arrival of ``axi_clk`` to 0.15 ns after
+that of ``clk``, half its source-latency range, so that its earliest edge
+meets ``clk``'s mean.
+
+The placement estimate of the long ``clk`` branches came out up to 0.3 ns
+short of the routed wires, so the flow balances both again: after the
+first global routes, and in the routed rounds on each corner's extracted
+wires, it puts ``sg13g2_buf_16`` cells ahead of a partition's ``clk`` pin
+whose port registers lead the top's registers by more than 50 ps at the
+slow corner, and more ``sg13g2_buf_4`` into the ``axi_clk`` chain. The
+clock logs of the tree and route stages print each count and the gap
+left. A partition's insertion is read from its view's table at the edge
+that reaches its ``clk`` pin. In release 1.1 the chain holds 11 buffers
+and two partitions have one buffer each ahead of ``clk``; the top's
+registers stand within 0.06 ns of every partition's port registers at
+both corners.
+
+Partition pins
+--------------
+
+Each partition pin has a buffer of its own beside it, on a net that no
+repair changes: ``sg13g2_buf_2`` at the inputs (``sg13g2_buf_4`` at
+``test_mode``) and at the outputs, none where a tie cell holds the pin.
+The buffers keep the partition's stated drivers and loads
+(specification, "Partition port conditions"). The lead and trail pins face
+the channels below the link registers' fences, which have no rows, so
+their buffers stand at the channel heads and drive up to about 580 um of
+channel wire.
 
 Checking it
 -----------

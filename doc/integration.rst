@@ -484,7 +484,11 @@ that made it and the commit.
 
 Each timing view was written in a session of its own corner, from the
 constraints without their driving cells, so your drivers set the input
-slews. A view's setup and hold checks carry the block's 5% derates, early
+slews. The partition's views give, as both clock tree path figures, the
+mean insertion of the registers on its functional ports (1.245 ns slow,
+0.817 ns typical, 0.569 ns fast), not its earliest and latest register:
+that is the figure a tree above it balances to. Every written SDC holds
+each signal edge to 1.2 ns (specification, "Sizes and margins"). A view's setup and hold checks carry the block's 5% derates, early
 and late. Its clock-to-output arcs carry none, since the view writer
 derates checks only. Derate the block's instance as you derate your own
 cells, with cell-delay derates (``set_timing_derate -cell_delay``), which

@@ -625,107 +625,101 @@ Partition port conditions
 The partition's drivers and loads come from the routed top. For each port
 group, the driver that makes the slowest edge at the partition's pin (the
 weakest driver against the heaviest net it drives) and the heaviest net on
-each output are taken over all four instances at the slow corner on max-RC
-wires, and a tenth is added to each load for later builds of the top. A
-register's output stage drives as a buffer of the same size, so the top's
-``sg13g2_sdfrbpq_1`` outputs count as ``sg13g2_buf_1``. One constraint set
-serves all four instances.
+each output were taken over all four instances at the slow corner on
+max-RC wires, and a tenth was added to each load for later builds of the
+top. A register's output stage drives as a buffer of the same size, so the
+top's ``sg13g2_sdfrbpq_1`` outputs count as ``sg13g2_buf_1``. One
+constraint set serves all four instances. A load is the net outside the
+partition's own pin, whose capacitance the partition's sign-off counts
+already.
+
+The top keeps these conditions by design: a buffer stands beside each
+partition pin, on a net that no repair changes, so that an input sees at
+least the stated driver and an output drives only that buffer's input.
+Two groups were stated again. The tap driver is ``sg13g2_buf_2``, since
+``sg13g2_buf_1`` into 210 fF would give 1.32 ns at the slow corner, over
+the edge limit. The trail pins face the channels below the link
+registers, where the top has no rows, so their buffers stand at the
+channel heads and drive the channel wire; that group was derived once more
+from the routed top (top run 20, 169.7 fF with a tenth added) and frozen.
+Every other group was kept, and the top was changed to meet it.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - pins
-     - worst driver in the top
      - driver
-     - net in the top
      - load
+     - source
    * - tap
      - ``tap_*``
-     - ``sg13g2_sdfrbpq_1``, ``u_strip1/tap_data[1]``
-     - ``sg13g2_buf_1``
-     - 189 fF
+     - ``sg13g2_buf_2``
      - 210 fF
+     - routed top of commit 76b3659; driver raised for the edge limit
    * - lead
      - ``lead_*``, ``edge_lead``
-     - ``sg13g2_buf_2``, ``u_strip1/lead_data[1]``
      - ``sg13g2_buf_2``
-     - 286 fF
      - 315 fF
+     - routed top of commit 76b3659
    * - trail
      - ``trail_*``
-     - ``sg13g2_sdfrbpq_1``, ``u_strip0/trail_data[4]``
-     - ``sg13g2_buf_1``
-     - 149 fF
-     - 165 fF
+     - ``sg13g2_buf_2``
+     - 190 fF
+     - routed top run 20
    * - recipe
      - ``cfg_*``
-     - ``sg13g2_buf_2``, ``u_strip1/cfg_wdata[28]``
      - ``sg13g2_buf_2``
-     - 286 fF
      - 315 fF
+     - routed top of commit 76b3659
    * - reset
      - ``rst_n``
-     - ``sg13g2_buf_2``, ``u_strip3/rst_n``
      - ``sg13g2_buf_2``
-     - 239 fF
      - 265 fF
+     - routed top of commit 76b3659
    * - scan in
      - ``scan_in``
-     - ``sg13g2_buf_2``, ``u_strip1/scan_in[4]``
      - ``sg13g2_buf_2``
-     - 258 fF
      - 285 fF
+     - routed top of commit 76b3659
    * - scan enable
      - ``scan_en``
-     - ``sg13g2_buf_1``, ``u_strip0/scan_en``
      - ``sg13g2_buf_1``
-     - 114 fF
      - 125 fF
+     - routed top of commit 76b3659
    * - test mode
      - ``test_mode``
-     - ``sg13g2_buf_4``, ``u_strip3/test_mode``
      - ``sg13g2_buf_4``
-     - 420 fF
      - 460 fF
+     - routed top of commit 76b3659
    * - clock
      - ``clk``
-     - ``sg13g2_buf_8``, ``u_strip1/clk``
      - ``sg13g2_buf_8``
-     - 102 fF
      - 115 fF
+     - routed top of commit 76b3659
    * - flags
      - ``flag_*``
-     - ``u_strip3/flag_diff[11]``
      -
-     - 126 fF
      - 140 fF
+     - routed top of commit 76b3659
    * - status
      - ``stat_*``
-     - ``u_strip1/stat_overrun``
      -
-     - 27 fF
      - 30 fF
+     - routed top of commit 76b3659
    * - scan out
      - ``scan_out``
-     - ``u_strip2/scan_out[7]``
      -
-     - 147 fF
      - 165 fF
+     - routed top of commit 76b3659
 
-The figures were read from the routed top of the sign-off run of commit
-76b3659 (run record "Port conditions"). The partition's input budgets count
-to its pin, so the driver's own delay in the partition's constraints comes
-on top of the budget and leaves the partition that much in hand.
-
-The released top does not stay within these conditions on every group. On
-sign-off's parasitics it loads the scan outputs with up to 433 fF and the
-status outputs with up to 85 fF, and gives slower edges or heavier nets on
-the lead, recipe, scan-input and clock pins (run record "Port conditions",
-section "The conditions on the released top"). The crossings are timed on
-the real wires by flat timing and held to the frozen budgets there, and
-both pass. The partition's own sign-off under the heavier conditions was
-not run.
+``make port-conditions`` checks the finished top against these figures on
+sign-off's parasitics: for each group the worst pin's load, its driving
+cell's edge into the stated load against the stated driver's, and the edge
+at the pin (run record "Port conditions", section "Release 1.1"). It runs
+in ``make signoff``. The partition's input budgets count to its pin, so
+the driver's own delay in the partition's constraints comes on top of the
+budget and leaves the partition that much in hand.
 
 Static drop by level
 ~~~~~~~~~~~~~~~~~~~~

@@ -168,3 +168,87 @@ sign-off holds the partition views' pins to their slew and capacitance
 limits under the real loads. What stays open is the partition's own
 sign-off under these conditions; deriving them again would reopen the
 partition's closure, and was not done.
+
+Release 1.1: the conditions kept by the top
+-------------------------------------------
+
+``make port-conditions`` is now a check. ``scripts/port_conditions.tcl``
+writes every connected pin of the four instances, on sign-off's
+parasitics at the slow corner, with its driving cell, the load outside the
+partition's own pin and the edge at the pin; ``scripts/port_conditions.py``
+takes each group's worst pin over the four instances and compares it with
+the partition's constraints: the load with the stated load, the driving
+cell's edge into the stated load with the stated driver's (both from the
+kit's slow Liberty), and the edge at the pin with the stated driver's edge.
+It fails where one is exceeded; ``make check-bad-port-conditions`` sees it
+fail on the same table with the scan outputs loaded by 433 fF and the tap
+inputs driven by ``sg13g2_buf_1``. Both run in ``make signoff``.
+
+The loads in the earlier table above were the whole net, the partition's
+own pin included. A partition pin's capacitance in the view is its inner
+net (121 fF at ``clk``, 257 fF at ``scan_out[7]``), which the partition's
+own sign-off already counts, so the check subtracts it. That is why the
+released top's scan outputs read 174 fF here against 433 fF above.
+
+Release 1.0's top (top run 17, commit 585724a), read by the check, fails
+14 conditions. The same check on the top of this release (top run 26)
+passes every group. Loads in fF, edges in ns at the slow corner; the
+driver column gives the worst driving cell's edge into the stated load
+against the stated driver's::
+
+    group      stated              release 1.0 (run 17)                    release 1.1 (run 26)
+    tap        buf_2, 210 fF (*)   load 197; driver sdfrbpq_1 FAIL          load 2; driver buf_2 0.681 / 0.681
+    lead       buf_2, 315 fF       load 154; driver sdfrbpq_1 2.04 FAIL     load 165; driver buf_2 1.008 / 1.008
+    trail      buf_2, 190 fF (*)   load 138; driver sdfrbpq_1 FAIL          load 165; driver buf_2 0.626 / 0.626
+    recipe     buf_2, 315 fF       load 713 FAIL; driver buf_1 FAIL;        load 1; driver buf_2
+                                   edge 1.10 FAIL
+    reset      buf_2, 265 fF       driver mux2_1 1.73 FAIL                   load 1; driver buf_2
+    scan_in    buf_2, 285 fF       load 412 FAIL; driver inv_1 FAIL;         load 2; driver buf_2
+                                   edge 0.99 FAIL
+    scan_en    buf_1, 125 fF       load 152 FAIL                             load 1; driver buf_2
+    test_mode  buf_4, 460 fF       driver buf_1 2.88 FAIL                    load 1; driver buf_4
+    clock      buf_8, 115 fF       load 52; edge 0.15                        load 9; edge 0.12
+    flags      140 fF              load 5                                    load 5
+    status     30 fF               load 56 FAIL                              load 5
+    scan_out   165 fF              load 174 FAIL                             load 5
+
+    (*) release 1.0 stated sg13g2_buf_1 and 210 fF for tap, sg13g2_buf_1
+        and 165 fF for trail; the run-17 column is judged against those.
+
+Each group took one of two courses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - course
+     - why
+   * - recipe, reset, scan in, scan enable, test mode, tap, status, scan
+       out, flags
+     - fixed in the top: a buffer beside each partition pin
+     - the top hung long wires straight on the partition's pins and drove
+       its inputs from small or distant cells (a shared recipe bus net of
+       713 fF, a ``sg13g2_buf_1`` on a ``test_mode`` pin, a
+       ``sg13g2_mux2_1`` on ``rst_n``). The buffer and its net to the pin
+       are left alone by every later repair, so an input sees the stated
+       driver and a few fF, and an output drives only the buffer.
+   * - tap
+     - driver stated again as ``sg13g2_buf_2``, load kept at 210 fF
+     - ``sg13g2_buf_1`` into 210 fF gives 1.32 ns at the slow corner, over
+       the edge limit of 1.2 ns (specification, "Sizes and margins"); the
+       top's buffer at each tap pin is a ``sg13g2_buf_2``.
+   * - lead, trail
+     - fixed in the top where it can be; trail derived again
+     - these pins face the channels below the link registers' fences,
+       where the top has no rows (top floorplan guide), so a pin's buffer
+       stands at the channel head and drives up to 580 um of channel
+       wire. Lead keeps its 315 fF. Trail, stated at 165 fF, read
+       169.7 fF (top run 20), so it was derived once from that routed top
+       with a tenth added, as ``sg13g2_buf_2`` and 190 fF, and frozen.
+   * - clock
+     - kept
+     - the top's tree drives each partition's ``clk`` with a
+       ``sg13g2_buf_16`` or ``sg13g2_inv_16`` close by.
+
+The partition was closed and signed off under these conditions (strip
+run 20 and the release build).

@@ -196,8 +196,63 @@ c2c_strip
      - 596,063, 61.6%
      - 0.182 / 0.086; flow 0.182 / 0.086
      - ``flow_correlation``, ``port_conditions``
+   * - 16
+     - as 15, edge limit of 1.2 ns in the constraints, tap driver ``sg13g2_buf_2``, views give the port registers' insertion
+     - finish
+     - not read
+     - 0.000 / 0.000 (worst +0.357)
+     - 0.086
+     - not read
+     - 0
+     - 599,998
+     - electrical fails: 6 reset pins of registers without reset at 1.55 ns, on a buffered tie net
+     - ``clock_balance``
+   * - 17
+     - as 16, each tie load its own tie cell after the timing-driven placement (not kept)
+     - finish
+     - not read
+     - 0.000 / 0.000 (worst +0.318)
+     - 0.073
+     - not read
+     - 0
+     - 599,859
+     - electrical fails: 4 pins at 1.46 ns; the tie net was already buffered
+     - this table
+   * - 18
+     - as 16, each tie load its own tie cell after the first placement, 0.5 um apart
+     - finish
+     - not read
+     - 0.000 / 0.000 (worst +0.021)
+     - 0.084
+     - not read
+     - 0
+     - 629,882
+     - slack, electrical and clocks pass
+     - this table
+   * - 19
+     - as 18, trail condition ``sg13g2_buf_2`` and 190 fF, lead min 0.10 ns
+     - finish
+     - not read
+     - 0.000 / 0.000 (worst +0.135)
+     - 0.041
+     - not read
+     - 0
+     - 631,865
+     - not run
+     - ``port_conditions``
+   * - 20
+     - as 19, every min budget zero
+     - finish
+     - 0.000 (worst +0.616)
+     - 0.000 / 0.000 (worst +0.032)
+     - 0.091
+     - 1 edge
+     - 0
+     - 623,105
+     - slack, electrical, clocks, sdc and constrained pass; the layout of release 1.1
+     - ``clock_balance``, ``release_1_1``
 
-The layout picture ``c2c_strip_layout.png`` shows run 15; it is made by
+The layout picture ``c2c_strip_layout.png`` shows run 20; it is made by
 ``make build/c2c_strip/finish/layout.png``.
 
 pienzara_c2c
@@ -415,35 +470,132 @@ the finished partition's views.
      - 455,576
      - 0.617 / 0.035; flat, budgets and view read-back pass
      - this table, ``release_1_0``
+   * - 18
+     - buffers at every partition pin, strip run 16's views with the port registers' insertion, edge limit in the constraints, clk input margin and delay cells out
+     - finish
+     - not read
+     - 0.000 / 0.000 (func 0.449)
+     - 0.072
+     - not read
+     - 0
+     - 474,146
+     - not run; flat and port conditions pass; 2,188 hold buffers
+     - ``clock_balance``
+   * - 19
+     - as 18 on strip run 18, partitions and axi_clk balanced again on the first global routes
+     - finish
+     - not read
+     - 0.000 / 0.000 (func 0.703)
+     - 0.064
+     - not read
+     - 0
+     - 480,457
+     - not run; 1,418 hold buffers; a trail net 169.1 fF
+     - ``clock_balance``
+   * - 20
+     - as 19, axi_clk 0.15 ns behind clk on the global routes
+     - finish
+     - not read
+     - 0.000 / 0.000 (func 0.695)
+     - 0.038
+     - not read
+     - 0
+     - 475,297
+     - slack, electrical, clocks pass; 769 hold buffers; lead min 5 ps short
+     - ``clock_balance``
+   * - 21
+     - as 20 on strip run 19
+     - finish
+     - not read
+     - 0.000 / 0.000 (func 0.475)
+     - 0.069
+     - not read
+     - 0
+     - 487,988
+     - not run; every own check passes; 1,528 hold buffers
+     - ``clock_balance``
+   * - 22
+     - as 21, axi_clk's lag also at the tree
+     - finish
+     - not read
+     - 0.000 / 0.000 (func 0.491)
+     - 0.021
+     - not read
+     - 0
+     - 480,304
+     - not run; 739 hold buffers; flag min 27 ps short
+     - ``clock_balance``
+   * - 23
+     - as 22, a delay cell as the flags' pin buffer (not kept)
+     - finish
+     - not read
+     - 0.000 / 0.000 (func 0.653)
+     - 0.072
+     - not read
+     - 0
+     - 479,051
+     - not run; 600 hold buffers; tap min 28 ps short
+     - ``clock_balance``
+   * - 24
+     - as 22 on strip run 20
+     - finish
+     - not read
+     - 0.000 / 0.000 (func 0.645)
+     - 0.066
+     - not read
+     - 0
+     - 480,208
+     - not run; every own check passes; offsets up to +0.18 ns
+     - ``clock_balance``
+   * - 25
+     - as 24, partitions and axi_clk balanced on the routed rounds' extracted wires
+     - finish
+     - not read
+     - 0.000 / 0.000 (func 0.645)
+     - 0.060
+     - not read
+     - 0
+     - 479,381
+     - not run; status max 43 ps over
+     - ``clock_balance``
+   * - 26
+     - as 25, the output pins' buffers kept at their size
+     - finish
+     - not read
+     - 0.000 / 0.000 (func 0.562)
+     - 0.057
+     - not read
+     - 0
+     - 477,526
+     - 0.566 / 0.057 (slack, electrical, clocks, sdc, constrained); view read-back 30 to 38 ps off on tap and record
+     - ``clock_balance``
+   * - 27
+     - as 26, one ``sg13g2_buf_16`` beside the clk pin drives the tree
+     - finish
+     - not read
+     - 0.000 / 0.000 (func 0.517)
+     - 0.067
+     - not read
+     - 0
+     - 479,310
+     - not run; partitions up to 0.1 ns after the top
+     - ``clock_balance``
+   * - 28
+     - as 27, a partition's insertion read at the edge on its clk pin
+     - finish
+     - 0.000 (worst +0.559)
+     - 0.000 / 0.000 (func 0.516)
+     - 0.067
+     - 1 edge
+     - 0
+     - 479,370
+     - release record; flat, budgets, port conditions pass; read-back misses on the scan groups listed
+     - ``clock_balance``, ``release_1_1``
 
-Runs 15 and 16 asked whether shorter wires would cure the top's slow signal
-edges. The count is of pins over 1 ns of slew at the slow corner, with a
-1 ns limit set in a session on the extracted wires and the finished
-partition's views.
+Runs 18 to 28 balanced the top's tree against the partitions' port
+registers and buffered every partition pin; ``clock_balance`` and
+``port_conditions`` tell what each decided. Run 28 is the layout of
+release 1.1.
 
-* Run 14 has about 560 such pins, up to 2.00 ns at a partition's scan
-  input.
-* Run 15 has about 240, and needs 798 hold buffers against 1,097. Its worst
-  pin is at 2.49 ns, close to the cells' 2.51 ns limit: the input of a
-  buffer 3 mm from its driver, along the band south of the partitions.
-  Run 16, in which setup repair removes no buffer, has no such wire. The
-  view read-back of run 15 met the 20 ps on the scan outputs (-17.5 ps)
-  but not on the scan inputs (+22.2 ps).
-* Run 16 has about 190 such pins, up to 1.69 ns. It costs 3.5% more cell
-  area and 1,374 hold buffers, and its longer
-  buffered paths into and out of the partitions break their frozen budgets:
-  the lead, cfg, rst_n, flag and stat groups in func at the slow corner, and
-  flag at the fast one (``u_strip3`` cfg 5.139 ns against 4.350).
-
-Run 17 limits the slew instead of the wire length. It sets a limit of
-1.2 ns on the whole design in the flow's sessions only, which the repairs
-meet with their 15% margin before routing and 5% after it; sign-off keeps
-to the cells' limit. About 13 pins stay over 1 ns, up to 1.10 ns, and
-948 hold buffers are needed. The flow's func setup slack rises from 0.345
-to 0.608 ns for 0.25% more cell area. Flat timing and every partition
-budget pass, and the top's timing view meets flat timing within 20 ps on
-every port group, the scan ports included. Run 17 is the layout of
-release 1.0.
-
-The layout picture ``top_layout.png`` shows run 17; it is made by
+The layout picture ``top_layout.png`` shows run 28; it is made by
 ``make build/pienzara_c2c/finish/top.png``.
