@@ -6,7 +6,8 @@ sensor receiver and the classifier. The behaviour at the ports is given in
 the Pienzara-C2C interface, and the design in the Pienzara-C2C
 specification. The pin and supply figures below were read from the
 finished top of commit 2e3edb9, whose outline, pins and straps release 1.0
-keeps. The clock figures come from the release run of commit 585724a.
+keeps. The clock figures come from the record runs on the layouts of
+release 1.1 (strip run 20, top run 28).
 
 Camera and taps
 ---------------
@@ -67,42 +68,52 @@ in the table below. The times count from the edge at the input of the clock
 driver that the port conditions give (an ``sg13g2_buf_8``), at the slow
 corner on max-RC wires and at the fast corner on min-RC wires.
 
-.. list-table:: Clock arrival inside the block (ns), release run
+.. list-table:: Clock arrival inside the block (ns), release 1.1 layouts
    :header-rows: 1
 
    * - corner
      - ``clk``, top's registers, mean
+     - ``clk``, partitions' port registers, mean of each
      - ``clk``, partitions' registers, mean of each
      - ``clk`` at the partitions' pins
      - ``axi_clk``, registers, mean
    * - slow, 1.08 V, 125 C
-     - 2.439
-     - 2.011 to 2.110
-     - 0.562 to 0.608
-     - 2.087
+     - 2.088
+     - 2.056 to 2.115
+     - 2.033 to 2.096
+     - 0.781 to 0.835
+     - 2.057
    * - typical, 1.20 V, 25 C
-     - 1.559
+     - 1.350
      - not timed flat
      - not timed flat
-     - 1.302
+     - not timed flat
+     - 1.296
    * - fast, 1.32 V, -40 C
-     - 1.059
-     - 0.908 to 0.974
-     - 0.268 to 0.298
-     - 0.877
+     - 0.931
+     - 0.933 to 0.988
+     - 0.908 to 0.961
+     - 0.330 to 0.409
+     - 0.888
 
 Every register at a data pin of the block belongs to the top, except the
 partitions' scan chains.
 
 The top's figures are sign-off's ``clock_arrival_<clock>_func_<corner>_ns``
-of the release run, the mean arrival at the top's own registers. The
-``axi_clk`` figure there includes 0.15 ns of source latency, the middle of
-its 0 to 0.3 ns range (2.237, 1.452 and 1.027 ns); the table gives it from
-the pin. The partitions' columns come from flat timing of the same build
-(``build/flat/func_CORNER/ports.tsv``), which runs at the slow and fast
-corners only. The partitions' registers see ``clk`` up to 0.43 ns (slow)
-and 0.15 ns (fast) before the top's, since the top's tree is balanced
-against each partition's latest register.
+of the record run on the layouts of release 1.1 (top run 28 on strip run
+20), the mean arrival at the top's own registers. The ``axi_clk`` figure
+there includes 0.15 ns of source latency, the middle of its 0 to 0.3 ns
+range (2.207, 1.446 and 1.038 ns); the table gives it from the pin. The
+partitions' columns come from flat timing of the same layouts
+(``build/flat/func_CORNER/ports.tsv`` and ``summary.txt``), which runs at
+the slow and fast corners only. The top's tree is balanced against the
+partitions' port registers, the registers on their functional ports, so
+the top's registers arrive within 0.032 ns of them at the slow corner and
+0.057 ns at the fast one. Counted from the pins, ``axi_clk`` reaches its
+registers 0.03 to 0.04 ns before ``clk`` reaches the top's; with the
+middle of its 0 to 0.3 ns lag at the pins, its mean arrival trails
+``clk``'s by about 0.11 ns, so that its earliest edge comes close to
+``clk``'s mean (the flow aims at 0.15 ns).
 
 Resets
 ~~~~~~
@@ -495,17 +506,22 @@ cells, with cell-delay derates (``set_timing_derate -cell_delay``), which
 leave its checks alone. The top's own sign-off reads the partitions' views
 in the same way, so nothing is derated twice.
 
-Timed so in a one-instance wrapper, the slow view gives each port group the
-worst setup slack of flat timing within 20 ps. Flat timing credits the
-clock reconvergence between the path's register and the reference
-register, which share the block's tree. A register of yours shares none of
-it, so the view is compared with flat timing less that credit (0.024 ns on
-the record outputs, 0.473 ns on the AXI outputs, where it includes the
-source latency range of ``axi_clk``). The gaps of the release build are:
+Timed so in a one-instance wrapper, the slow view gives the worst setup
+slack of flat timing within 20 ps on every port group but the scan ports.
+Flat timing credits the clock reconvergence between the path's register
+and the reference register, which share the block's tree. A register of
+yours shares none of it, so the view is compared with flat timing less
+that credit (0.125 ns on the record outputs, 0.473 ns on the AXI outputs,
+where it includes the source latency range of ``axi_clk``). The gaps on
+the layouts of release 1.1 are:
 
-* outputs: record 8.5 ps, AXI 1.9 ps, view pessimistic; scan 2.7 ps, view
-  optimistic;
-* inputs: within 3.6 ps, the scan inputs 1.3 ps.
+* outputs: record 4.5 ps and AXI 1.7 ps, view pessimistic; scan 33.4 ps,
+  view pessimistic;
+* inputs: within 1.4 ps; scan 22.5 ps, view optimistic.
+
+The scan groups miss the 20 ps and stand as listed misses. The gap lies in
+the partition's view against its netlist on the scan paths into and out of
+``u_strip3``; the scan ports carry data only in ``shift``, at 40 ns.
 
 The wires were extracted with the kit's nominal rules and scaled as
 sign-off scales them. Only the capacitance is scaled, and the resistance
@@ -565,8 +581,8 @@ open:
    * - power
      - an estimate at the typical corner from the workload's activity,
        simulated without cell delays, so glitches are not counted. Sign-off
-       of the release gave 343.1 mW for the block, each
-       partition counted at the 78.9 mW of its own run.
+       of the release gave 343.4 mW for the block, each
+       partition counted at the 78.8 mW of its own run.
    * - IR drop
      - static only, at most 0.67% at the top and 0.18% in a partition, 0.84%
        per rail in all against 3% (specification, "Static drop by level"). No

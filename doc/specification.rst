@@ -726,8 +726,8 @@ Static drop by level
 
 The drops of the two levels add on each rail, so the 3% of the
 requirements is shared as 1.5% in the partition and 1.5% in the top. Each
-level's worst static drop comes from its sign-off run on the release
-commit 585724a. The partition is fed over its TopMetal1 pins, and the top
+level's worst static drop comes from its sign-off record run on the
+layouts of release 1.1 (strip run 20, top run 28). The partition is fed over its TopMetal1 pins, and the top
 over its TopMetal2 straps at both ends, with each partition drawing the
 power of its own run.
 
@@ -739,15 +739,15 @@ power of its own run.
      - VSS
      - limit
    * - ``c2c_strip``
-     - 0.175% (2.10 mV)
-     - 0.162% (1.95 mV)
+     - 0.128% (1.54 mV)
+     - 0.154% (1.84 mV)
      - 1.5%
    * - ``pienzara_c2c``
-     - 0.639% (7.67 mV)
-     - 0.673% (8.07 mV)
+     - 0.646% (7.76 mV)
+     - 0.686% (8.23 mV)
      - 1.5%
    * - sum
-     - 0.814%
-     - 0.835%
+     - 0.774%
+     - 0.839%
      - 3%
 
