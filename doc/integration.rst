@@ -611,5 +611,6 @@ open:
        (both at 1) are timed. A capture cycle with ``test_mode`` at 1 and
        ``scan_en`` at 0 is not a mode of the sign-off.
    * - clock figures
-     - from the release run; the partitions' arrivals from flat timing at
+     - from the record runs on the release layouts; the partitions'
+       arrivals from flat timing at
        the slow and fast corners only.

@@ -528,7 +528,7 @@ within the finer steps, 0.06 ns short of the last of them. The SRAMs'
 input tables end at 0.595 ns (slow) and 0.380 ns (fast), and their own
 limits, which the sign-off reads from their views, hold those pins
 tighter. The partition's stated input conditions (below) give edges of
-0.25 to 1.07 ns at its pins, within the limit; the tap group's first
+0.26 to 1.02 ns at its pins, within the limit; the tap group's first
 driver, ``sg13g2_buf_1`` into 210 fF, would give 1.32 ns and was replaced.
 Both levels' constraints set the limit, so that the flow, sign-off and the
 hand-off constraints hold the same figure.
