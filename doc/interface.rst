@@ -138,6 +138,50 @@ in the recipe and threshold registers. In ``CTRL`` and ``STATUS`` only byte
 0 acts, and only when its strobe is set. A write to a counter clears it
 whatever the strobes.
 
+Outputs in reset
+----------------
+
+Each output below takes its value at the clock edge at which its domain
+enters reset, and keeps it until the first cycle after the reset ends. The
+other outputs are driven from these or, like ``scan_out``, carry data only
+in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - reset
+     - value
+     - from release
+   * - ``rec_tvalid``, ``rec_tlast``
+     - core
+     - 0
+     - 1.0
+   * - ``rec_tdata``
+     - core
+     - 0, until the first record after the reset is loaded
+     - 1.2
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - AXI
+     - 0
+     - 1.0
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
+     - AXI
+     - 0
+     - 1.0
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - AXI
+     - ``OKAY`` (0)
+     - 1.0
+   * - ``s_axi_rdata``
+     - AXI
+     - 0, until the first read after the reset
+     - 1.2
+
+Up to release 1.1, ``rec_tdata`` and ``s_axi_rdata`` have no reset. They are
+unknown from power-up until their first load and keep their last value
+through a reset.
+
 Registers
 ---------
 

@@ -400,6 +400,16 @@ domain is in reset ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A transfer may start in the
 first cycle after a reset ends.
 
+From release 1.2 the data outputs are reset too. ``rec_tdata`` is 0 from
+the clock edge at which the core domain enters reset until the first record
+after the reset is loaded, and ``s_axi_rdata`` is 0 from the edge at which
+the AXI domain enters reset until the first read after it. Each register
+takes the synchronized reset of its own domain, the same one as the valid
+beside it, so a record or read data that a reset cuts off is lost with its
+valid. Up to release 1.1 both outputs have no reset. They are unknown from
+power-up until their first load and keep their last value through a reset,
+which a receiver that reads data only with its valid never sees.
+
 Modes
 ~~~~~
 
