@@ -16,6 +16,15 @@ EQUIV_CONTROL_RULE_pienzara_c2c := off
 # proof reads no partition view and the box pins are those of the RTL.
 EQUIV_RTL_pienzara_c2c          := rtl/strip/c2c_strip.sv
 
+# The ECO's top is proved from the netlist that its stage writes, against
+# the patched RTL
+EQUIV_CLOCKS_pienzara_c2c_eco1       := $(EQUIV_CLOCKS_pienzara_c2c)
+EQUIV_RESETS_pienzara_c2c_eco1       := $(EQUIV_RESETS_pienzara_c2c)
+EQUIV_BOXES_pienzara_c2c_eco1        := $(EQUIV_BOXES_pienzara_c2c)
+EQUIV_CONTROL_RULE_pienzara_c2c_eco1 := $(EQUIV_CONTROL_RULE_pienzara_c2c)
+EQUIV_RTL_pienzara_c2c_eco1          := $(ECO1_SRC)/rtl/strip/c2c_strip.sv
+EQUIV_NETLIST_pienzara_c2c_eco1      := build/pienzara_c2c_eco1/finish/final.v
+
 # A proof that runs longer than this ends undecided, which fails
 EQUIV_WALL_S := 1200
 
@@ -37,8 +46,8 @@ define equiv_inputs
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	@echo "equiv: netlist of the routed $(1)"
-	NETLIST_DB=build/$(1)/route/route.odb NETLIST_OUT=$(2)/in/net_full.v laypnr -exit scripts/write_netlist.tcl \
-	  > $(2)/netlist.log 2>&1 || { tail -5 $(2)/netlist.log; exit 1; }
+	$(if $(EQUIV_NETLIST_$(1)),cp $(EQUIV_NETLIST_$(1)) $(2)/in/net_full.v,NETLIST_DB=build/$(1)/route/route.odb \
+	  NETLIST_OUT=$(2)/in/net_full.v laypnr -exit scripts/write_netlist.tcl > $(2)/netlist.log 2>&1 || { tail -5 $(2)/netlist.log; exit 1; })
 	tclsh scripts/strip_ports.tcl $(2)/in/net_full.v $(2)/in/net.v $(TOP_$(1)) scan_out
 	@echo "equiv: reference of $(1)"
 	gatesyn ref --top $(TOP_$(1)) $(addprefix --lib ,$(call equiv_libs,$(1))) $(addprefix --blackbox ,$(EQUIV_BOXES_$(1))) \
@@ -90,7 +99,7 @@ endef
 .PHONY: equiv-% equiv-bad-%
 
 # Prove a routed level equal to its RTL
-equiv-%: build/%/route/route.odb $$(filter build/kit/%,$$(call macro_libs,$$*,slow)) \
+equiv-%: $$(or $$(EQUIV_NETLIST_$$*),build/$$*/route/route.odb) $$(RTL_$$*) $$(filter build/kit/%,$$(call macro_libs,$$*,slow)) \
          tools/equiv.mk scripts/write_netlist.tcl scripts/strip_ports.tcl
 	$(call equiv_inputs,$*,$(call equiv_dir,$*,equiv))
 	$(call equiv_run,$*,$(call equiv_dir,$*,equiv))

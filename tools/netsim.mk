@@ -8,6 +8,7 @@ NETSIM_TIMEOUT  ?= 900
 NETSIM_LEVELS   ?= c2c_strip pienzara_c2c
 NETSIM_STAGE_c2c_strip    ?= finish
 NETSIM_STAGE_pienzara_c2c ?= finish
+NETSIM_BUILD_pienzara_c2c ?= $(RELEASED_TOP)
 SHIFT_PERIOD    := 40
 
 NETSIM_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -24,17 +25,18 @@ NETSIM_BLOCKS_pienzara_c2c   := u_strip0,u_strip1,u_strip2,u_strip3
 comma := ,
 
 # The per-level targets are pattern rules, which make skips for phony targets
-.PHONY: scan-sim reset-x-sim netlist-latency netsim-bad scan-sim-bad reset-x-sim-bad netlist-latency-bad
+.PHONY: scan-sim reset-x-sim netlist-latency netsim-scans netsim-scans-bad netsim-bad scan-sim-bad reset-x-sim-bad netlist-latency-bad
 
 # Netlist of a level, with the design file list for the simulator
 # The netlist comes from the layout stage named by NETSIM_STAGE_<level>: the
 # finish stage's final.v, or one that laypnr writes from an earlier stage's
-# database. No layout file is a prerequisite, so these targets never start a
-# layout stage.
+# database. NETSIM_BUILD_<level> names the build folder, which for the top
+# is the released one after its ECO. No layout file is a prerequisite, so
+# these targets never start a layout stage.
 netsim-netlist-%:
 	@mkdir -p $(NETSIM_DIR)/$*
-	@stage=$(NETSIM_STAGE_$*); \
-	if [ "$$stage" = finish ]; then source=build/$*/finish/final.v; else source=build/$*/$$stage/$$stage.odb; fi; \
+	@stage=$(NETSIM_STAGE_$*); folder=build/$(or $(NETSIM_BUILD_$*),$*); \
+	if [ "$$stage" = finish ]; then source=$$folder/finish/final.v; else source=$$folder/$$stage/$$stage.odb; fi; \
 	test -f $$source || { echo "netsim: $$source is missing, so the $* netlist cannot be simulated"; exit 1; }; \
 	if [ "$$stage" = finish ]; then \
 	  cp $$source $(NETSIM_DIR)/$*/netlist.v; \
@@ -110,6 +112,12 @@ reset-x-sim-%: netsim-netlist-%
 	$(call netsim_run,$* outputs after reset,$(NETSIM_DIR)/$*/reset.log,-f $(NETSIM_DIR)/$*/design.f tb/scan/$*_scan_tb.sv,$*_scan_tb,+test=reset +period_ns=$(BENCH_PERIOD))
 	@grep '^reset: control' $(NETSIM_DIR)/$*/reset.log | sed 's/^reset:/netsim: $*:/'
 
+# The top bench's scans run on the released top's netlist, with the
+# bench of the ECO's patched copy, in which no output may be unknown
+# after reset
+netsim-scans: netsim-netlist-pienzara_c2c
+	$(call netsim_run,pienzara_c2c scans,$(NETSIM_DIR)/pienzara_c2c/scans.log,-f $(NETSIM_DIR)/pienzara_c2c/design.f $(ECO1_SRC)/model/c2c_model_pkg.sv $(ECO1_SRC)/tb/pienzara_c2c_tb.sv,pienzara_c2c_tb,+test=scans +period_ns=$(BENCH_PERIOD))
+
 # Flag latency of the strip's workload run on its netlist
 netlist-latency: netsim-netlist-c2c_strip
 	$(call netsim_run,c2c_strip workload,$(NETSIM_DIR)/c2c_strip/workload.log,-f $(NETSIM_DIR)/c2c_strip/design.f $(MODEL_FILES) tb/c2c_strip_tb.sv,c2c_strip_tb,+test=workload +period_ns=$(BENCH_PERIOD))
@@ -117,8 +125,17 @@ netlist-latency: netsim-netlist-c2c_strip
 	if [ "$$figure" != 11 ]; then echo "netlist-latency: flag latency '$$figure', expected 11"; exit 1; fi; \
 	echo "netlist-latency: c2c_strip flag latency $$figure cycles on the $(NETSIM_STAGE_c2c_strip) netlist"
 
+# The scans run must fail on release 1.1's top, whose record and read
+# data registers have no reset
+netsim-scans-bad: netsim-netlist-pienzara_c2c
+	@mkdir -p $(NETSIM_DIR)/bad
+	sed 's|^$(NETSIM_DIR)/pienzara_c2c/netlist.v$$|build/pienzara_c2c/finish/final.v|' $(NETSIM_DIR)/pienzara_c2c/design.f \
+	  > $(NETSIM_DIR)/bad/frozen_top.f
+	grep -q '^build/pienzara_c2c/finish/final.v$$' $(NETSIM_DIR)/bad/frozen_top.f
+	$(call netsim_must_fail,scans on release 1.1's top,$(NETSIM_DIR)/bad/frozen_top_scans.log,-f $(NETSIM_DIR)/bad/frozen_top.f $(ECO1_SRC)/model/c2c_model_pkg.sv $(ECO1_SRC)/tb/pienzara_c2c_tb.sv,pienzara_c2c_tb,+test=scans +period_ns=$(BENCH_PERIOD),^ERROR.*unknown after reset)
+
 # Failing cases, each on a faulty copy of the strip's netlist
-netsim-bad: scan-sim-bad reset-x-sim-bad netlist-latency-bad
+netsim-bad: scan-sim-bad reset-x-sim-bad netlist-latency-bad netsim-scans-bad
 	@echo "netsim-bad: every netlist check failed on its faulty netlist"
 
 netsim_bad      := $(NETSIM_DIR)/bad

@@ -9,7 +9,7 @@ SIM_DIR     ?= $(BENCH_DIR)/sim
 SIM_SEED    ?= 1
 SIM_PENDING ?= signoff/pending
 
-.PHONY: sim-strip sim-top sim-bad
+.PHONY: sim-strip sim-top sim-top-eco1 sim-bad
 
 $(SIM_DIR)/strip.f: $(STRIP_BENCH_FILES)
 	@mkdir -p $(SIM_DIR)/strip
@@ -59,6 +59,14 @@ sim-strip: $(SIM_DIR)/strip.f
 
 sim-top: $(SIM_DIR)/top.f
 	$(call poppy_runs,$(SIM_DIR)/top.f,pienzara_c2c_tb,$(SIM_DIR)/top,$(TOP_RUNS),top)
+
+# The top's runs on the ECO's patched copy, listed under fourstate-eco1-top
+$(SIM_DIR)/top_eco1.f: $(ECO1_TOP_BENCH_FILES)
+	@mkdir -p $(SIM_DIR)/top_eco1
+	@printf '%s\n' +define+FUNCTIONAL $(ECO1_TOP_BENCH_FILES) > $@
+
+sim-top-eco1: $(SIM_DIR)/top_eco1.f
+	$(call poppy_runs,$(SIM_DIR)/top_eco1.f,pienzara_c2c_tb,$(SIM_DIR)/top_eco1,$(ECO1_TOP_RUNS),eco1-top)
 
 # Without the pending list the top's runs must fail
 sim-bad: $(SIM_DIR)/top.f
