@@ -1,0 +1,60 @@
+# pienzara_c2c ECO 1 build settings
+#
+# The ECO resets the record and read data registers of the released top.
+# Its patches apply to a copy of the frozen RTL and bench, so the frozen
+# top still builds from rtl/ and tb/ as released.
+
+ECO1        := pienzara_c2c_eco1
+ECO1_SRC    := build/$(ECO1)/src
+ECO1_PATCHES := eco/eco1_rtl.patch
+ECO1_START  := build/pienzara_c2c/finish/final.odb
+
+# The released top, which the own checks and the hand-off take
+RELEASED_TOP := $(ECO1)
+
+TOP_$(ECO1)          := pienzara_c2c
+RTL_$(ECO1)           = $(addprefix $(ECO1_SRC)/,$(RTL_pienzara_c2c))
+SDC_$(ECO1)           = $(SDC_pienzara_c2c)
+MACROS_$(ECO1)        = $(MACROS_pienzara_c2c)
+BLOCKS_$(ECO1)        = $(BLOCKS_pienzara_c2c)
+CHECK_SCRIPT_$(ECO1)  = $(CHECK_SCRIPT_pienzara_c2c)
+
+# Bench files and runs of the patched copy
+ECO1_TOP_BENCH_FILES = $(foreach file,$(TOP_BENCH_FILES),$(if $(filter rtl/% tb/% model/%,$(file)),$(ECO1_SRC)/$(file),$(file)))
+ECO1_TOP_RUNS        = $(TOP_RUNS)
+
+.PHONY: eco1 eco1-src
+
+# The ECO and the frozen top under it stand on the finished partition
+build/$(ECO1)/%: VIEWS_c2c_strip = build/c2c_strip/abstract
+
+eco1: build/$(ECO1)/finish/final.odb build/$(ECO1)/finish/final.gds
+
+# Patched copy of the RTL, bench and model
+eco1-src: $(ECO1_SRC)/patches.txt
+
+$(ECO1_SRC)/patches.txt: $(ECO1_PATCHES) $(shell find rtl tb model -type f)
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	sha256sum $(ECO1_PATCHES) > $@
+
+$(ECO1_SRC)/rtl/%: $(ECO1_SRC)/patches.txt ;
+$(ECO1_SRC)/tb/%: $(ECO1_SRC)/patches.txt ;
+$(ECO1_SRC)/model/%: $(ECO1_SRC)/patches.txt ;
+
+# The ECO on the top's finished database, as the patched synthesis shows it
+build/$(ECO1)/finish/final.odb: $(ECO1_START) build/pienzara_c2c/synth/netlist.v build/$(ECO1)/synth/netlist.v \
+                                $(COMMON) $(wildcard flow/$(ECO1)/*.tcl) $(SDC_pienzara_c2c)
+	$(call layout,flow/$(ECO1)/eco1.tcl,$(ECO1),finish,build/$(ECO1)/finish/eco1.log,START_DB=$(ECO1_START) \
+	  FROZEN_NETLIST=build/pienzara_c2c/synth/netlist.v PATCHED_NETLIST=build/$(ECO1)/synth/netlist.v)
+	grep "^eco:\|^flow: step" build/$(ECO1)/finish/eco1.log
+
+build/$(ECO1)/finish/final.def build/$(ECO1)/finish/final.v: build/$(ECO1)/finish/final.odb ;
+
+# Floorplan and scan check of the ECO's finished layout
+check-$(ECO1): build/$(ECO1)/finish/final.odb $(CHECK_SCRIPT_pienzara_c2c)
+	$(call layout,$(CHECK_SCRIPT_pienzara_c2c),$(ECO1),check,build/$(ECO1)/check/check.log,DEF=build/$(ECO1)/finish/final.def)
+	grep "^check:" build/$(ECO1)/check/check.log
