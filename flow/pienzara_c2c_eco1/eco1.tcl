@@ -138,25 +138,121 @@ proc add_buffer {master name x y} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] eco1_buffer_$name]
     set net [odb::dbNet_create [ord::get_db_block] eco1_reset_$name]
     [$inst findITerm X] connect $net
-    set width [[$inst getMaster] getWidth]
-    $inst setOrient R0
-    $inst setLocation [expr {$x - $width / 2}] $y
-    $inst setPlacementStatus PLACED
     lappend ::eco_targets [list $inst $x $y]
     return $inst
 }
 
-# Open an incremental routing session, then lock every placed cell so
-# that legalization moves only the new buffers
-remove_fillers
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
+# Metal1 and Metal2 shapes of the start layout's signal wires that touch a
+# box, from its DEF
+proc start_wires {path box} {
+    lassign $box bx0 by0 bx1 by1
+    set shapes {}
+    set handle [open $path]
+    set in_nets 0
+    while {[gets $handle line] >= 0} {
+        if {!$in_nets} {
+            if {[string match "NETS *" $line]} { set in_nets 1 }
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        if {![regexp {^\s+(?:\+ ROUTED|NEW) Metal[12] \( (\d+) (\d+)(?: \d+)? \)(.*)$} $line -> x y rest]} continue
+        if {[regexp {^ \( (\S+) (\S+)(?: \d+)? \)} $rest -> x2 y2]} {
+            if {$x2 eq "*"} { set x2 $x }
+            if {$y2 eq "*"} { set y2 $y }
+            set shape [list [expr {min($x, $x2) - 300}] [expr {min($y, $y2) - 300}] \
+                           [expr {max($x, $x2) + 300}] [expr {max($y, $y2) + 300}]]
+        } elseif {[regexp {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $rest -> a b c d]} {
+            set shape [list [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+        } else {
+            set shape [list [expr {$x - 300}] [expr {$y - 300}] [expr {$x + 300}] [expr {$y + 300}]]
+        }
+        lassign $shape x0 y0 x1 y1
+        if {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1} { lappend shapes $shape }
+    }
+    close $handle
+    return $shapes
+}
+
+proc overlaps {box others} {
+    lassign $box x0 y0 x1 y1
+    foreach other $others {
+        lassign $other a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { return 1 }
+    }
+    return 0
+}
+
+# Place each new buffer on the free site nearest its target that no cell
+# and no Metal1 or Metal2 wire of the start layout covers, so that the
+# router reaches its pins without moving a neighbour's wire
+proc place_on_free_sites {targets wires} {
+    set block [ord::get_db_block]
+    set margin [expr {60 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && ![[$inst getMaster] isFiller]} {
+            set box [$inst getBBox]
+            set halo [$inst getHalo]
+            if {$halo eq "NULL"} {
+                lappend cells [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst
+            } else {
+                lappend cells [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}] $inst
+            }
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend cells [$box xMin] [$box yMin] [$box xMax] [$box yMax] $blockage
+    }
+    foreach target $targets {
+        lassign $target inst tx ty
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set near_cells {}
+        foreach {x0 y0 x1 y1 other} $cells {
+            if {$other ne $inst && $x1 > $tx - $margin && $x0 < $tx + $margin && $y1 > $ty - $margin && $y0 < $ty + $margin} {
+                lappend near_cells [list $x0 $y0 $x1 $y1]
+            }
+        }
+        set near_wires {}
+        foreach wire $wires {
+            lassign $wire x0 y0 x1 y1
+            if {$x1 > $tx - $margin && $x0 < $tx + $margin && $y1 > $ty - $margin && $y0 < $ty + $margin} {
+                lappend near_wires $wire
+            }
+        }
+        set candidates {}
+        foreach row [$block getRows] {
+            lassign [$row getOrigin] rx ry
+            if {abs($ry + $height / 2 - $ty) > $margin} continue
+            set step [[$row getSite] getWidth]
+            set first [expr {max(0, ($tx - $width / 2 - $margin - $rx) / $step)}]
+            set last [expr {min([$row getSiteCount] - $width / $step, ($tx - $width / 2 + $margin - $rx) / $step)}]
+            for {set site $first} {$site <= $last} {incr site} {
+                set x [expr {$rx + $site * $step}]
+                lappend candidates [list [expr {abs($x + $width / 2 - $tx) + abs($ry + $height / 2 - $ty)}] $x $ry [$row getOrient]]
+            }
+        }
+        set placed 0
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            lassign $candidate distance x y orient
+            set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+            if {[overlaps $box $near_cells] || [overlaps $box $near_wires]} continue
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend cells {*}$box $inst
+            set placed 1
+            break
+        }
+        if {!$placed} { error "eco: no free site without wires within 60 um of the target of [$inst getName]" }
     }
 }
+
+# Open an incremental routing session
+remove_fillers
+global_route -start_incremental
 
 # Move each register's reset pin from its tie cell to a new leaf buffer
 set added {}
@@ -233,11 +329,18 @@ foreach net_name [lsort [dict keys $changed]] {
 }
 
 # Place the new buffers on free sites near their targets
-detailed_placement
-foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+set region {}
+foreach target $eco_targets {
+    lassign $target inst x y
+    if {![llength $region]} { set region [list $x $y $x $y] }
+    lassign $region x0 y0 x1 y1
+    set region [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
 }
+lassign $region x0 y0 x1 y1
+set reach [expr {70 * $dbu}]
+set wires [start_wires $::env(START_DEF) [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]]
+puts "eco: [llength $wires] wire shapes of the start layout on Metal1 and Metal2 near the edit"
+place_on_free_sites $eco_targets $wires
 check_placement
 foreach target $eco_targets {
     lassign $target inst x y

@@ -8,6 +8,7 @@ ECO1        := pienzara_c2c_eco1
 ECO1_SRC    := build/$(ECO1)/src
 ECO1_PATCHES := eco/eco1_rtl.patch
 ECO1_START  := build/pienzara_c2c/finish/final.odb
+ECO1_START_DEF := build/pienzara_c2c/finish/final.def
 
 # The released top, which the own checks and the hand-off take
 RELEASED_TOP := $(ECO1)
@@ -48,7 +49,7 @@ $(ECO1_SRC)/model/%: $(ECO1_SRC)/patches.txt ;
 # The ECO on the top's finished database, as the patched synthesis shows it
 build/$(ECO1)/finish/final.odb: $(ECO1_START) build/pienzara_c2c/synth/netlist.v build/$(ECO1)/synth/netlist.v \
                                 $(COMMON) $(wildcard flow/$(ECO1)/*.tcl) $(SDC_pienzara_c2c)
-	$(call layout,flow/$(ECO1)/eco1.tcl,$(ECO1),finish,build/$(ECO1)/finish/eco1.log,START_DB=$(ECO1_START) \
+	$(call layout,flow/$(ECO1)/eco1.tcl,$(ECO1),finish,build/$(ECO1)/finish/eco1.log,START_DB=$(ECO1_START) START_DEF=$(ECO1_START_DEF) \
 	  FROZEN_NETLIST=build/pienzara_c2c/synth/netlist.v PATCHED_NETLIST=build/$(ECO1)/synth/netlist.v)
 	grep "^eco:\|^flow: step" build/$(ECO1)/finish/eco1.log
 
