@@ -138,14 +138,8 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the AXI4-Lite byte offset within a word is ignored"
 
-# Committed views, copied by make views from the abstract stage
-[[rebuilt]]
-committed = "views/pienzara_c2c/*.lef"
-built = "build/pienzara_c2c/abstract/*.lef"
-
-[[rebuilt]]
-committed = "views/pienzara_c2c/*.lib"
-built = "build/pienzara_c2c/abstract/*.lib"
+# The committed views of the top are those of the released top after
+# ECO 1, which its own configuration holds
 
 # Design rule decks
 # The extra rules run on one core and take over an hour on a die of this size;
