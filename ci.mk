@@ -3,7 +3,7 @@
 CI_OUT  := build/ci
 CI_JOBS ?= 6
 
-.PHONY: ci ci-function ci-layout ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
+.PHONY: ci ci-function ci-function-eco1 ci-layout ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
 
 # Run the function checks beside the layout steps, which follow one another
 ci:
@@ -19,41 +19,55 @@ ci-layout:
 	$(MAKE) ci-netsim
 
 # Check the lock, the design descriptions, the benches, coverage and
-# mutants, and run the benches in the four-state simulator
+# mutants, and run the benches in the four-state simulator, for both levels
+# and for the ECO's patched copy
 ci-function:
 	$(MAKE) sim-strip sim-top sim-bad
 	@echo "ci: function checks of c2c_strip"
 	signoff run signoff/c2c_strip.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/c2c_strip_function
 	@echo "ci: function checks of pienzara_c2c"
 	signoff run signoff/pienzara_c2c.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pienzara_c2c_function
+	$(MAKE) ci-function-eco1
 
-# Build both levels at full size through detailed routing
+ci-function-eco1:
+	$(MAKE) eco1-src sim-top-eco1
+	@echo "ci: function checks of the ECO's patched copy"
+	signoff run signoff/pienzara_c2c_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pienzara_c2c_eco1_function
+
+# Build the partition through detailed routing and its views, the top on
+# them, and the ECO on the finished top through its detailed routing
 ci-flow:
 	@echo "ci: flow of c2c_strip"
-	$(MAKE) route-c2c_strip
+	$(MAKE) finish-c2c_strip abstract-c2c_strip
 	@echo "ci: flow of pienzara_c2c"
-	$(MAKE) route-pienzara_c2c
+	$(MAKE) finish-pienzara_c2c VIEWS_c2c_strip=build/c2c_strip/abstract
+	@echo "ci: ECO 1 on pienzara_c2c"
+	$(MAKE) build/pienzara_c2c_eco1/finish/final.odb
 
-# Hold the routed levels to slack, router violations and open nets
+# Hold the routed levels and the ECO to slack, router violations and open
+# nets
 ci-gate:
 	tclsh scripts/flow_gate.tcl "c2c_strip pienzara_c2c" route
+	tclsh scripts/flow_gate.tcl pienzara_c2c_eco1 finish
 	@echo "ci: the flow gate must fail on its bad case"
 	! tclsh scripts/flow_gate.tcl c2c_strip route tests/cases/flow_gate tests/cases/flow_gate/pending
 
-# Judge constraints on the placed layouts
+# Judge constraints on the placed layouts, and on the ECO's layout
 ci-early:
-	$(MAKE) views-c2c_strip
 	signoff run signoff/c2c_strip.toml --early build/c2c_strip/place/place.def --out $(CI_OUT)/c2c_strip_early
-	signoff run signoff/pienzara_c2c.toml -D strip_views=build/pienzara_c2c/partition --early build/pienzara_c2c/place/place.def --out $(CI_OUT)/pienzara_c2c_early
+	signoff run signoff/pienzara_c2c.toml --early build/pienzara_c2c/place/place.def --out $(CI_OUT)/pienzara_c2c_early
+	signoff run signoff/pienzara_c2c_eco1.toml --early build/pienzara_c2c_eco1/finish/final.def --out $(CI_OUT)/pienzara_c2c_eco1_early
 
-# Prove the routed netlists equal to the RTL, and see the proof fail on a
-# changed gate
-ci-equiv: equiv-c2c_strip equiv-pienzara_c2c equiv-bad-c2c_strip
+# Prove the routed netlists equal to their RTL, the ECO's to the patched
+# RTL, and see the proof fail on a changed gate
+ci-equiv: equiv-c2c_strip equiv-pienzara_c2c equiv-pienzara_c2c_eco1 equiv-bad-c2c_strip
 
-# Hold the placed layouts to the floorplan and scan targets
-ci-floorplan: check-c2c_strip check-bad-floorplan check-pienzara_c2c check-bad-floorplan-top
+# Hold the placed layouts and the ECO's layout to the floorplan and scan
+# targets
+ci-floorplan: check-c2c_strip check-bad-floorplan check-pienzara_c2c check-bad-floorplan-top check-pienzara_c2c_eco1
 
-# Shift every chain, reset from an unknown state, and measure the latency
-# on the routed netlists
+# Shift every chain, reset from an unknown state, run the top bench's scans
+# run and measure the latency on the routed netlists, the top's after the
+# ECO
 ci-netsim:
-	$(MAKE) scan-sim reset-x-sim netlist-latency NETSIM_STAGE_c2c_strip=route NETSIM_STAGE_pienzara_c2c=route
+	$(MAKE) scan-sim reset-x-sim netsim-scans netlist-latency NETSIM_STAGE_c2c_strip=route

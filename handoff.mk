@@ -9,6 +9,10 @@ HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: handoff views check-handoff check-bad-handoff
 
+# The hand-off takes the released top, after its ECO, from its own build
+# folder
+handoff_build = $(if $(filter pienzara_c2c,$(1)),$(RELEASED_TOP),$(1))
+
 # The top's views stand on the finished partition's views
 build/pienzara_c2c/abstract/% build/pienzara_c2c/sdc/%: VIEWS_c2c_strip = build/c2c_strip/abstract
 
@@ -19,7 +23,7 @@ build/$(1)/sdc/%.sdc: build/$(1)/finish/final.v build/$(1)/finish/parasitics.slo
                       $(SDC_$(1)) $(foreach b,$(BLOCKS_$(1)),build/$(b)/abstract/block_slow.lib)
 	$$(call layout,flow/lib/constraints.tcl,$(1),sdc,build/$(1)/sdc/$$*.log,CORNER=slow SIGNOFF_MODE=$$*)
 endef
-$(foreach l,$(HANDOFF_LEVELS),$(eval $(call constraints_rule,$(l))))
+$(foreach l,$(HANDOFF_LEVELS),$(eval $(call constraints_rule,$(call handoff_build,$(l)))))
 
 # Files of each level, named after the level
 handoff_level_files = $(HANDOFF)/$(1)/$(1).lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).lib) \
@@ -27,21 +31,21 @@ handoff_level_files = $(HANDOFF)/$(1)/$(1).lef $(foreach c,$(HANDOFF_CORNERS),$(
                       $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(m).sdc)
 
 define handoff_level_rule
-$(HANDOFF)/$(1)/$(1).lef: build/$(1)/abstract/block.lef
+$(HANDOFF)/$(1)/$(1).lef: build/$(2)/abstract/block.lef
 	mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/abstract/block_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: build/$(2)/abstract/block_%.lib
 	mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/finish/final.v
+$(HANDOFF)/$(1)/$(1).v: build/$(2)/finish/final.v
 	mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).%.spef: build/$(1)/finish/parasitics.%.spef
+$(HANDOFF)/$(1)/$(1).%.spef: build/$(2)/finish/parasitics.%.spef
 	mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).%.sdc: build/$(1)/sdc/%.sdc
+$(HANDOFF)/$(1)/$(1).%.sdc: build/$(2)/sdc/%.sdc
 	mkdir -p $$(@D) && cp $$< $$@
 endef
-$(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rule,$(l))))
+$(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rule,$(l),$(call handoff_build,$(l)))))
 
 # The top's layout holds the partition's four times
-$(HANDOFF)/pienzara_c2c/pienzara_c2c.gds: build/pienzara_c2c/finish/final.gds
+$(HANDOFF)/pienzara_c2c/pienzara_c2c.gds: build/$(RELEASED_TOP)/finish/final.gds
 	mkdir -p $(@D) && cp $< $@
 
 # Flat timing and the budget table, as the last runs left them
@@ -84,7 +88,7 @@ check-bad-handoff: scripts/check_handoff.tcl scripts/handoff_session.tcl tests/c
 	grep -q "^handoff: FAIL ports-lef .*rec_tlast" $(HANDOFF_BAD)/check.log
 
 # Committed copies of both levels' views
-views: $(foreach l,$(HANDOFF_LEVELS),build/$(l)/abstract/block.lef $(foreach c,$(HANDOFF_CORNERS),build/$(l)/abstract/block_$(c).lib))
-	for level in $(HANDOFF_LEVELS); do \
-	  mkdir -p views/$$level && cp build/$$level/abstract/block.lef $(foreach c,$(HANDOFF_CORNERS),build/$$level/abstract/block_$(c).lib) views/$$level/; \
-	done
+views: $(foreach l,$(HANDOFF_LEVELS),build/$(call handoff_build,$(l))/abstract/block.lef \
+         $(foreach c,$(HANDOFF_CORNERS),build/$(call handoff_build,$(l))/abstract/block_$(c).lib))
+	$(foreach l,$(HANDOFF_LEVELS),mkdir -p views/$(l) && cp build/$(call handoff_build,$(l))/abstract/block.lef \
+	  $(foreach c,$(HANDOFF_CORNERS),build/$(call handoff_build,$(l))/abstract/block_$(c).lib) views/$(l)/;)

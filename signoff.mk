@@ -3,18 +3,19 @@
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-build signoff-c2c_strip signoff-pienzara_c2c signoff-own signoff-bad
+.PHONY: signoff signoff-build signoff-c2c_strip signoff-pienzara_c2c signoff-pienzara_c2c_eco1 signoff-own signoff-bad
 
 # Run every part, and fail at the end if any part failed
 signoff:
-	$(MAKE) -k signoff-build signoff-c2c_strip signoff-pienzara_c2c signoff-own signoff-bad
+	$(MAKE) -k signoff-build signoff-c2c_strip signoff-pienzara_c2c signoff-pienzara_c2c_eco1 signoff-own signoff-bad
 	@echo "signoff: every level and every own check passed"
 
 # Build both levels to GDS and their views, the top on the finished
-# partition's views
+# partition's views, then the ECO on the top and the released top's views
 signoff-build:
 	$(MAKE) finish-c2c_strip abstract-c2c_strip
-	$(MAKE) finish-pienzara_c2c abstract-pienzara_c2c VIEWS_c2c_strip=build/c2c_strip/abstract
+	$(MAKE) finish-pienzara_c2c VIEWS_c2c_strip=build/c2c_strip/abstract
+	$(MAKE) eco1 abstract-pienzara_c2c_eco1
 
 # Run the sign-off command at each level, the partition first
 signoff-c2c_strip: signoff-build
@@ -23,10 +24,15 @@ signoff-c2c_strip: signoff-build
 signoff-pienzara_c2c: signoff-build signoff-c2c_strip
 	signoff run signoff/pienzara_c2c.toml -j $(SIGNOFF_JOBS)
 
-# Run the project's own checks on the finished layouts
+signoff-pienzara_c2c_eco1: signoff-build signoff-pienzara_c2c
+	signoff run signoff/pienzara_c2c_eco1.toml -j $(SIGNOFF_JOBS)
+
+# Run the project's own checks on the finished partition and the released
+# top, and the four-state runs of the frozen and the patched RTL
 signoff-own: signoff-build
 	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract flat budgets port-conditions handoff check-handoff tm2-spacing scan-sim reset-x-sim \
-	  netlist-latency sim-strip sim-top check-c2c_strip check-pienzara_c2c equiv-c2c_strip equiv-pienzara_c2c
+	  netsim-scans netlist-latency sim-strip sim-top sim-top-eco1 check-c2c_strip check-pienzara_c2c_eco1 equiv-c2c_strip \
+	  equiv-pienzara_c2c_eco1
 
 # See each own check fail on its bad case
 signoff-bad:

@@ -1,6 +1,7 @@
 # Flat timing, port budgets and TopMetal2 spacing
 
 FLAT_TOP       := pienzara_c2c
+FLAT_TOP_BUILD ?= $(RELEASED_TOP)
 FLAT_PARTITION := c2c_strip
 FLAT_MODES     ?= func shift
 FLAT_CORNERS   ?= slow fast
@@ -8,7 +9,7 @@ FLAT_THREADS   ?= 4
 FLAT_OUT       ?= build/flat
 FLAT_PENDING   ?= signoff/pending
 FLAT_PYTHON    ?= $(or $(PYTHON_EXE),python3)
-TM2_LAYOUT     ?= build/$(FLAT_TOP)/finish/final.gds
+TM2_LAYOUT     ?= build/$(FLAT_TOP_BUILD)/finish/final.gds
 
 flat_runs := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)-$(c)))
 
@@ -21,7 +22,7 @@ flat_runs := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)-$(c)))
 # them, beside the netlist that stands for its database.
 flat_spef = build/$(1)/finish/parasitics.$(2).spef
 
-parasitics: $(foreach l,$(FLAT_TOP) $(FLAT_PARTITION),$(foreach c,$(FLAT_CORNERS),$(call flat_spef,$(l),$(c))))
+parasitics: $(foreach l,$(FLAT_TOP_BUILD) $(FLAT_PARTITION),$(foreach c,$(FLAT_CORNERS),$(call flat_spef,$(l),$(c))))
 
 define flat_parasitics_rule
 build/%/finish/parasitics.$(1).spef: build/%/finish/final.v
@@ -37,10 +38,11 @@ PORTS_TABLE := $(FLAT_OUT)/port_conditions.tsv
 ports_check = $(FLAT_PYTHON) scripts/port_conditions.py $(1) --drive-sdc $(word 2,$(SDC_$(FLAT_PARTITION))) \
               --load-sdc $(word 1,$(SDC_$(FLAT_PARTITION))) --liberty $(KIT_SLOW_LIB)
 
-$(PORTS_TABLE): build/$(FLAT_TOP)/finish/final.v $(call flat_spef,$(FLAT_TOP),slow) scripts/port_conditions.tcl \
+$(PORTS_TABLE): build/$(FLAT_TOP_BUILD)/finish/final.v $(call flat_spef,$(FLAT_TOP_BUILD),slow) scripts/port_conditions.tcl \
                 $(call macro_libs,$(FLAT_TOP),slow)
 	mkdir -p $(FLAT_OUT)
-	$(call layout,scripts/port_conditions.tcl,$(FLAT_TOP),ports,$(FLAT_OUT)/port_conditions.log,CORNER=slow TOP_SPEF=$(call flat_spef,$(FLAT_TOP),slow) OUT=$@)
+	$(call layout,scripts/port_conditions.tcl,$(FLAT_TOP),ports,$(FLAT_OUT)/port_conditions.log,CORNER=slow TOP_DB=build/$(FLAT_TOP_BUILD)/finish/final.odb \
+	  TOP_SPEF=$(call flat_spef,$(FLAT_TOP_BUILD),slow) OUT=$@)
 
 port-conditions: $(PORTS_TABLE) scripts/port_conditions.py $(SDC_$(FLAT_PARTITION))
 	set -o pipefail; $(call ports_check,$(PORTS_TABLE)) | tee $(FLAT_OUT)/port_conditions.txt
@@ -59,16 +61,16 @@ check-bad-port-conditions: $(PORTS_TABLE) scripts/port_conditions.py tests/cases
 # The partition's netlist stands in each instance, so only the kit's and
 # the SRAMs' Liberty is read, never the partition's timing view.
 flat_libs   = $(if $(filter slow,$(1)),$(KIT_SLOW_LIB),$(KIT_FAST_LIB)) $(call macro_libs,$(FLAT_PARTITION),$(1))
-flat_inputs = build/$(FLAT_TOP)/finish/final.v build/$(FLAT_PARTITION)/finish/final.v \
-              $(call flat_spef,$(FLAT_TOP),$(1)) $(call flat_spef,$(FLAT_PARTITION),$(1)) \
+flat_inputs = build/$(FLAT_TOP_BUILD)/finish/final.v build/$(FLAT_PARTITION)/finish/final.v \
+              $(call flat_spef,$(FLAT_TOP_BUILD),$(1)) $(call flat_spef,$(FLAT_PARTITION),$(1)) \
               $(call macro_libs,$(FLAT_PARTITION),$(1))
 
 # $(call flat_session,MODE,CORNER,EXTRA_SDC,OUT,PENDING)
 flat_session = mkdir -p $(4) && \
 	$(call layout_command,scripts/flat_timing.tcl,$(FLAT_TOP),flat,$(4)/flat.log,MODE=$(1) CORNER=$(2) \
 	  THREADS=$(FLAT_THREADS) LIBS="$(call flat_libs,$(2))" TOP=$(FLAT_TOP) PARTITION=$(FLAT_PARTITION) \
-	  TOP_NETLIST=build/$(FLAT_TOP)/finish/final.v PARTITION_NETLIST=build/$(FLAT_PARTITION)/finish/final.v \
-	  TOP_SPEF=$(call flat_spef,$(FLAT_TOP),$(2)) PARTITION_SPEF=$(call flat_spef,$(FLAT_PARTITION),$(2)) \
+	  TOP_NETLIST=build/$(FLAT_TOP_BUILD)/finish/final.v PARTITION_NETLIST=build/$(FLAT_PARTITION)/finish/final.v \
+	  TOP_SPEF=$(call flat_spef,$(FLAT_TOP_BUILD),$(2)) PARTITION_SPEF=$(call flat_spef,$(FLAT_PARTITION),$(2)) \
 	  SDC="$(SDC_$(FLAT_TOP)) $(3)" PENDING=$(5) OUT=$(4))
 
 # The summary is the run's result: a run that fails leaves none, so that

@@ -1,6 +1,6 @@
 # Drivers, loads and edges at the partition's pins in the routed top
 
-# Run in the layout tool on the finished top, with TOP_SPEF (slow corner,
+# Run in the layout tool on the finished top, with TOP_DB, TOP_SPEF (slow corner,
 # as sign-off extracts it) and OUT in the environment. Writes one line for
 # each connected pin of each instance of the partition: the instance, pin,
 # port group, direction, the cell and pin that drive the net (inputs), the
@@ -8,7 +8,7 @@
 # fF, and the edge at the pin in ns (inputs). scripts/port_conditions.py compares them with the
 # partition's constraints.
 source flow/lib/common.tcl
-read_db build/pienzara_c2c/finish/final.odb
+read_db $::env(TOP_DB)
 read_constraints 1
 stage_settings
 read_spef -corner slow $::env(TOP_SPEF)
