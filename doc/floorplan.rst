@@ -68,8 +68,21 @@ strip's width to its height. Together these give:
      - 417,300 um2
    * - area for cells
      - 924,981 um2
-   * - utilization after placement
+   * - utilization after placement, planned
      - 61.8%
+   * - utilization after placement, measured
+     - 64.7% (release 1.1, ``make check-c2c_strip``)
+
+The measured figure is 2.9 points above the plan because of tie cells. Every
+flip-flop of the kit has a reset pin, so a register without a reset holds
+it high from a tie cell, and since release 1.1 the placement gives every
+tied pin a tie cell of its own. The layout tool's timer does not follow
+edges on a constant net, so a tie net buffered into a tree had reached a
+1.55 ns edge at sign-off, over the 1.2 ns limit. The 4,698 tie cells add
+about 4.5% to the cell area. The figure stays within the check's window of
+3 points, with 0.1 point to spare. Sharing one tie cell among a few
+neighbouring pins could recover part of it, and is left to a later
+release.
 
 When the RTL changes by more than a few percent of cell area, rerun
 ``make check-c2c_strip``. If the utilization leaves the window, scale the

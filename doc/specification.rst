@@ -499,7 +499,9 @@ about 570,000 um2 of standard cells after placement, scan flops and repair
 included. At the partition utilization of 62% (standard-cell area over the
 core area outside the SRAMs and their halos) that needs about 922,000 um2
 beside the four macros (373,000 um2). The outline that results, on the
-cell-site and row grid, is 1,203.84 um by 1,156.68 um (1.39 mm2). The four
+cell-site and row grid, is 1,203.84 um by 1,156.68 um (1.39 mm2). The
+placed partition of release 1.1 measures 64.7%, not 61.8%, because every
+tied reset pin has a tie cell of its own (floorplan guide, "Outline"). The four
 macros and their halos take 475 um of its height, and the column beside
 them is 399 um wide.
 
