@@ -10,8 +10,10 @@ HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 .PHONY: handoff views check-handoff check-bad-handoff
 
 # The hand-off takes the released top, after its ECO, from its own build
-# folder
-handoff_build = $(if $(filter pienzara_c2c,$(1)),$(RELEASED_TOP),$(1))
+# folder, and the manifest names the change on the top's files and the flat
+# timing
+handoff_build  = $(if $(filter pienzara_c2c,$(1)),$(RELEASED_TOP),$(1))
+HANDOFF_CHANGE := ECO 1 on release 1.1: rec_tdata reset to 0 on the core reset and s_axi_rdata on the AXI reset
 
 # The top's views stand on the finished partition's views
 build/pienzara_c2c/abstract/% build/pienzara_c2c/sdc/%: VIEWS_c2c_strip = build/c2c_strip/abstract
@@ -61,7 +63,8 @@ handoff_files := $(foreach l,$(HANDOFF_LEVELS),$(call handoff_level_files,$(l)))
 
 # Manifest of every file, written last
 handoff: $(handoff_files) scripts/handoff_manifest.py
-	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/manifest.csv.tmp
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(foreach l,pienzara_c2c flat,"$(l)=$(HANDOFF_CHANGE)") \
+	  > $(HANDOFF)/manifest.csv.tmp
 	mv $(HANDOFF)/manifest.csv.tmp $(HANDOFF)/manifest.csv
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/manifest.csv) - 1)) files in $(HANDOFF), listed in $(HANDOFF)/manifest.csv"
 

@@ -53,6 +53,7 @@ def sha256(path):
 
 def main():
     folder = Path(sys.argv[1])
+    changes = dict(argument.split("=", 1) for argument in sys.argv[2:])
     revision = commit()
     rows = []
     unknown = []
@@ -64,7 +65,8 @@ def main():
         if found is None:
             unknown.append(relative)
             continue
-        rows.append([relative, *found, path.stat().st_size, sha256(path), revision])
+        change = changes.get(relative.split("/", 1)[0], "")
+        rows.append([relative, *found, change, path.stat().st_size, sha256(path), revision])
     if unknown or not rows:
         for relative in unknown:
             print(f"manifest: FAIL no rule names {relative}", file=sys.stderr)
@@ -72,7 +74,7 @@ def main():
             print(f"manifest: FAIL {folder} holds no file", file=sys.stderr)
         return 1
     writer = csv.writer(sys.stdout, lineterminator="\n")
-    writer.writerow(["file", "view", "corner", "mode", "stage", "bytes", "sha256", "commit"])
+    writer.writerow(["file", "view", "corner", "mode", "stage", "change", "bytes", "sha256", "commit"])
     writer.writerows(rows)
     return 0
 
