@@ -146,6 +146,13 @@ the first cycle after its domain leaves reset. While the core domain is in
 reset the top ignores the taps and holds ``rec_tvalid`` low. While the AXI
 domain is in reset the AXI4-Lite readies and response valids are low.
 
+From release 1.2 ``rec_tdata`` and ``s_axi_rdata`` are reset as well. Each
+goes to 0 on the clock edge at which its domain enters reset, together with
+its valid, and stays 0 until the first record or read after the reset
+(Pienzara-C2C interface, "Outputs in reset"). Release 1.2 is release 1.1's
+top with ECO 1, which makes that change, and the same partition. Up to
+release 1.1 both outputs are unknown from power-up until their first load.
+
 In ``shift`` mode ``test_mode`` takes both reset pins around the
 synchronizers to every register of their domains, so hold both high while
 the chains shift.
@@ -465,9 +472,11 @@ both levels.
 Views and corners
 -----------------
 
-``make handoff`` builds ``build/handoff/`` from the finished levels. Its
+``make handoff`` builds ``build/handoff/`` from the finished partition and
+the released top, which is release 1.1's top after ECO 1. Its
 ``manifest.csv`` names each file with its view, corner or mode, the stage
-that made it and the commit.
+that made it, the change it carries and the commit. The top's files and the
+flat timing name ECO 1 and its reset values.
 
 .. list-table::
    :header-rows: 1
@@ -597,11 +606,14 @@ open:
      - the block carries filler cells but no metal or active fill. The
        density rules are left to the chip's fill.
    * - four-state simulation
-     - the top's bench run ``scans`` fails in the four-state simulator and
-       stands in the pending list of sign-off. ``rec_tdata`` and
-       ``s_axi_rdata`` are unknown after reset until first loaded, since
-       their registers have no reset. Your simulation sees them unknown
-       too. Read them only with ``rec_tvalid`` and ``s_axi_rvalid``.
+     - in release 1.1 the top's bench run ``scans`` fails in the four-state
+       simulator, since ``rec_tdata`` and ``s_axi_rdata`` are unknown after
+       reset until first loaded, and stands in the pending list. Release 1.2
+       resets both. The run passes on its RTL and on its netlist.
+   * - spare cells
+     - neither level carries spare cells. A later change to a released
+       level needs new cells placed on free sites, as ECO 1 places its
+       buffers.
    * - SRAMs
      - timed and simulated with the kit's models of
        ``RM_IHPSG13_1P_256x64_c2_bm_bist``. The fast Liberty of the kit is
