@@ -5,6 +5,10 @@ CI_JOBS ?= 6
 
 .PHONY: ci ci-function ci-function-eco1 ci-layout ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
 
+# Every step takes the finished partition's views, on which the top and
+# its ECO are built
+ci ci-function ci-layout: export VIEWS_c2c_strip := build/c2c_strip/abstract
+
 # Run the function checks beside the layout steps, which follow one another
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
@@ -40,7 +44,7 @@ ci-flow:
 	@echo "ci: flow of c2c_strip"
 	$(MAKE) finish-c2c_strip abstract-c2c_strip
 	@echo "ci: flow of pienzara_c2c"
-	$(MAKE) finish-pienzara_c2c VIEWS_c2c_strip=build/c2c_strip/abstract
+	$(MAKE) finish-pienzara_c2c
 	@echo "ci: ECO 1 on pienzara_c2c"
 	$(MAKE) build/pienzara_c2c_eco1/finish/final.odb
 
