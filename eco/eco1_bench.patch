@@ -81,7 +81,8 @@
  
 +  // Each reset alone with data waiting at its outputs: a record at the core
 +  // reset and read data at the AXI reset. Taps, a record and a read follow in
-+  // the first cycle after each reset that allows them.
++  // the first cycle after each reset that allows them. The resets run goes
++  // on with these cases, since the bench may hold no more than twelve runs.
 +  task automatic test_output_resets();
 +    c2c_image    pattern;
 +    recipe_set_t recipe;
@@ -92,7 +93,6 @@
 +    bit          held_done;
 +    pattern = new(seed + 110, 7.0, 1.5, -3.0, 2.5, 55.0, 2);
 +    recipe  = lattice_set(7.0, 1.5, -3.0, 2.5, 20, 6, 1);
-+    start_run();
 +    check_all_outputs = 1;
 +    write_set(recipe);
 +    commit();
@@ -201,21 +201,26 @@
    // Every other pixel a defect: one run ends a cycle in every strip.
    function automatic void alternating_image(int line);
      for (int column = 0; column < LINE_PIXELS; column++)
-@@ -1957,6 +2137,7 @@
+@@ -1956,7 +2136,10 @@
+       "registers":       test_registers();
        "commit_sweep":    test_commit_sweep();
        "commit_inflight": test_commit_inflight();
-       "resets":          test_resets();
-+      "output_resets":   test_output_resets();
+-      "resets":          test_resets();
++      "resets":          begin
++                           test_resets();
++                           test_output_resets();
++                         end
        "burst":           test_burst();
        "backpressure":    test_backpressure();
        "mirror":          test_mirror();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -155,6 +155,12 @@
+@@ -155,6 +155,13 @@
  * ``rec_tlast`` with every record, ``rec_tvalid`` and ``rec_tdata`` held
    until the transfer, and no record or AXI ready or valid in reset.
  * the control outputs never unknown after reset.
-+* in the runs that check every output (``scans`` and ``output_resets``), the
++* in the runs that check every output (``scans``, and ``resets`` from its
++  cases of waiting data on), the
 +  reset values of the data outputs. ``rec_tdata`` must be 0 from the core
 +  domain's entry into reset until the first record after it, and
 +  ``s_axi_rdata`` from the AXI domain's entry into reset until the first
@@ -224,7 +229,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -171,7 +177,8 @@
+@@ -171,7 +178,8 @@
       - scans of 10, 9 and 3 lines back to back, a core reset in the third
         with a commit written during it and carried after it, a line start in
         the first cycle after the reset ends; every output checked for
@@ -234,13 +239,15 @@
     * - ``+test=commit_sweep``
       - commits written 4 to 19 cycles before a line start, an AXI reset 0 to
         11 cycles after a commit's data handshake, a threshold write 6 to 24
-@@ -189,6 +196,15 @@
+@@ -188,7 +196,16 @@
+        counters through an AXI reset, a commit written in a core reset and
         carried after it, an AXI reset at each of ten cycles of a transfer and
         a core reset at each of six cycles of a read, a transfer in the first
-        cycle after each reset
-+   * - ``+test=output_resets``
-+     - ``rst_n`` alone for 12 cycles with a record waiting at ``rec_tready``
-+       low and read data waiting at ``s_axi_rready`` low. The record and the
+-       cycle after each reset
++       cycle after each reset. The run then goes on with each reset alone
++       while data waits at its outputs: ``rst_n`` alone for 12 cycles with a
++       record waiting at ``rec_tready`` low and read data waiting at
++       ``s_axi_rready`` low. The record and the
 +       queue behind it are lost, and the read data comes out unchanged after
 +       the reset. Then taps from the first cycle after the reset with every
 +       record taken at once, ``axi_rst_n`` alone for six AXI cycles with read
@@ -250,7 +257,7 @@
     * - ``+test=burst``
       - the stream stalled throughout with sparse runs (each strip's first
         records stored) and with a run ending every cycle in every strip
-@@ -293,6 +309,17 @@
+@@ -293,6 +310,17 @@
    reset may be carried by a line start less than 16 cycles after the reset
    ends. The line must still use one whole recipe.
  * ``CTRL.COMMIT`` reads 0 from 48 cycles after the switching line start.
@@ -268,7 +275,7 @@
  
  Status
  ------
-@@ -311,15 +338,14 @@
+@@ -311,15 +339,14 @@
       - all pass, flag latency 11
       - 1.9 s
     * - top
@@ -290,7 +297,7 @@
  
  Mutants that survive
  --------------------
-@@ -398,3 +424,6 @@
+@@ -398,3 +425,6 @@
  * A commit in flight at a core reset, and a commit written while another
    waits for a switch that itself falls in the 8 to 15 cycle window, are not
    modelled; no run makes them.

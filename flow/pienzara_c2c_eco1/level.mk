@@ -6,7 +6,7 @@
 
 ECO1        := pienzara_c2c_eco1
 ECO1_SRC    := build/$(ECO1)/src
-ECO1_PATCHES := eco/eco1_rtl.patch
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO1_START  := build/pienzara_c2c/finish/final.odb
 ECO1_START_DEF := build/pienzara_c2c/finish/final.def
 
