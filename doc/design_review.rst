@@ -7,6 +7,11 @@ limits and mode changes, and the budgets. A second review of the plan added
 the cases S1 to S5. Every finding below was checked against the plan, and the
 plan was changed where the finding held. No requirement was eased.
 
+Release 1.2 changes the top by ECO 1, which resets the registers behind
+``rec_tdata`` and ``s_axi_rdata``. The change was reviewed in the same way
+before its layout work, and rows E1 to E3 hold the cases worked through it.
+Each is tested on the patched copy of the RTL and bench.
+
 The "covered by" column names the testbench run (``strip:`` for the
 partition's testbench, ``top:`` for the top's) or the run record that shows
 the case. Its status is given in the testbench description and the run
@@ -186,3 +191,39 @@ table.
        tap staging. Its scan start and a pending commit pass to the next
        accepted line, and discarded lines do not count in line numbers.
      - top: ``early_line``
+   * - E1
+     - minor
+     - Release 1.1: after power-up, and through a core reset, ``rec_tdata``
+       is unknown or holds the last record until a record is loaded, so a
+       four-state simulation of the chip sees an unknown output. Worked
+       through ECO 1 with the core reset alone while ``rec_tvalid`` is high
+       and ``rec_tready`` low: the register takes the synchronized core
+       reset of ``rec_tvalid``, so both fall on the same edge, no transfer
+       takes place, and the record is lost with the queue behind it, as the
+       specification's reset table says. The AXI side is untouched.
+     - ECO 1 resets ``rec_tdata`` to 0 from the same reset as
+       ``rec_tvalid``.
+     - top: ``resets`` (record waiting at the core reset), ``scans`` on the
+       patched copy and on the ECO's netlist; ``runs/eco_1.rst``
+   * - E2
+     - minor
+     - The same for ``s_axi_rdata`` and the AXI reset. Worked through with
+       the AXI reset alone between a read's address handshake and its data
+       handshake: ``s_axi_rvalid`` and ``s_axi_rdata`` fall on the same AXI
+       edge, the read is dropped with the transfer in progress, and the
+       records go on.
+     - ECO 1 resets ``s_axi_rdata`` to 0 from the same reset as
+       ``s_axi_rvalid``.
+     - top: ``resets`` (read data waiting at the AXI reset)
+   * - E3
+     - minor
+     - A record or a read in the first cycle after each reset ends loads its
+       data register through the new reset release, which reaches the 96
+       registers through new buffers. A release that came late would let
+       the first load fail recovery, and an early one removal.
+     - The release is timed as recovery and removal at every corner. The
+       worst slack through the new reset nets is 1.086 ns (recovery, slow)
+       and 0.852 ns (removal) in the ECO stage.
+     - top: ``resets`` (taps from the first cycle after the core reset, a
+       read in the first cycle after the AXI reset); sign-off slack of the
+       ECO
