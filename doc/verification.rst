@@ -92,6 +92,17 @@ covers the synchronizers (section Resets of the specification). The run also
 fails if no control output was unknown before reset, since it would then not
 have started unknown, or if the traffic produced no flags or no records.
 
+The top's ``scans`` run
+-----------------------
+
+``make netsim-scans`` runs the top testbench's ``scans`` run, as ECO 1 patches
+the bench, on the released top's netlist (after ECO 1) with the strip's
+netlist in each instance. The run checks every output for unknown values in
+every cycle after reset, and ``rec_tdata`` and ``s_axi_rdata`` for 0 until
+the first record and read after each reset. ``make netsim-scans-bad`` runs the
+same on release 1.1's top, whose data registers have no reset, and must fail
+on an unknown output.
+
 Flag latency
 ------------
 
@@ -125,8 +136,8 @@ What is not checked
   Sign-off's timing covers shift mode.
 * Capture. Only shift is run, so the capture cycle, a reset through the
   bypass of ``test_mode`` and fault coverage are not checked.
-* Data outputs of the top after reset, such as ``rec_tdata`` and
-  ``s_axi_rdata``.
+* Data outputs of the top after reset in the reset run. The ``scans`` run
+  above checks them on the released top.
 * Each reset alone. Both resets of the top are asserted together.
 * The top's flag latency and its own testbench runs, which sign-off runs on
   the netlist.
