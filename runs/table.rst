@@ -599,3 +599,62 @@ release 1.1.
 
 The layout picture ``top_layout.png`` shows run 28; it is made by
 ``make build/pienzara_c2c/finish/top.png``.
+
+pienzara_c2c, ECO 1
+-------------------
+
+ECO 1 edits the finished top of run 28 (release 1.1) on the partition of
+strip run 20 (``eco_1``). Figures are the ECO stage's own on its extracted
+wires; "sign-off" is the ECO's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage
+     - WNS / TNS (ns)
+     - hold (ns)
+     - DRC
+     - cells added / removed, nets rerouted
+     - area (um2)
+     - sign-off
+   * - E1
+     - 96 reset pins from their tie cells to 12 leaf buffers and 2 drivers,
+       buffers legalized with every other cell locked
+     - ECO
+     - 0.000 / 0.000 (worst 0.516)
+     - 0.067
+     - 0
+     - 14 / 96, not read
+     - 478,811
+     - the netlist was not read: a buffer and its net had one name
+   * - E2
+     - as E1, buffers and nets named apart
+     - ECO
+     - 0.000 / 0.000 (worst 0.516)
+     - 0.067
+     - 0
+     - 14 / 96, 120 (8 neighbours)
+     - 478,811
+     - goals fail on nets rerouted (planned 16); all else run passes
+   * - E3
+     - buffers on the nearest sites that no cell and no Metal1 or Metal2 wire
+       of the start covers
+     - ECO
+     - 0.000 / 0.000 (worst 0.516)
+     - 0.067
+     - 0
+     - 14 / 96, 113 (1 neighbour)
+     - 478,811
+     - kept; record run
+   * - E4
+     - as E3 with two sites of clearance (and once Metal3 too)
+     - ECO
+     - 0.000 / 0.000 (worst 0.516)
+     - 0.067
+     - 0
+     - 14 / 96, 113 (1 neighbour)
+     - 478,811
+     - backed out: the same neighbour moved, buffers up to 29 um from their
+       targets; with Metal3 no site was free within 60 um
