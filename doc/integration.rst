@@ -522,9 +522,9 @@ and the reference register, which share the block's tree. A register of
 yours shares none of it, so the view is compared with flat timing less
 that credit (0.125 ns on the record outputs, 0.473 ns on the AXI outputs,
 where it includes the source latency range of ``axi_clk``). The gaps on
-the layouts of release 1.1 are:
+the layouts of release 1.2 are:
 
-* outputs: record 4.5 ps and AXI 1.7 ps, view pessimistic; scan 33.4 ps,
+* outputs: record 4.6 ps and AXI 1.7 ps, view pessimistic; scan 33.5 ps,
   view pessimistic;
 * inputs: within 1.4 ps; scan 22.5 ps, view optimistic.
 
