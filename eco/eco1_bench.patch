@@ -75,7 +75,7 @@
    // resets
    task automatic core_reset_low();
      @(negedge clk);
-@@ -1514,6 +1575,125 @@
+@@ -1514,6 +1575,132 @@
      check_quiet();
    endtask
  
@@ -83,14 +83,21 @@
 +  // reset and read data at the AXI reset. Taps, a record and a read follow in
 +  // the first cycle after each reset that allows them. The resets run goes
 +  // on with these cases, since the bench may hold no more than twelve runs.
++  // Reads that run on beside the output reset cases. They are module
++  // variables, since a process that outlives its task's locals would make
++  // the simulator build the bench as a class of its own.
++  logic [31:0] waiting_read_data, cut_read_data;
++  logic [1:0]  cut_read_response;
++  int          cut_read_handshake;
++  bit          waiting_read_done;
++
 +  task automatic test_output_resets();
 +    c2c_image    pattern;
 +    recipe_set_t recipe;
-+    logic [31:0] data, held_data, cut_data;
-+    logic [1:0]  response, cut_response;
-+    int          handshake, cut_handshake;
++    logic [31:0] data;
++    logic [1:0]  response;
++    int          handshake;
 +    int          first_line, axi_reset_at, records_before, records_during, scan_expected, scan_received;
-+    bit          held_done;
 +    pattern = new(seed + 110, 7.0, 1.5, -3.0, 2.5, 55.0, 2);
 +    recipe  = lattice_set(7.0, 1.5, -3.0, 2.5, 20, 6, 1);
 +    check_all_outputs = 1;
@@ -111,11 +118,11 @@
 +
 +    // Reset the core alone, with read data waiting through it
 +    rready_percent = 0;
-+    held_done      = 0;
++    waiting_read_done      = 0;
 +    fork
 +      begin
-+        read_register(RECIPE + 12'h14, held_data);
-+        held_done = 1;
++        read_register(RECIPE + 12'h14, waiting_read_data);
++        waiting_read_done = 1;
 +      end
 +    join_none
 +    while (s_axi_rvalid !== 1'b1) @(negedge clk);
@@ -143,7 +150,7 @@
 +                         last_accepted, core_high[$] + RESET_REACH + 1));
 +      end
 +      begin
-+        while (!held_done) @(negedge clk);
++        while (!waiting_read_done) @(negedge clk);
 +        expect_register(QUEUE, 0, "QUEUE after the core reset");
 +        foreach (axi_recipe[i]) read_register(RECIPE + 12'(4 * i), data);
 +        read_register(THRESHOLD, data);
@@ -163,7 +170,7 @@
 +        if (data < 16) fail("bench: too few records in the queue to flow through the AXI reset");
 +        rready_percent = 0;
 +        fork
-+          axi_read(RECIPE + 12'h24, cut_data, cut_response, cut_handshake);
++          axi_read(RECIPE + 12'h24, cut_read_data, cut_read_response, cut_read_handshake);
 +        join_none
 +        while (s_axi_rvalid !== 1'b1) @(negedge clk);
 +        ready_percent = 100;
@@ -176,7 +183,7 @@
 +        rready_percent = 100;
 +        after_axi_reset();
 +        records_during = received_total - records_before;
-+        if (cut_handshake < 0) fail("bench: the read cut off by the AXI reset had no address handshake");
++        if (cut_read_handshake < 0) fail("bench: the read cut off by the AXI reset had no address handshake");
 +        if (s_axi_rvalid !== 1'b0) fail("s_axi_rvalid high after the AXI reset with no read");
 +
 +        // Read in the first cycle after the reset ends
@@ -201,7 +208,7 @@
    // Every other pixel a defect: one run ends a cycle in every strip.
    function automatic void alternating_image(int line);
      for (int column = 0; column < LINE_PIXELS; column++)
-@@ -1956,7 +2136,10 @@
+@@ -1956,7 +2143,10 @@
        "registers":       test_registers();
        "commit_sweep":    test_commit_sweep();
        "commit_inflight": test_commit_inflight();
