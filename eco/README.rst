@@ -27,8 +27,9 @@ patches that make applies, in order, to a copy of ``rtl/``, ``tb/`` and
        domain's synchronized reset inside that module).
      - no output is unknown after reset
    * - ``eco1_bench.patch``
-     - the top testbench checks both reset values and works the reset cases
-       of the design review through
+     - the top testbench checks both reset values in its runs that check
+       every output, and its ``resets`` run goes on with the reset cases of
+       the design review (rows E1 to E3)
      - the frozen bench reads the data outputs only with their valids, so it
        cannot see the change
 
