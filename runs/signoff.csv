@@ -28,3 +28,19 @@ pienzara_c2c,setup_slack_ns,0.517466
 pienzara_c2c,synth_cells,13396
 pienzara_c2c,timed_endpoints,23658
 pienzara_c2c,wire_length_um,2.2686e+06
+pienzara_c2c_eco1,bench_line_rate_khz,288.46
+pienzara_c2c_eco1,bench_pixels_per_cycle,8
+pienzara_c2c_eco1,cell_area_um2,478811
+pienzara_c2c_eco1,core_area_um2,6.98631e+06
+pienzara_c2c_eco1,die_area_um2,7.02649e+06
+pienzara_c2c_eco1,die_aspect,3.49697
+pienzara_c2c_eco1,excepted_endpoints,2316
+pienzara_c2c_eco1,exceptions,8
+pienzara_c2c_eco1,hold_slack_ns,0.066349
+pienzara_c2c_eco1,max_delays_ns,60
+pienzara_c2c_eco1,period_ns,6.66665
+pienzara_c2c_eco1,power_mw,343.401
+pienzara_c2c_eco1,setup_slack_ns,0.517466
+pienzara_c2c_eco1,synth_cells,13379
+pienzara_c2c_eco1,timed_endpoints,23850
+pienzara_c2c_eco1,wire_length_um,2.26997e+06
