@@ -151,7 +151,51 @@ no slew, capacitance or fanout over its limit.
 Sign-off
 --------
 
-SIGNOFF_LINES
+The record run of ``signoff/pienzara_c2c_eco1.toml`` on the ECO's top gave
+``SIGNOFF PASS`` (32 checks passed, faults not applicable, record written).
+Lines from its report::
+
+    PASS  frozen   ports, pins, pin_order, outline, clock_tree, placement: 0 changes
+                   note: placement: frozen.except allows 96 changes
+    PASS  goals    cells_added 14 (14 to 20), cells_removed 96 (96), cells_resized 0 (at most 0),
+                   cells_moved 0 (at most 0), nets_rerouted 113 (at most 116)
+    PASS  equiv    5048 of 5048 registers' next states, resets and sets proved equal to the synthesised netlist
+    PASS  rtl      5048 of 5048 registers' resets and sets proved equal to the RTL (the patched copy)
+    PASS  drc      ran 590 KLayout rules
+    PASS  lvs      compared 77539 instances, 23669 nets and 320 ports; 0 opens, 0 shorts
+    PASS  ir       drop/VDD 0.64633 % (at most 1.5), drop/VSS 0.68583 % (at most 1.5)
+    PASS  slack    45 of 45; recovery/func/slow 0.51747 ns, removal/func/slow 0.87237 ns
+    PASS  bench    16 of 16; coverage 3 of 3; mutants 2 of 2; gatesim 24 of 24
+
+The static drop, power (343.4 mW) and every slack figure are those of
+release 1.1 to the last digit shown, since the new nets do not switch in the
+workload and carry no data path. The cell area fell by 559 um2 (96 tie cells
+out, 14 buffers in).
+
+The ECO's equivalence proof by the project (``make equiv-pienzara_c2c_eco1``)
+found the ECO's netlist equal to the patched RTL in 11 s, and the top bench's
+``scans`` run passed on the ECO's netlist in the four-state simulator
+(``make netsim-scans``), where release 1.1's top fails it (``make
+netsim-scans-bad``). Flat timing, budgets, port conditions, TopMetal2
+spacing, scan shift, the reset run and the floorplan and scan check all
+passed on the ECO's top, in the release build (``runs/release_1_2.rst``).
+
+One port group's flat figure moved. The record outputs' worst flat slack
+reads 2.191 ns against 2.274 ns for release 1.1, with a reconvergence credit
+of 0.045 ns against 0.125 ns: flat timing measures them against the register
+nearest the mean clock arrival, which it picked again on the ECO's
+extraction. The view still matches flat timing within 4.6 ps on that group.
+
+Bench
+-----
+
+The bench patch first held two reads that outlive their task in the task's
+own variables. The simulator that sign-off uses then built the bench as a
+class of its own, and the one process of the bench, 280,000 lines of C++,
+took over 20 minutes to compile at each bench, coverage and gate build,
+against about 2 minutes before. With those variables in the module the bench
+compiles as before; the record run's bench check took 262 s with every
+other check running beside it.
 
 What was not checked
 --------------------
