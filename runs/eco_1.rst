@@ -193,7 +193,7 @@ The bench patch first held two reads that outlive their task in the task's
 own variables. The simulator that sign-off uses then built the bench as a
 class of its own, and the one process of the bench, 280,000 lines of C++,
 took over 20 minutes to compile at each bench, coverage and gate build,
-against about 2 minutes before. With those variables in the module the bench
+against about 3 minutes before. With those variables in the module the bench
 compiles as before; the record run's bench check took 262 s with every
 other check running beside it.
 
