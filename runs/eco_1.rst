@@ -98,8 +98,8 @@ Timing
 ------
 
 The ECO's nets carry only the reset, which changes no data path. Sign-off's
-slack of the release 1.1 top (the release build) and of the ECO (its record
-run):
+slack of release 1.1's top and of the ECO, both from the release build of
+release 1.2:
 
 .. list-table:: Worst slack (ns)
    :header-rows: 1
@@ -116,7 +116,7 @@ run):
      - 0.243
    * - func, typical
      - 1.897
-     - 1.896
+     - 1.895
      - 0.183
      - 0.183
    * - func, fast
@@ -167,9 +167,11 @@ Lines from its report::
     PASS  slack    45 of 45; recovery/func/slow 0.51747 ns, removal/func/slow 0.87237 ns
     PASS  bench    16 of 16; coverage 3 of 3; mutants 2 of 2; gatesim 24 of 24
 
-The static drop, power (343.4 mW) and every slack figure are those of
-release 1.1 to the last digit shown, since the new nets do not switch in the
-workload and carry no data path. The cell area fell by 559 um2 (96 tie cells
+The static drop, power (343.4 mW) and every slack figure but one are those
+of release 1.1 to the last digit shown, since the new nets do not switch in
+the workload and carry no data path. The typical corner's worst setup, on
+the ``rec_tready`` input to ``u_record_queue.in_room[0]``, moved from 1.897
+to 1.895 ns with the extraction of the new wires nearby. The cell area fell by 559 um2 (96 tie cells
 out, 14 buffers in).
 
 The ECO's equivalence proof by the project (``make equiv-pienzara_c2c_eco1``)
