@@ -49,6 +49,12 @@ buffer tree. Every other cell keeps its place, and only the new nets and
 the two tree nets that gained a load are routed. The clock tree is not
 touched.
 
+The stage carries changes of reset pins alone, which is all that this patch
+makes. Any other difference between the frozen and the patched synthesis
+would be left out of the database, and the equivalence proof against the
+patched synthesis, in sign-off and in ``make equiv-pienzara_c2c_eco1``, would
+fail on it.
+
 The ECO is signed off by ``signoff/pienzara_c2c_eco1.toml``, against the same
 limits as the top. Its ``[frozen]`` table starts from release 1.1's top and
 lists the 96 removed tie cells as the only exception. The result and its
