@@ -50,7 +50,7 @@ include tools/tools.mk
 COMMON := flow/lib/common.tcl
 level_files = $(wildcard flow/$(1)/*.tcl) $(SDC_$(1))
 
-.PHONY: all FORCE check-bad-floorplan check-bad-floorplan-top clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
+.PHONY: all FORCE area-% check-bad-floorplan check-bad-floorplan-top clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -77,7 +77,7 @@ build/%/synth/netlist.v: build/%/synth/sources.txt $$(RTL_$$*) $$(SDC_$$*) $$(ca
 build/%/floorplan/floorplan.odb: build/%/synth/netlist.v $(COMMON) flow/lib/floorplan.tcl flow/lib/pdn.tcl scripts/scan_insert.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
 	$(call layout,flow/lib/floorplan.tcl,$*,floorplan,build/$*/floorplan/floorplan.log)
 
-build/%/place/place.odb: build/%/floorplan/floorplan.odb $(COMMON) flow/lib/place.tcl scripts/scan_insert.tcl $$(call level_files,$$*)
+build/%/place/place.odb: build/%/floorplan/floorplan.odb $(COMMON) flow/lib/place.tcl flow/lib/ties.tcl scripts/scan_insert.tcl $$(call level_files,$$*)
 	$(call layout,flow/lib/place.tcl,$*,place,build/$*/place/place.log)
 
 build/%/cts/cts.odb: build/%/place/place.odb $(COMMON) flow/lib/cts.tcl $$(call level_files,$$*)
@@ -86,7 +86,7 @@ build/%/cts/cts.odb: build/%/place/place.odb $(COMMON) flow/lib/cts.tcl $$(call 
 build/%/route/route.odb: build/%/cts/cts.odb $(COMMON) flow/lib/route.tcl $$(call level_files,$$*)
 	$(call layout,flow/lib/route.tcl,$*,route,build/$*/route/route.log)
 
-build/%/finish/final.odb: build/%/route/route.odb $(COMMON) flow/lib/finish.tcl $$(call level_files,$$*)
+build/%/finish/final.odb: build/%/route/route.odb $(COMMON) flow/lib/finish.tcl flow/lib/ties.tcl $$(call level_files,$$*)
 	$(call layout,flow/lib/finish.tcl,$*,finish,build/$*/finish/finish.log)
 
 build/%/finish/final.gds: build/%/finish/final.odb scripts/write_gds.py
@@ -99,6 +99,14 @@ build/%/finish/final.gds: build/%/finish/final.odb scripts/write_gds.py
 eco-%: build/%/finish/final.odb $(COMMON) flow/lib/eco.tcl
 	$(call layout,flow/lib/eco.tcl,$*,eco,build/$*/eco/eco.log)
 	grep "^eco:\|^flow: step" build/$*/eco/eco.log
+
+# Standard-cell area and count by class, after placement and at the finish
+build/%/area.rst: build/%/place/place.odb build/%/finish/final.odb scripts/area_table.py
+	python3 scripts/area_table.py $(KIT_CELL_LEF) build/$*/synth/netlist.v \
+	  place=build/$*/place/place.def finish=build/$*/finish/final.def > $@
+
+area-%: build/%/area.rst
+	cat $<
 
 # Layout picture
 build/%/finish/layout.png: build/%/finish/final.odb scripts/layout_picture.tcl

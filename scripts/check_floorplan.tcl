@@ -70,9 +70,9 @@ for {set y [expr {$core_y0 + $step_y / 2}]} {$y < $core_y1} {set y [expr {$y + $
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set free_area [expr {$core_area - $blocked}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-    [format "%.1f %% (target %.0f %% within %.0f points): %.0f um2 of cells in %.0f um2 outside the macros and halos" \
-         $utilization $utilization_target $utilization_tolerance $cell_area $free_area]
+result [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] utilization \
+    [format "%.2f %% (window %.1f %% to %.1f %%): %.0f um2 of cells in %.0f um2 outside the macros and halos" \
+         $utilization $utilization_min $utilization_max $cell_area $free_area]
 
 # Keep-outs: no row and no cell inside a macro or its halo
 set intruders 0

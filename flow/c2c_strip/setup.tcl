@@ -33,6 +33,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # Placement
 set place_density 0.66
 
+# Tie cells shared among neighbouring pins (floorplan guide, "Tie cells"):
+# at most the kit's fanout limit of 8 pins, within a box of 60 um
+set tie_sharing {fanout 8 span 60}
+
 # Scan
 set scan_chains 8
 set scan_enable scan_en
@@ -79,8 +83,11 @@ set routed_rounds 3
 set route_layer_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Targets held by the floorplan check
-set utilization_target 62
-set utilization_tolerance 3
+# Utilization after placement: at most the specification's 62%. The lower
+# bound, 5 points under it, fails an outline about 9% larger than the
+# cells need at 62%, or a netlist that lost logic (floorplan guide).
+set utilization_min 57.0
+set utilization_max 62.0
 set macro_orientations {MX R0 MX R0}
 set planned_signal_layers Metal1-Metal5
 set planned_supply_pin_layers TopMetal1

@@ -1,6 +1,7 @@
 # Flow library: fill, final views and sign-off timing of the layout
 
 source flow/lib/common.tcl
+source flow/lib/ties.tcl
 open_stage route 1
 
 # Fill the rows with filler cells alone
@@ -20,6 +21,7 @@ puts "flow: saved $stage_dir/final.odb"
 corner_parasitics
 report_stage finish [list limit_violations [limit_violations] hold_buffers [llength [hold_buffers]]]
 check_antennas -report_file $stage_dir/antenna.rpt
+if {[info exists tie_sharing]} { report_tie_cells $stage_dir/tie_cells.txt }
 
 # Report the worst slack inside the level for each port group
 proc worst_slack_of {direction ports delay} {

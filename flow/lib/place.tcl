@@ -1,6 +1,7 @@
 # Flow library: placement and scan stitching
 
 source flow/lib/common.tcl
+source flow/lib/ties.tcl
 source scripts/scan_insert.tcl
 open_stage floorplan
 
@@ -13,7 +14,9 @@ global_placement -density $place_density
 # placement then buffered those nets into trees. The flow's timer follows
 # no edge on a constant net, while sign-off does: such a tree ended in
 # 1.55 ns edges at the slow corner, over the edge limit (strip run 16).
-# The separation keeps the repairs from merging the tie cells again.
+# The separation keeps the repairs from merging the tie cells again. A
+# level that sets tie_sharing shares them out again once the cells are
+# placed (flow library, tie cells).
 repair_tie_fanout -separation 0.5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 0.5 sg13g2_tiehi/L_HI
 
@@ -28,13 +31,20 @@ set_opt_config -keep_port_buffers 1
 global_placement -timing_driven -density $place_density
 run_hook place
 
+# Share each tie cell among neighbouring pins, where the level asks for it
+if {[info exists tie_sharing]} {
+    share_tie_cells [dict get $tie_sharing fanout] [dict get $tie_sharing span]
+}
+
 # Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+if {[info exists tie_sharing]} { fix_tie_cells }
 
 estimate_parasitics -placement
 report_stage place
+if {[info exists tie_sharing]} { report_tie_cells $stage_dir/tie_cells.txt }
 save_stage place
