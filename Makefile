@@ -175,3 +175,12 @@ include tools/equiv.mk
 
 # Hand-off views, which copy the flat timing
 -include handoff.mk
+
+# Edges and loads of a level's tie nets on sign-off's slow parasitics
+tie-edges-%: build/%/finish/final.def
+	test -f $(SIGNOFF_OUT)/$*/parasitics/slow_1p08V_125C.spef || { echo "tie-edges-$*: run sign-off of $* first"; exit 1; }
+	DEF=build/$*/finish/final.def SPEF=$(SIGNOFF_OUT)/$*/parasitics/slow_1p08V_125C.spef \
+	  MACRO_LEFS="$(call macro_lefs,$*)" MACRO_SLOW_LIBS="$(call macro_libs,$*,slow)" \
+	  openroad -no_splash -exit scripts/tie_net_edges.tcl > build/$*/finish/tie_edges.log 2>&1 \
+	  || { tail build/$*/finish/tie_edges.log; exit 1; }
+	grep "^tie edges:" build/$*/finish/tie_edges.log
