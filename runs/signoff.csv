@@ -1,46 +1,47 @@
 name,figure,value
 c2c_strip,bench_flag_latency_cycles,11
-c2c_strip,cell_area_um2,623105
+c2c_strip,cell_area_um2,598097
 c2c_strip,core_area_um2,1.34229e+06
 c2c_strip,die_area_um2,1.39246e+06
 c2c_strip,excepted_endpoints,0
 c2c_strip,exceptions,4
-c2c_strip,hold_slack_ns,0.090624
+c2c_strip,hold_slack_ns,0.083412
+c2c_strip,layout_cells,38828
 c2c_strip,period_ns,6.6667
-c2c_strip,power_mw,78.7866
-c2c_strip,setup_slack_ns,0.033571
+c2c_strip,power_mw,79.1127
+c2c_strip,setup_slack_ns,0.066831
 c2c_strip,synth_cells,33859
 c2c_strip,timed_endpoints,18322
-c2c_strip,wire_length_um,2.75129e+06
+c2c_strip,wire_length_um,2.73789e+06
 pienzara_c2c,bench_line_rate_khz,288.46
 pienzara_c2c,bench_pixels_per_cycle,8
-pienzara_c2c,cell_area_um2,479370
+pienzara_c2c,cell_area_um2,479958
 pienzara_c2c,core_area_um2,6.98631e+06
 pienzara_c2c,die_area_um2,7.02649e+06
 pienzara_c2c,die_aspect,3.49697
 pienzara_c2c,excepted_endpoints,2124
 pienzara_c2c,exceptions,8
-pienzara_c2c,hold_slack_ns,0.066349
+pienzara_c2c,hold_slack_ns,0.072078
 pienzara_c2c,max_delays_ns,60
 pienzara_c2c,period_ns,6.66665
-pienzara_c2c,power_mw,343.401
-pienzara_c2c,setup_slack_ns,0.517466
-pienzara_c2c,synth_cells,13396
+pienzara_c2c,power_mw,344.404
+pienzara_c2c,setup_slack_ns,0.593402
+pienzara_c2c,synth_cells,13408
 pienzara_c2c,timed_endpoints,23658
-pienzara_c2c,wire_length_um,2.2686e+06
+pienzara_c2c,wire_length_um,2.28477e+06
 pienzara_c2c_eco1,bench_line_rate_khz,288.46
 pienzara_c2c_eco1,bench_pixels_per_cycle,8
-pienzara_c2c_eco1,cell_area_um2,478811
+pienzara_c2c_eco1,cell_area_um2,479399
 pienzara_c2c_eco1,core_area_um2,6.98631e+06
 pienzara_c2c_eco1,die_area_um2,7.02649e+06
 pienzara_c2c_eco1,die_aspect,3.49697
 pienzara_c2c_eco1,excepted_endpoints,2316
 pienzara_c2c_eco1,exceptions,8
-pienzara_c2c_eco1,hold_slack_ns,0.066349
+pienzara_c2c_eco1,hold_slack_ns,0.072088
 pienzara_c2c_eco1,max_delays_ns,60
 pienzara_c2c_eco1,period_ns,6.66665
-pienzara_c2c_eco1,power_mw,343.401
-pienzara_c2c_eco1,setup_slack_ns,0.517466
-pienzara_c2c_eco1,synth_cells,13379
+pienzara_c2c_eco1,power_mw,344.405
+pienzara_c2c_eco1,setup_slack_ns,0.593553
+pienzara_c2c_eco1,synth_cells,13375
 pienzara_c2c_eco1,timed_endpoints,23850
-pienzara_c2c_eco1,wire_length_um,2.26997e+06
+pienzara_c2c_eco1,wire_length_um,2.28741e+06

@@ -192,3 +192,9 @@ built = "build/c2c_strip/abstract/*.lef"
 [[rebuilt]]
 committed = "views/c2c_strip/*.lib"
 built = "build/c2c_strip/abstract/*.lib"
+
+# Cells of the finished layout, recorded beside its area and power (run
+# record "Partition area 1")
+[[goal]]
+figure = "layout_cells"
+value = "placed_cells"
