@@ -12,6 +12,10 @@ Release 1.2 changes the top by ECO 1, which resets the registers behind
 before its layout work, and rows E1 to E3 hold the cases worked through it.
 Each is tested on the patched copy of the RTL and bench.
 
+Release 1.3 changes the partition's layout alone: its tie cells are shared
+among neighbouring pins (run record ``area_1``). Row A1 holds the case
+worked through that change.
+
 The "covered by" column names the testbench run (``strip:`` for the
 partition's testbench, ``top:`` for the top's) or the run record that shows
 the case. Its status is given in the testbench description and the run
@@ -227,3 +231,18 @@ table.
      - top: ``resets`` (taps from the first cycle after the core reset, a
        read in the first cycle after the AXI reset); sign-off slack of the
        ECO
+   * - A1
+     - minor
+     - A shared tie cell holds up to eight pins. If a repair buffered its
+       net, or moved the cell far from its loads, the net could again end
+       in slow edges that the layout tool's timer does not follow (strip
+       run 16); if it joined the wrong pins, a register that has a reset
+       would be held, or one without would float.
+     - The step moves only pins of one tie cell type onto a net of that
+       type, sets the nets dont_touch and fixes the cells once legal. At
+       sign-off of strip run 26 the 937 tie nets have at most 8 loads and
+       their slowest edge is 9.2 ps at the slow corner (``make
+       tie-edges-c2c_strip``); the electrical check passes. The routed
+       netlist is proved equal to the RTL, and the locked bench runs on it.
+     - sign-off of the partition (equiv, gatesim, electrical);
+       ``runs/area_1.rst``

@@ -35,8 +35,10 @@ Outline
 
 Partition utilization is the standard-cell area after placement (scan flops,
 port buffers and repair included) over the core area outside the SRAMs and
-their halos. The outline is sized for 62%, and the floorplan check accepts
-62% within 3 points.
+their halos. The outline is sized for 62%. The floorplan check accepts 57%
+to 62%: the upper bound is the specification's, and the lower one, 5 points
+under it, fails an outline about 9% larger than the cells need at 62% or a
+netlist that has lost logic.
 
 The trial synthesis of the committed RTL gave 33,816 cells (31,345 logic
 cells without buffers, 4,224 registers) and 487,510 um2 of cells beside the
@@ -71,18 +73,47 @@ strip's width to its height. Together these give:
    * - utilization after placement, planned
      - 61.8%
    * - utilization after placement, measured
-     - 64.7% (release 1.1, ``make check-c2c_strip``)
+     - 61.7%, 570,756 um2 (release 1.3, strip run 26, ``make check-c2c_strip``);
+       64.7% in releases 1.1 and 1.2
+   * - utilization at the finished layout, measured
+     - 64.7%, 598,097 um2 (release 1.3, strip run 26; clock tree, hold
+       buffers and repairs on the routes included); 67.4% in release 1.2
 
-The measured figure is 2.9 points above the plan because of tie cells. Every
-flip-flop of the kit has a reset pin, so a register without a reset holds
-it high from a tie cell, and since release 1.1 the placement gives every
-tied pin a tie cell of its own. The layout tool's timer does not follow
-edges on a constant net, so a tie net buffered into a tree had reached a
-1.55 ns edge at sign-off, over the 1.2 ns limit. The 4,698 tie cells add
-about 4.5% to the cell area. The figure stays within the check's window of
-3 points, with 0.1 point to spare. Sharing one tie cell among a few
-neighbouring pins could recover part of it, and is left to a later
-release.
+Tie cells
+~~~~~~~~~
+
+Every flip-flop of the kit has a reset pin, so a register without a reset
+holds it high from a tie cell: 4,126 reset pins, and 572 other inputs held
+low, most of them the SRAMs' test pins. Releases 1.1 and 1.2 gave every tied
+pin a tie cell of its own, 4,698 cells and 34,096 um2, which put the
+partition at 64.7%. The layout tool's timer does not follow edges on a
+constant net, so a tie net that the repairs had buffered into a tree had
+reached a 1.55 ns edge at sign-off, over the 1.2 ns limit (strip run 16).
+
+From release 1.3 the placement first gives every tied pin a tie cell of its
+own, so that the placer's repairs meet no tie net with many loads, and once
+the cells have their places shares each tie cell among neighbouring pins
+(flow library, ``flow/lib/ties.tcl``; ``tie_sharing`` in the partition's
+settings):
+
+* at most 8 pins a tie cell: the kit's fanout limit, which the sign-off
+  command's electrical check holds on every net;
+* within a box of 60 um (half perimeter) around the pins: the clock tree's
+  leaf cluster diameter, the neighbourhood of one register group. A tie net
+  then has under about 75 um of wire and a few hundredths of a picofarad,
+  needs no buffer, and its edges stay far under the 1.2 ns limit; 40 um
+  split most groups of eight flops (strip run 21), and 80 um saved only
+  938 um2 more (run 23);
+* the shared nets are dont_touch, so that no repair buffers, splits or
+  merges them, and the tie cells are fixed once the placement is legal,
+  since later repairs move cells off sagging rails and had taken a tie
+  cell 125 um from its loads (run 22).
+
+This leaves 937 tie cells (6,800 um2), 352 of them with eight loads; the
+step reports the count, the loads per cell and the longest span after
+placement and at the finish (``tie_cells.txt`` in the stage folders). The
+top keeps a tie cell for each pin, as its scripts did for releases 1.1 and
+1.2. Run record ``area_1`` gives the runs and the area by class.
 
 When the RTL changes by more than a few percent of cell area, rerun
 ``make check-c2c_strip``. If the utilization leaves the window, scale the

@@ -7,7 +7,8 @@ the Pienzara-C2C interface, and the design in the Pienzara-C2C
 specification. The pin and supply figures below were read from the
 finished top of commit 2e3edb9, whose outline, pins and straps release 1.0
 keeps. The clock figures come from the record runs on the layouts of
-release 1.1 (strip run 20, top run 28).
+release 1.3 (strip run 26, the top rebuilt on it by release 1.1's scripts,
+and ECO 1).
 
 Camera and taps
 ---------------
@@ -68,7 +69,7 @@ in the table below. The times count from the edge at the input of the clock
 driver that the port conditions give (an ``sg13g2_buf_8``), at the slow
 corner on max-RC wires and at the fast corner on min-RC wires.
 
-.. list-table:: Clock arrival inside the block (ns), release 1.1 layouts
+.. list-table:: Clock arrival inside the block (ns), release 1.3 layouts
    :header-rows: 1
 
    * - corner
@@ -78,42 +79,42 @@ corner on max-RC wires and at the fast corner on min-RC wires.
      - ``clk`` at the partitions' pins
      - ``axi_clk``, registers, mean
    * - slow, 1.08 V, 125 C
-     - 2.088
-     - 2.056 to 2.115
-     - 2.033 to 2.096
-     - 0.781 to 0.835
-     - 2.057
+     - 2.102
+     - 2.059 to 2.084
+     - 2.081 to 2.111
+     - 0.816 to 0.866
+     - 2.171
    * - typical, 1.20 V, 25 C
-     - 1.350
+     - 1.366
      - not timed flat
      - not timed flat
      - not timed flat
-     - 1.296
+     - 1.363
    * - fast, 1.32 V, -40 C
-     - 0.931
-     - 0.933 to 0.988
-     - 0.908 to 0.961
-     - 0.330 to 0.409
-     - 0.888
+     - 0.950
+     - 0.959 to 0.976
+     - 0.962 to 0.979
+     - 0.407 to 0.428
+     - 0.930
 
 Every register at a data pin of the block belongs to the top, except the
 partitions' scan chains.
 
 The top's figures are sign-off's ``clock_arrival_<clock>_func_<corner>_ns``
-of the record run on the layouts of release 1.1 (top run 28 on strip run
-20), the mean arrival at the top's own registers. The ``axi_clk`` figure
-there includes 0.15 ns of source latency, the middle of its 0 to 0.3 ns
-range (2.207, 1.446 and 1.038 ns); the table gives it from the pin. The
+of the ECO's record run on the layouts of release 1.3 (strip run 26), the
+mean arrival at the top's own registers. The ``axi_clk`` figure there
+includes 0.15 ns of source latency, the middle of its 0 to 0.3 ns range
+(2.321, 1.513 and 1.080 ns); the table gives it from the pin. The
 partitions' columns come from flat timing of the same layouts
 (``build/flat/func_CORNER/ports.tsv`` and ``summary.txt``), which runs at
 the slow and fast corners only. The top's tree is balanced against the
 partitions' port registers, the registers on their functional ports, so
-the top's registers arrive within 0.032 ns of them at the slow corner and
-0.057 ns at the fast one. Counted from the pins, ``axi_clk`` reaches its
-registers 0.03 to 0.04 ns before ``clk`` reaches the top's; with the
-middle of its 0 to 0.3 ns lag at the pins, its mean arrival trails
-``clk``'s by about 0.11 ns, so that its earliest edge comes close to
-``clk``'s mean (the flow aims at 0.15 ns).
+the top's registers arrive within 0.043 ns of them at the slow corner and
+0.026 ns at the fast one. Counted from the pins, ``axi_clk`` reaches its
+registers from 0.02 ns before (fast corner) to 0.07 ns after (slow corner)
+``clk`` reaches the top's; with the middle of its 0 to 0.3 ns lag at the
+pins, its mean arrival trails ``clk``'s by 0.13 to 0.22 ns (the flow aims
+at 0.15 ns).
 
 Resets
 ~~~~~~
@@ -152,6 +153,7 @@ its valid, and stays 0 until the first record or read after the reset
 (Pienzara-C2C interface, "Outputs in reset"). Release 1.2 is release 1.1's
 top with ECO 1, which makes that change, and the same partition. Up to
 release 1.1 both outputs are unknown from power-up until their first load.
+Release 1.3 keeps this; its partition differs only in its layout.
 
 In ``shift`` mode ``test_mode`` takes both reset pins around the
 synchronizers to every register of their domains, so hold both high while
@@ -473,7 +475,8 @@ Views and corners
 -----------------
 
 ``make handoff`` builds ``build/handoff/`` from the finished partition and
-the released top, which is release 1.1's top after ECO 1. Its
+the released top, which is the top that release 1.1's scripts build, on
+the partition of the same build, after ECO 1. Its
 ``manifest.csv`` names each file with its view, corner or mode, the stage
 that made it, the change it carries and the commit. The top's files and the
 flat timing name ECO 1 and its reset values.
@@ -520,17 +523,18 @@ slack of flat timing within 20 ps on every port group but the scan ports.
 Flat timing credits the clock reconvergence between the path's register
 and the reference register, which share the block's tree. A register of
 yours shares none of it, so the view is compared with flat timing less
-that credit (0.125 ns on the record outputs, 0.473 ns on the AXI outputs,
+that credit (0.024 ns on the record outputs, 0.507 ns on the AXI outputs,
 where it includes the source latency range of ``axi_clk``). The gaps on
-the layouts of release 1.2 are:
+the layouts of release 1.3 (``make check-handoff``) are:
 
-* outputs: record 4.6 ps and AXI 1.7 ps, view pessimistic; scan 33.5 ps,
+* outputs: record 2.6 ps and AXI 2.5 ps, view pessimistic; scan 31.7 ps,
   view pessimistic;
-* inputs: within 1.4 ps; scan 22.5 ps, view optimistic.
+* inputs: within 2.3 ps; scan 21.0 ps, view optimistic.
 
 The scan groups miss the 20 ps and stand as listed misses. The gap lies in
-the partition's view against its netlist on the scan paths into and out of
-``u_strip3``; the scan ports carry data only in ``shift``, at 40 ns.
+the partition's view against its netlist on the scan paths into
+``u_strip3`` and out of ``u_strip2``; the scan ports carry data only in
+``shift``, at 40 ns.
 
 The wires were extracted with the kit's nominal rules and scaled as
 sign-off scales them. Only the capacitance is scaled, and the resistance
@@ -614,6 +618,15 @@ open:
      - neither level carries spare cells. A later change to a released
        level needs new cells placed on free sites, as ECO 1 places its
        buffers.
+   * - partition area
+     - from release 1.3 the partition shares each tie cell among up to
+       eight neighbouring pins within 60 um, which takes its utilization
+       after placement from 64.7% to 61.7% (570,756 um2 of cells, strip run
+       26) against the specification's 62%, and the finished layout's from
+       67.4% to 64.7%. Its outline, pins, pin order and constraints are
+       release 1.2's, and its LEF differs from release 1.2's only in the
+       pins' antenna figures, which follow the new wiring inside
+       (floorplan guide, "Tie cells").
    * - SRAMs
      - timed and simulated with the kit's models of
        ``RM_IHPSG13_1P_256x64_c2_bm_bist``. The fast Liberty of the kit is

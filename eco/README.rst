@@ -10,8 +10,8 @@ to 0 from the synchronized AXI reset, each from the same reset as the valid
 beside it. The reset values are given in the specification ("Resets") and in
 the interface description ("Outputs in reset").
 
-The RTL, constraints and flow scripts of release 1.1 stay as they are, so
-``make`` still builds release 1.1's top database. The change is carried as
+The RTL, constraints and the top's flow scripts of release 1.1 stay as they
+are, so ``make`` still builds the top database from them. The change is carried as
 patches that make applies, in order, to a copy of ``rtl/``, ``tb/`` and
 ``model/`` in ``build/pienzara_c2c_eco1/src``:
 
@@ -37,8 +37,8 @@ How the change reaches the layout
 ---------------------------------
 
 ``make eco1`` synthesizes the patched copy, then runs
-``flow/pienzara_c2c_eco1/eco1.tcl`` on the finished top of release 1.1
-(``build/pienzara_c2c/finish/final.odb``). The script compares the reset pins
+``flow/pienzara_c2c_eco1/eco1.tcl`` on the finished top that release 1.1's
+scripts build (``build/pienzara_c2c/finish/final.odb``). The script compares the reset pins
 of the frozen and the patched synthesis and carries every difference into
 the database. In this kit every flip-flop has a reset pin, so a register
 without a reset holds its pin high from a tie cell. For each of the 96
@@ -56,6 +56,13 @@ patched synthesis, in sign-off and in ``make equiv-pienzara_c2c_eco1``, would
 fail on it.
 
 The ECO is signed off by ``signoff/pienzara_c2c_eco1.toml``, against the same
-limits as the top. Its ``[frozen]`` table starts from release 1.1's top and
-lists the 96 removed tie cells as the only exception. The result and its
-figures are in the run record of ECO 1.
+limits as the top. Its ``[frozen]`` table starts from the top as its
+unchanged scripts build it and lists the 96 removed tie cells as the only
+exception. The result and its figures are in the run record of ECO 1.
+
+From release 1.3 that start is the top rebuilt by the same scripts on the
+new partition views, in which the partition shares its tie cells among
+neighbouring pins (run record ``area_1``). The top's scripts, the ECO's
+patches, stage and goals do not change, and the stage runs on the rebuilt
+top as it ran on release 1.1's; the top's own tie cells are still one for
+each pin, so the stage finds the same 96.

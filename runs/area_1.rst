@@ -238,3 +238,199 @@ um2 for cells.
      - 937; longest span 71 um after placement and at the finish
      - 0.584
      - taken: release 1.3's partition
+
+Run 26 is the partition of release 1.3, and ``make`` builds it from the
+committed files: the release build's placement and finished layout are
+byte for byte those of run 26.
+
+After
+-----
+
+.. list-table:: Release 1.3 (strip run 26)
+   :header-rows: 1
+
+   * - class
+     - place, count
+     - place, um2
+     - finish, count
+     - finish, um2
+   * - logic from synthesis, at its size
+     - 21,991
+     - 228,007
+     - 21,737
+     - 225,495
+   * - buffers and inverters from synthesis, at their size
+     - 1,299
+     - 7,138
+     - 1,276
+     - 7,013
+   * - registers from synthesis, at their size
+     - 4,224
+     - 206,952
+     - 4,224
+     - 206,952
+   * - scan: flops swapped for scan flops
+     -
+     - 61,312
+     -
+     - 61,312
+   * - clock gates
+     - 25
+     - 771
+     - 25
+     - 771
+   * - tie cells
+     - 937
+     - 6,800
+     - 937
+     - 6,800
+   * - port buffers
+     - 106
+     - 898
+     - 98
+     - 798
+   * - design repair buffers (fanout, slew, load, wire)
+     - 592
+     - 4,570
+     - 1,155
+     - 9,535
+   * - placement and timing repair buffers and inverters
+     - 7,036
+     - 50,415
+     - 7,038
+     - 51,611
+   * - timing repair rebuilt logic
+     - 351
+     - 3,402
+     - 581
+     - 5,830
+   * - resized by repairs (area change of synthesis's cells)
+     -
+     - 474
+     -
+     - 965
+   * - clock tree buffers
+     - 0
+     - 0
+     - 1,525
+     - 18,766
+   * - hold buffers
+     - 1
+     - 16
+     - 232
+     - 2,248
+   * - antenna diodes
+     - 0
+     - 0
+     - 0
+     - 0
+   * - total standard cells
+     - 36,562
+     - 570,756 (61.70%)
+     - 38,828
+     - 598,097 (64.66%)
+
+The tie cells give back 27,296 um2 (2.95 points). The other classes move by
+the small amounts that a new placement brings; the repairs resized fewer
+cells up (474 um2 against 1,036). ``make check-c2c_strip`` reads 61.70%
+(window 57% to 62%) on this placement, and 64.71%, a failure, on release
+1.2's.
+
+Before and after
+----------------
+
+Sign-off figures of the partition (``make signoff``; the ``figures`` line of
+its run). Release 1.2 is the release build of commit 38f4636; release 1.3
+is the build of run 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - utilization after placement (``make check-c2c_strip``)
+     - 64.71%
+     - 61.70%
+   * - utilization of the finished layout (same area)
+     - 67.36%
+     - 64.66%
+   * - cells after placement / at the finish
+     - 40,248 / 42,599
+     - 36,562 / 38,828
+   * - standard-cell area at the finish (sign-off), um2
+     - 623,105
+     - 598,097
+   * - setup slack, slow corner (sign-off), ns
+     - +0.034
+     - +0.067
+   * - hold slack, fast corner (sign-off), ns
+     - +0.091
+     - +0.083
+   * - slew, capacitance and fanout (sign-off's electrical check)
+     - pass
+     - pass
+   * - power, typical corner, the same workload (sign-off), mW
+     - 78.787
+     - 79.113
+   * - tie nets: count, most loads, slowest edge at the slow corner
+     - 4,698, 1, not measured
+     - 937, 8, 9.2 ps (``make tie-edges-c2c_strip``)
+   * - hold buffers
+     - 185
+     - 232
+
+The worst setup path is the same as in release 1.2: from
+``u_offsets.even_column[27]`` to ``u_taps.taps[213]``, now +0.067 ns. It
+still runs through a chain of eleven buffers, each driving up to eight
+loads and the next buffer, on the column select's fanout; no change was made
+for it in this release.
+
+Power rose by 0.33 mW (0.4%). By instance in sign-off's power report, the
+clock tree and its gates take 0.35 mW more (13.10 against 12.76 mW), the
+added buffers 0.08 mW more, the logic 0.06 mW and the hold buffers 0.03 mW
+less; the tie cells draw no switching power and their leakage is below
+0.001 mW either way. The new tree has 32 buffers fewer but 783 um2 more.
+
+Tie nets at sign-off
+--------------------
+
+Sign-off's electrical check passes on run 26 with all 19 items; it holds
+every net, the tie nets among them, to the 1.2 ns edge limit, the
+capacitance limits and the fanout limit of 8. On sign-off's slow
+parasitics, ``make tie-edges-c2c_strip`` reads 937 tie nets with at most
+8 loads and a slowest edge of 9.2 ps, at an SRAM test pin. The step's
+report at the finish reads 352 tie cells with eight loads, 379 with four,
+1 with six, 147 with two and 58 with one, a longest span of 71.0 um and no
+buffer on any tie net.
+
+Sign-off's electrical check could not judge the placed layout: it needs
+routed wires, and on the placed DEF of run 22 it stopped with "extraction
+found no routed net". The placed layouts were judged by the step's own
+report (loads and span), the routed ones by sign-off.
+
+Seen and left
+-------------
+
+* On the global routes the design repair adds about 620 buffers in 600
+  nets (7,535 um2 of design repair buffers more at the finish than after
+  placement, with the routed rounds). It counts 589 "fanout violations" at
+  the flow's 15% slew margin and none at 0%, while the timer shows no net
+  over the limit of 8: the margin seems to be taken off the fanout limit
+  too. The buffers come with or without the margin (681 at 0%, 660 at 5%,
+  620 at 15%, tried on run 26's clock tree stage), so the margin is not
+  their cause, and the step was left as it is. These buffers count in the
+  finished figure only.
+* The repairs print RSZ-9918 for about 170 tie outputs held by dont_touch,
+  which is what the step asks of them.
+* The clock tree has 1,212 leaf buffers for 4,228 sinks; the tree's
+  settings were not changed in this release.
+* 58 tie cells have a single load, most of them at SRAM pins that stand
+  apart from other tied pins.
+
+What was not checked
+--------------------
+
+* Sign-off's electrical check on a placed layout (above).
+* Settings other than those in the runs above, such as the clock tree's,
+  the repairs' margins or a second placement seed.

@@ -251,8 +251,74 @@ c2c_strip
      - 623,105
      - slack, electrical, clocks, sdc and constrained pass; the layout of release 1.1
      - ``clock_balance``, ``release_1_1``
+   * - 21
+     - release 1.2's, 1,203.84 x 1,156.68; tie cells shared, fanout 8, span 40 um
+     - place
+     - 0.000 (worst +0.587)
+     - -
+     - -
+     - -
+     - -
+     - 573,530, 62.00%
+     - not run
+     - ``area_1``
+   * - 22
+     - as 21, span 60 um
+     - finish
+     - 0.000 (worst +0.584)
+     - 0.000 / 0.000 (worst +0.423)
+     - 0.077
+     - 0
+     - 0
+     - 570,756 after placement, 61.70%; 598,739 at the finish
+     - 0.423 / 0.077; slack, electrical, clocks pass; a tie cell 125 um from its loads
+     - ``area_1``
+   * - 23
+     - as 22, span 80 um
+     - place
+     - 0.000 (worst +0.562)
+     - -
+     - -
+     - -
+     - -
+     - 569,818, 61.60%
+     - not run
+     - ``area_1``
+   * - 24
+     - as 22, synthesis's buffers taken out before the first placement
+     - place
+     - 0.000 (worst +0.567)
+     - -
+     - -
+     - -
+     - -
+     - 571,483, 61.78%
+     - not run
+     - ``area_1``
+   * - 25
+     - as 24, timing-driven placement without repairs
+     - place
+     - 0.000 (worst +0.449)
+     - -
+     - -
+     - -
+     - -
+     - 580,180, 62.72%
+     - not run
+     - ``area_1``
+   * - 26
+     - as 22, tie cells fixed after legalization
+     - finish
+     - 0.000 (worst +0.584)
+     - 0.000 / 0.000 (worst +0.055)
+     - 0.083
+     - 0
+     - 0
+     - 570,756 after placement, 61.70%; 598,097 at the finish
+     - 0.067 / 0.083; slack, electrical, clocks pass; the layout of release 1.3
+     - ``area_1``
 
-The layout picture ``c2c_strip_layout.png`` shows run 20; it is made by
+The layout picture ``c2c_strip_layout.png`` shows run 26; it is made by
 ``make build/c2c_strip/finish/layout.png``.
 
 pienzara_c2c
@@ -591,21 +657,33 @@ the finished partition's views.
      - 479,370
      - release record; flat, budgets, port conditions pass; read-back misses on the scan groups listed
      - ``clock_balance``, ``release_1_1``
+   * - 29
+     - as 28 (the same scripts), on the views of strip run 26
+     - finish
+     - 0.000 (worst +0.631)
+     - 0.000 / 0.000 (func 0.592)
+     - 0.072
+     - 50 edges at the first global route
+     - 0
+     - 479,958
+     - 0.593 / 0.072; record run passes; the top of release 1.3 under ECO 1
+     - ``area_1``, ``release_1_3``
 
 Runs 18 to 28 balanced the top's tree against the partitions' port
 registers and buffered every partition pin; ``clock_balance`` and
 ``port_conditions`` tell what each decided. Run 28 is the layout of
-release 1.1.
+release 1.1, and run 29 the same scripts' top on release 1.3's partition.
 
-The layout picture ``top_layout.png`` shows run 28; it is made by
-``make build/pienzara_c2c/finish/top.png``.
+The layout picture ``top_layout.png`` shows run 29; it is made by
+``make build/pienzara_c2c/finish/top.png VIEWS_c2c_strip=build/c2c_strip/abstract``.
 
 pienzara_c2c, ECO 1
 -------------------
 
 ECO 1 edits the finished top of run 28 (release 1.1) on the partition of
-strip run 20 (``eco_1``). Figures are the ECO stage's own on its extracted
-wires; "sign-off" is the ECO's sign-off run.
+strip run 20 (``eco_1``), and from release 1.3 that of run 29 on strip run
+26 (E5). Figures are the ECO stage's own on its extracted wires;
+"sign-off" is the ECO's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -658,3 +736,12 @@ wires; "sign-off" is the ECO's sign-off run.
      - 478,811
      - backed out: the same neighbour moved, buffers up to 29 um from their
        targets; with Metal3 no site was free within 60 um
+   * - E5
+     - as E3 (the same stage and goals), on top run 29
+     - ECO
+     - 0.000 / 0.000 (worst 0.592)
+     - 0.072
+     - 0
+     - 14 / 96, 113 (1 neighbour, ``_00652_``)
+     - 479,399
+     - record run passes (frozen, goals); the ECO of release 1.3

@@ -12,10 +12,13 @@ synth = "build/pienzara_c2c_eco1/synth/netlist.v"
 def = "build/pienzara_c2c_eco1/finish/final.def"
 gds = "build/pienzara_c2c_eco1/finish/final.gds"
 
-# Release 1.1's top
-# The start is the DEF of the finished top, which holds the same layout as
-# its database. Only the 96 tie cells that held the reset pins high are
-# removed, and no other start cell moves.
+# The top as its unchanged scripts build it
+# The start is the DEF of the finished top that make builds from release
+# 1.1's top scripts, on the partition views of the same build: release 1.1's
+# top up to release 1.2, and from release 1.3 that top rebuilt on the
+# partition whose tie cells are shared (the top's own tie cells are not).
+# It holds the same layout as its database. Only the 96 tie cells that held
+# the reset pins high are removed, and no other start cell moves.
 [frozen]
 start = "build/pienzara_c2c/finish/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
