@@ -73,10 +73,11 @@ strip's width to its height. Together these give:
    * - utilization after placement, planned
      - 61.8%
    * - utilization after placement, measured
-     - 61.7%, 570,756 um2 (release 1.3, strip run 26, ``make check-c2c_strip``);
+     - 61.7%, 570,756 um2 (release 1.3, commit f71f3a6, strip run 26,
+       ``make check-c2c_strip``);
        64.7% in releases 1.1 and 1.2
    * - utilization at the finished layout, measured
-     - 64.7%, 598,097 um2 (release 1.3, strip run 26; clock tree, hold
+     - 64.7%, 598,097 um2 (release 1.3, commit f71f3a6, strip run 26; clock tree, hold
        buffers and repairs on the routes included); 67.4% in release 1.2
 
 Tie cells

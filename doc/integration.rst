@@ -622,7 +622,7 @@ open:
      - from release 1.3 the partition shares each tie cell among up to
        eight neighbouring pins within 60 um, which takes its utilization
        after placement from 64.7% to 61.7% (570,756 um2 of cells, strip run
-       26) against the specification's 62%, and the finished layout's from
+       26, commit f71f3a6) against the specification's 62%, and the finished layout's from
        67.4% to 64.7%. Its outline, pins, pin order and constraints are
        release 1.2's, and its LEF differs from release 1.2's only in the
        pins' antenna figures, which follow the new wiring inside

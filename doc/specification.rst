@@ -500,7 +500,8 @@ included. At the partition utilization of 62% (standard-cell area over the
 core area outside the SRAMs and their halos) that needs about 922,000 um2
 beside the four macros (373,000 um2). The outline that results, on the
 cell-site and row grid, is 1,203.84 um by 1,156.68 um (1.39 mm2). The
-placed partition of release 1.3 measures 61.7% (570,756 um2, strip run 26),
+placed partition of release 1.3 measures 61.7% (570,756 um2, strip run 26,
+commit f71f3a6),
 and its finished layout 64.7% of the same area, with the clock tree and hold
 buffers; releases 1.1 and 1.2 measured 64.7% after placement, because every
 tied pin had a tie cell of its own (floorplan guide, "Tie cells"). The four

@@ -123,7 +123,7 @@ What the table says, class by class:
   (0.1 point) and 2,818 um2 of rebuilt logic. The repair before routing
   keeps 0.4 ns in hand for the slow corner's wires (run record "Flow timing
   correlated with sign-off"), and sizing it down would give that margin
-  away for area. Left as it is.
+  away for area. Run 27 below tried the repair on failing paths alone.
 * Scan (61,312 um2) and clock gates are what the specification asks for.
 * After placement the tree (17,983 um2), the hold buffers and a second
   design repair on the global routes (667 nets over the fanout limit, 681
@@ -173,7 +173,7 @@ under the 1.2 ns limit.
 Runs
 ----
 
-Runs 21 to 26 start from release 1.2's floorplan stage (the same synthesis,
+Runs 21 to 27 start from release 1.2's floorplan stage (the same synthesis,
 outline, pins, scan and grid); each is one change against the one it names.
 Flow figures are the flow's own; utilization is cell area over the 924,981
 um2 for cells.
@@ -238,6 +238,15 @@ um2 for cells.
      - 937; longest span 71 um after placement and at the finish
      - 0.584
      - taken: release 1.3's partition
+   * - 27
+     - as 26, the placement's timing repair on failing paths alone
+       (``-few_cells``), against the 2,603 cells that it sized up in run 20
+     - place
+     - 573,545, 62.01%
+     - 937
+     - -0.496 (37 of 110 ends still failing its margin)
+     - the repair left the paths that fail its 0.4 ns margin unmended and
+       the area higher; backed out
 
 Run 26 is the partition of release 1.3, and ``make`` builds it from the
 committed files: the release build's placement and finished layout are

@@ -317,6 +317,17 @@ c2c_strip
      - 570,756 after placement, 61.70%; 598,097 at the finish
      - 0.067 / 0.083; slack, electrical, clocks pass; the layout of release 1.3
      - ``area_1``
+   * - 27
+     - as 26, placement's timing repair on failing paths alone
+     - place
+     - -0.496
+     - -
+     - -
+     - -
+     - -
+     - 573,545, 62.01%
+     - not run
+     - ``area_1``
 
 The layout picture ``c2c_strip_layout.png`` shows run 26; it is made by
 ``make build/c2c_strip/finish/layout.png``.
