@@ -413,10 +413,19 @@ report at the finish reads 352 tie cells with eight loads, 379 with four,
 1 with six, 147 with two and 58 with one, a longest span of 71.0 um and no
 buffer on any tie net.
 
-Sign-off's electrical check could not judge the placed layout: it needs
-routed wires, and on the placed DEF of run 22 it stopped with "extraction
-found no routed net". The placed layouts were judged by the step's own
-report (loads and span), the routed ones by sign-off.
+Sign-off's electrical check needs routed wires: on the placed DEF of run
+22 it stopped with "extraction found no routed net". So run 26's placed
+database was routed as placed, in a scratch session (global and detailed
+routing with the flow's layer settings, no clock tree and no repair; 0
+router violations), and sign-off's electrical check ran on that DEF with
+the partition's configuration. It fails there on what the placement has
+not built yet: the 25 nets over the fanout limit are ``clk`` and the 24
+gated clocks, the capacitance misses are led by the clock gates' outputs,
+and the 4,181 slew misses are led by registers' clock pins behind them.
+The check lists only its worst pins. On that run's slow parasitics ``make
+tie-edges-c2c_strip``'s script reads 937 tie nets, at most 8 loads and a
+slowest edge of 8.7 ps, at an SRAM test pin, so no tie net is among the
+misses.
 
 Seen and left
 -------------
@@ -440,6 +449,8 @@ Seen and left
 What was not checked
 --------------------
 
-* Sign-off's electrical check on a placed layout (above).
+* Sign-off's electrical check on the placed layout itself; it ran on the
+  placed layout routed as placed, where the unbuilt clock tree fails it
+  (above).
 * Settings other than those in the runs above, such as the clock tree's,
   the repairs' margins or a second placement seed.

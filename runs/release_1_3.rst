@@ -172,5 +172,6 @@ Not run
 The kit's extra design rules and the density check were not run at the
 top or in the ECO's configuration, as at every release of over 10,000
 cells; the notes of the runs say so. Dynamic drop was not analysed.
-Sign-off's electrical check could not judge the placed partition, since it
-needs routed wires (``runs/area_1.rst``).
+Sign-off's electrical check cannot judge the placed partition itself,
+since it needs routed wires; it ran on the placed partition routed as
+placed, where only the unbuilt clock tree fails it (``runs/area_1.rst``).
