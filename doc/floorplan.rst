@@ -84,9 +84,10 @@ Tie cells
 ~~~~~~~~~
 
 Every flip-flop of the kit has a reset pin, so a register without a reset
-holds it high from a tie cell: 4,126 reset pins, and 572 other inputs held
-low, most of them the SRAMs' test pins. Releases 1.1 and 1.2 gave every tied
-pin a tie cell of its own, 4,698 cells and 34,096 um2, which put the
+holds it high from a tie cell: 3,866 reset pins. The SRAMs' unused inputs
+are tied as well, 260 high and 564 low. Releases 1.1 and 1.2 gave every tied
+pin a tie cell of its own, 4,698 cells (8 of them tie-low cells that drove
+nothing) and 34,096 um2, which put the
 partition at 64.7%. The layout tool's timer does not follow edges on a
 constant net, so a tie net that the repairs had buffered into a tree had
 reached a 1.55 ns edge at sign-off, over the 1.2 ns limit (strip run 16).

@@ -105,10 +105,11 @@ Macros and filler are left out, as in the flow's cell area.
 
 What the table says, class by class:
 
-* Tie cells: 34,096 um2, 3.7 points, one cell for each of 4,698 tied pins
-  (4,126 reset pins of registers without a reset held high, 572 inputs held
-  low). This serves no function beyond the first cell near each group of
-  pins. Fix: share each tie cell among neighbouring pins.
+* Tie cells: 34,096 um2, 3.7 points, 4,698 cells, one for each tied pin
+  (3,866 reset pins of registers without a reset, 260 SRAM inputs held high
+  and 564 held low) and 8 tie-low cells that drive nothing. This serves no
+  function beyond one cell near each group of pins. Fix: share each tie
+  cell among neighbouring pins.
 * Placement and timing repair buffers: the timing-driven placement takes
   out the 2,574 buffers of synthesis (of 2,566 that it names as chosen
   before the cells had places, none are left after placement) and buffers
@@ -145,7 +146,7 @@ each pin, as before. After the timing-driven placement:
 
 1. It finds every tie cell by query and the pins that its net drives. Nets
    that reach a port are left as they are; a tie cell that drives nothing
-   is removed (8, on the SRAMs' pins).
+   is removed (the 8 tie-low cells above).
 2. It sorts the pins of each tie cell type into groups by cutting their
    bounding box across its longer side, at a multiple of 8 pins while a
    group holds more than 8, and in halves while a group's box is over 60 um
@@ -166,7 +167,7 @@ dont_touch (``build/c2c_strip/place/tie_cells.txt`` and
 
 Fanout 8 is the kit's fanout limit, which the sign-off command holds on
 every net. The span of 60 um is the tree's leaf cluster diameter, the same
-neighbourhood: over it a tie net's wire stays under about 75 um, a few
+neighbourhood: within it a tie net's wire stays under about 75 um, a few
 hundredths of a picofarad, so the net needs no buffer and its edges stay far
 under the 1.2 ns limit.
 
@@ -408,7 +409,7 @@ Sign-off's electrical check passes on run 26 with all 19 items; it holds
 every net, the tie nets among them, to the 1.2 ns edge limit, the
 capacitance limits and the fanout limit of 8. On sign-off's slow
 parasitics, ``make tie-edges-c2c_strip`` reads 937 tie nets with at most
-8 loads and a slowest edge of 9.2 ps, at an SRAM test pin. The step's
+8 loads and a slowest edge of 9.2 ps, at ``A_BM[28]`` of an SRAM. The step's
 report at the finish reads 352 tie cells with eight loads, 379 with four,
 1 with six, 147 with two and 58 with one, a longest span of 71.0 um and no
 buffer on any tie net.
@@ -424,7 +425,7 @@ gated clocks, the capacitance misses are led by the clock gates' outputs,
 and the 4,181 slew misses are led by registers' clock pins behind them.
 The check lists only its worst pins. On that run's slow parasitics ``make
 tie-edges-c2c_strip``'s script reads 937 tie nets, at most 8 loads and a
-slowest edge of 8.7 ps, at an SRAM test pin, so no tie net is among the
+slowest edge of 8.7 ps, at ``A_BIST_EN`` of an SRAM, so no tie net is among the
 misses.
 
 Seen and left
