@@ -343,8 +343,14 @@ After
 The tie cells give back 27,296 um2 (2.95 points). The other classes move by
 the small amounts that a new placement brings; the repairs resized fewer
 cells up (474 um2 against 1,036). ``make check-c2c_strip`` reads 61.70%
-(window 57% to 62%) on this placement, and 64.71%, a failure, on release
-1.2's.
+(window 57% to 62%) on this placement; the same script on release 1.2's
+placement (``DEF=`` that file) fails::
+
+    check: FAIL utilization    64.71 % (window 57.0 % to 62.0 %): 598547 um2 of cells in 924981 um2 outside the macros and halos
+    check: 1 of 7 items failed
+
+    check: PASS utilization    61.70 % (window 57.0 % to 62.0 %): 570756 um2 of cells in 924981 um2 outside the macros and halos
+    check: all 7 items passed
 
 Before and after
 ----------------
