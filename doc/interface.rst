@@ -130,7 +130,8 @@ response is waiting, and ``s_axi_bvalid`` rises in the next cycle.
 read data is waiting, and ``s_axi_rvalid`` rises in the next cycle. A
 response stays valid until its ready input is seen high. Every response is
 OKAY (0) for a mapped address and SLVERR (2) for any other. A write to an
-unmapped address changes nothing, and a read returns 0.
+unmapped address or to a read-only register changes nothing, and a read of an
+unmapped address returns 0. Up to release 1.3, 0x018 is unmapped like 0x01C.
 
 A read and a write of the same register accepted in the same cycle return
 the value from before the write. ``s_axi_wstrb`` selects the bytes written
@@ -231,6 +232,13 @@ Registers
      - R
      - 0
      - records in the queue
+   * - 0x018
+     - ``REVISION``
+     - 7:0 ``METAL``, 15:8 ``BASE``
+     - R
+     - 0x0000_0101
+     - revision of the layout: metal revision 1 (ECO 2) on base-layer
+       revision 1 (release 1.4); bits 31:16 read 0. From release 1.4
    * - 0x100 + 0x10k + 4i
      - ``RECIPE[k][i]``
      - 15:0 ``START``, 31:16 ``INC``
@@ -277,6 +285,10 @@ Requests that meet
      - the write goes first and the read waits a cycle
    * - counter event and clearing write in one cycle
      - free
+   * - read of ``REVISION`` in the first cycle after either reset
+     - returns OKAY and 0x0000_0101
+   * - write to ``REVISION``
+     - returns OKAY and changes nothing
 
 Partition ports
 ---------------

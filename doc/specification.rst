@@ -328,6 +328,20 @@ The strips switch recipe only at a line start that carries ``tap_commit``.
 The recipe of live line n is used for every flag computed while line n
 streams in, which are those of center line n - 4.
 
+Revision
+--------
+
+A host tells the layout it talks to by the read-only register ``REVISION``
+at AXI4-Lite offset 0x018. Bits 7:0 hold the metal revision and bits 15:8 the
+base-layer revision, and bits 31:16 read 0. Release 1.4 is base-layer
+revision 1, and ECO 2 on it is metal revision 1, so the register reads
+0x0000_0101. A read returns OKAY and that value from the first read after
+either reset. A write returns OKAY and changes nothing. Offset 0x01C and
+every other unmapped offset still answer SLVERR and read 0. The base layers
+of release 1.4 up to ECO 2 leave 0x018 unmapped. The next metal-only fix
+raises bits 7:0, and a new base-layer release raises bits 15:8 and clears
+bits 7:0.
+
 
 Clocks, resets and modes
 ------------------------
