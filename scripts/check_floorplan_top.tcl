@@ -470,11 +470,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Judge the top's own chains
+# Spare flops stay off the chains until a fix takes one, and are counted
+# apart.
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 set latch_cells 0
 foreach inst $cells {
     set kind [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] && [string match sg13g2_*df* $kind]} {
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set used 1 }
+        }
+        if {!$used} {
+            incr spare_flops
+            continue
+        }
+    }
     if {[string match sg13g2_sdf* $kind]} { incr scan_flops }
     if {[string match sg13g2_df* $kind]} { incr plain_flops }
     if {[string match $latch_pattern $kind]} { incr latch_cells }
@@ -482,7 +495,7 @@ foreach inst $cells {
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 result [expr {[llength $own_faults] == 0 && [llength $lengths] == $scan_chains && $scan_chains > 0 && $spread <= 1
               && $chained == $scan_flops && $plain_flops == 0 && $latches_met == $latch_cells}] chains \
-    "[llength $lengths] chains of [join $lengths {, }]; $chained of $scan_flops scan flops chained, $plain_flops flops without scan, domain changes $crossings, lockup latches on the chains $latches_met of $latch_cells [join [lrange $own_faults 0 3] {; }]"
+    "[llength $lengths] chains of [join $lengths {, }]; $chained of $scan_flops scan flops chained, $plain_flops flops without scan, $spare_flops spare flops apart, domain changes $crossings, lockup latches on the chains $latches_met of $latch_cells [join [lrange $own_faults 0 3] {; }]"
 
 # Judge the chains through the partitions
 result [expr {[llength $strip_faults] == 0 && $joined == $chains - $scan_chains && $port_chains == $chains && $partition_chains > 0}] "strip chains" \

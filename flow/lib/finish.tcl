@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/ties.tcl
+source flow/lib/spares.tcl
 open_stage route 1
 
 # Fill the rows with filler cells alone
@@ -22,6 +23,7 @@ corner_parasitics
 report_stage finish [list limit_violations [limit_violations] hold_buffers [llength [hold_buffers]]]
 check_antennas -report_file $stage_dir/antenna.rpt
 if {[info exists tie_sharing]} { report_tie_cells $stage_dir/tie_cells.txt }
+if {[info exists spare_groups]} { report_spares $stage_dir/spares.txt }
 
 # Report the worst slack inside the level for each port group
 proc worst_slack_of {direction ports delay} {

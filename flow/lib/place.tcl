@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/ties.tcl
+source flow/lib/spares.tcl
 source scripts/scan_insert.tcl
 open_stage floorplan
 
@@ -31,6 +32,11 @@ set_opt_config -keep_port_buffers 1
 global_placement -timing_driven -density $place_density
 run_hook place
 
+# Add the spare cells among the logic they may serve, where the level asks
+if {[info exists spare_groups]} {
+    insert_spares $spare_cells $spare_groups
+}
+
 # Share each tie cell among neighbouring pins, where the level asks for it
 if {[info exists tie_sharing]} {
     share_tie_cells [dict get $tie_sharing fanout] [dict get $tie_sharing span]
@@ -47,4 +53,5 @@ if {[info exists tie_sharing]} { fix_tie_cells }
 estimate_parasitics -placement
 report_stage place
 if {[info exists tie_sharing]} { report_tie_cells $stage_dir/tie_cells.txt }
+if {[info exists spare_groups]} { report_spares $stage_dir/spares.txt }
 save_stage place

@@ -85,6 +85,20 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # Placement
 set place_density 0.66
 
+# Spare cells
+# About 2% of the synthesized cells (13,408) in 30 groups of nine, ten
+# among the AXI4-Lite registers at the west end of the south band, ten
+# among the record builder and queue east of them, and ten in the north
+# band among tap staging and the overlap re-timing. The flop is a scan flop,
+# so that a fix that takes it can stitch it into a chain in metal.
+set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_a21o_1 sg13g2_o21ai_1
+    sg13g2_mux2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1}
+set spare_groups {
+    axi    10 axi_clk {u_axi_regs.*}
+    record 10 clk     {u_record_builder.* u_record_queue.*}
+    north  10 clk     {u_tap_stage.* u_overlap*}
+}
+
 # Scan
 set scan_chains 4
 set scan_enable scan_en
