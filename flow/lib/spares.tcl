@@ -2,10 +2,11 @@
 
 # Spare groups are set in a level's settings as
 #   spare_cells  {CELL ...}                  one group's cells, in order
-#   spare_groups {AREA COUNT CLOCK PATTERNS ...}
+#   spare_groups {AREA COUNT CLOCK PATTERNS SPREAD ...}
 # where the groups of an area lie among the placed cells whose names match
-# its patterns, spread over them from west to east, and CLOCK is the net
-# whose tree takes the group's flop.
+# its patterns, spread over them from west to east by equal counts of
+# cells (SPREAD cells) or equal lengths (span), and CLOCK is the net whose
+# tree takes the group's flop.
 
 # Input pins of a master that take a constant, and the constant
 proc spare_input_ties {master} {
@@ -55,19 +56,38 @@ proc insert_spares {cells groups} {
     set total 0
     set tie_count 0
     set untouched {}
-    foreach {area count clock patterns} $groups {
+    foreach {area count clock patterns spread} $groups {
         set points [lsort -integer -index 0 [spare_area_cells $patterns]]
         if {[llength $points] < $count} { error "spares: $area matches [llength $points] placed cells, fewer than its $count groups" }
         set clock_net [$block findNet $clock]
         if {$clock_net eq "NULL"} { error "spares: no clock net $clock for $area" }
 
-        # Take each group's point as the median of its slice of the area's cells
+        # Put each group at the median of its slice of the area's cells
+        # Slices hold equal counts of cells, or with the spread "span" equal
+        # lengths of the area from west to east, which gives the sparse
+        # logic at an area's end groups of its own.
+        set west [lindex $points 0 0]
+        set east [lindex $points end 0]
+        set all_y [spare_median [lmap point $points { lindex $point 1 }]]
         for {set group 0} {$group < $count} {incr group} {
-            set first [expr {$group * [llength $points] / $count}]
-            set last [expr {($group + 1) * [llength $points] / $count - 1}]
-            set slice [lrange $points $first $last]
-            set x [spare_median [lmap point $slice { lindex $point 0 }]]
-            set y [spare_median [lmap point $slice { lindex $point 1 }]]
+            if {$spread eq "span"} {
+                set low [expr {$west + ($east - $west) * $group / $count}]
+                set high [expr {$west + ($east - $west) * ($group + 1) / $count}]
+                set slice [lmap point $points { expr {[lindex $point 0] >= $low && [lindex $point 0] <= $high ? $point : [continue]} }]
+            } else {
+                set first [expr {$group * [llength $points] / $count}]
+                set last [expr {($group + 1) * [llength $points] / $count - 1}]
+                set slice [lrange $points $first $last]
+                set low [lindex $slice 0 0]
+                set high [lindex $slice end 0]
+            }
+            if {[llength $slice]} {
+                set x [spare_median [lmap point $slice { lindex $point 0 }]]
+                set y [spare_median [lmap point $slice { lindex $point 1 }]]
+            } else {
+                set x [expr {($low + $high) / 2}]
+                set y $all_y
+            }
             set prefix [format "spare_%s_%02d" $area $group]
 
             # Place the group's cells side by side and list their constant pins

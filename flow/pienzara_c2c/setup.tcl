@@ -90,13 +90,15 @@ set place_density 0.66
 # among the AXI4-Lite registers at the west end of the south band, ten
 # among the record builder and queue east of them, and ten in the north
 # band among tap staging and the overlap re-timing. The flop is a scan flop,
-# so that a fix that takes it can stitch it into a chain in metal.
+# so that a fix that takes it can stitch it into a chain in metal. The AXI
+# groups are spread over the area's length, since the interface logic at
+# its west end, by the ports, is too sparse to draw a group by cell count.
 set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_a21o_1 sg13g2_o21ai_1
     sg13g2_mux2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1}
 set spare_groups {
-    axi    10 axi_clk {u_axi_regs.*}
-    record 10 clk     {u_record_builder.* u_record_queue.*}
-    north  10 clk     {u_tap_stage.* u_overlap*}
+    axi    10 axi_clk {u_axi_regs.*}                            span
+    record 10 clk     {u_record_builder.* u_record_queue.*}     cells
+    north  10 clk     {u_tap_stage.* u_overlap*}                cells
 }
 
 # Scan

@@ -1,0 +1,44 @@
+# pienzara_c2c ECO 2 settings
+
+# The ECO works on the released top after ECO 1, so it keeps the top's settings
+source flow/pienzara_c2c/setup.tcl
+
+# Gates of the REVISION register
+# Each gate takes the free spare cell of its type nearest its target: the
+# register whose next state it takes, or the register named by near. An
+# input names a net of the synthesized netlist or, with ~, its complement
+# (any copy behind buffers and inverters serves), a port by P:NAME (the net
+# after its input buffer), an earlier gate by @NAME, or a register's next
+# state by D:NAME, which the gate's output then replaces. A pin not named
+# keeps its tie, so that an AND-OR gate with its B1 tied low serves as an
+# AND gate, a MUX2 with A0 tied low as well, and an OR-AND-invert gate with
+# A2 tied low as a NAND gate. The address index is s_axi_*addr[11:2], and
+# REVISION is index 6. The ports' budget leaves the paths from the address
+# about 5 ns, so the read decode stays at the west end beside the ports and
+# the read channel's registers, and one buffer carries its match east to
+# the data registers, while the write decode stays beside the write
+# response register and the address decode that feeds it.
+set eco2_gates {
+    read_middle_n     sg13g2_nand2_1 {A P:s_axi_araddr[3] B P:s_axi_araddr[4] near u_axi_regs.read_ready}
+    read_low          sg13g2_nor2_1  {A @read_middle_n B P:s_axi_araddr[2] near u_axi_regs.read_ready}
+    read_upper        sg13g2_nor2_1  {A _01229_ B P:s_axi_araddr[8] near u_axi_regs.read_ready}
+    read_match        sg13g2_a21o_1  {A1 @read_low A2 @read_upper near u_axi_regs.read_ready}
+    read_revision     sg13g2_mux2_1  {S @read_match A1 ~_01152_ near u_axi_regs.read_ready}
+    read_response     sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_rresp[1] S @read_revision}
+    read_revision_far sg13g2_buf_2   {A @read_revision near u_axi_regs.read_ready}
+    read_data_0       sg13g2_a21o_1  {A1 @read_revision_far A2 @read_revision_far B1 D:u_axi_regs.s_axi_rdata[0]}
+    read_data_8       sg13g2_a21o_1  {A1 @read_revision_far A2 @read_revision_far B1 D:u_axi_regs.s_axi_rdata[8]}
+    write_middle_n    sg13g2_nand2_1 {A P:s_axi_awaddr[3] B P:s_axi_awaddr[4] near u_axi_regs.s_axi_bresp[1]}
+    write_middle      sg13g2_nor2_1  {A @write_middle_n B P:s_axi_awaddr[5] near u_axi_regs.s_axi_bresp[1]}
+    write_upper_n     sg13g2_o21ai_1 {A1 _00758_ B1 _00607_ near u_axi_regs.s_axi_bresp[1]}
+    write_low         sg13g2_nor2_1  {A @write_upper_n B P:s_axi_awaddr[2] near u_axi_regs.s_axi_bresp[1]}
+    write_match       sg13g2_a21o_1  {A1 @write_middle A2 @write_low near u_axi_regs.s_axi_bresp[1]}
+    write_revision    sg13g2_mux2_1  {S @write_match A1 _01233_ near u_axi_regs.s_axi_bresp[1]}
+    write_response    sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_bresp[1] S @write_revision}
+}
+
+# Layers of the fix
+# The changed nets are routed on Metal1 to Metal3 alone, and every other
+# net keeps its wires, so Via3 and the layers above it stay as they are.
+set eco2_bottom_layer Metal1
+set eco2_top_layer Metal3
