@@ -31,3 +31,9 @@ endef
 # The same as one shell command, for use inside a test
 # $(call layout_command,SCRIPT,LEVEL,STAGE,LOG,ENV)
 layout_command = LEVEL=$(2) STAGE=$(3) $(5) MACRO_LEFS="$(call macro_lefs,$(2))" laypnr -exit $(1) > $(4) 2>&1
+
+# Versions of the tools that write the layout, for the build's content
+# stamps; asked once a make call, and only when a stamp that runs a tool is
+# written (about 0.4 s)
+TOOL_VERSIONS = $(eval TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; \
+                  openroad -version 2>&1 | head -1; klayout -v 2>&1 | head -1))$(TOOL_VERSIONS)
