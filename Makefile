@@ -38,7 +38,60 @@ build/kit/%.lib: $(PLATFORM)/lib/%.lib
 	mkdir -p build/kit
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
 
+# Content stamps
+# Each step's output depends on its stamp, build/LEVEL/stamps/STEP.sha256,
+# which holds the sha256 of every file that the step reads, of the stamp
+# of the step before it, and a line of the settings that change its result:
+# the thread count and the tools' versions, and the step's own. Every make
+# call writes the stamps again but replaces one only when its content
+# changes (scripts/stamp.sh), so touching a file redoes nothing and a change
+# of content redoes the step and those after it. The step before is an
+# order-only prerequisite: a deleted output is built again, and since the
+# flow gives the same result at the same thread count, the steps after it
+# stand. Views read from another level, such as the partition's, are hashed
+# by content. The kit's files are hashed by content too, in one stamp that
+# every step takes: the 14 files that the flow reads come to 7 MB and hash
+# in about 15 ms, so a path and size would save nothing. Stamps are written
+# under make -n too, so that a dry run lists only the steps that would run.
+# A step's inputs are inputs_STEP, or inputs_STEP_LEVEL where a level
+# names its own, and its settings settings_STEP; a level's settings add
+# their own steps to STAMP_STEPS.
+STAMP_STEPS    := kit synth floorplan place cts route finish gds lef lib_slow lib_typ lib_fast
+stamp_of       = build/$(1)/stamps/$(2).sha256
+stamp_inputs   = $(call $(if $(value inputs_$(2)_$(1)),inputs_$(2)_$(1),inputs_$(2)),$(1))
+stamp_settings = $(strip level=$(1) $(if $(filter kit src,$(2)),,top=$(TOP_$(1)) threads=$(THREADS) tools=$(TOOL_VERSIONS)) \
+                 $(settings_$(2)))
+# A dry run hashes a file that is not built yet as missing.
+stamp_dry_run  = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
+
+# The kit's files that the flow reads
+inputs_kit = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SLOW_LIB) $(KIT_FAST_LIB) $(KIT_TYP_LIB) $(KIT_GDS) $(KIT_LYT) \
+             $(PLATFORM)/sg13g2.map $(KIT_RC) $(KIT_RCX) $(sort $(foreach l,$(LEVELS),$(foreach m,$(MACROS_$(l)),\
+             $(PLATFORM)/lef/$(m).lef $(PLATFORM)/gds/$(m).gds $(foreach c,slow typ fast,$(PLATFORM)/lib/$(m)_$(call sram_corner,,$(c)).lib))))
+
+# What every step of a level reads: the kit, the tools' commands and the
+# macro views, the partition's among them
+level_inputs = $(call stamp_of,kit,kit) tools/tools.mk $(call macro_lefs,$(1)) \
+               $(foreach c,slow typ fast,$(call macro_libs,$(1),$(c)))
+layout_inputs = $(call level_inputs,$(1)) $(COMMON) $(call level_files,$(1))
+
+inputs_synth     = $(call level_inputs,$(1)) $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl
+inputs_floorplan = $(call layout_inputs,$(1)) flow/lib/floorplan.tcl flow/lib/pdn.tcl scripts/scan_insert.tcl $(call stamp_of,$(1),synth)
+inputs_place     = $(call layout_inputs,$(1)) flow/lib/place.tcl flow/lib/ties.tcl scripts/scan_insert.tcl $(call stamp_of,$(1),floorplan)
+inputs_cts       = $(call layout_inputs,$(1)) flow/lib/cts.tcl $(call stamp_of,$(1),place)
+inputs_route     = $(call layout_inputs,$(1)) flow/lib/route.tcl scripts/corner_parasitics.tcl $(call stamp_of,$(1),cts)
+inputs_finish    = $(call layout_inputs,$(1)) flow/lib/finish.tcl flow/lib/ties.tcl scripts/corner_parasitics.tcl $(call stamp_of,$(1),route)
+inputs_gds       = $(call stamp_of,kit,kit) scripts/write_gds.py $(call macro_lefs,$(1)) $(call macro_gds,$(1)) $(call stamp_of,$(1),finish)
+inputs_lef       = $(call layout_inputs,$(1)) flow/lib/abstract.tcl $(call stamp_of,$(1),finish)
+inputs_lib       = $(call layout_inputs,$(1)) flow/lib/abstract_timing.tcl flow/lib/view_clock.tcl $(call stamp_of,$(1),finish)
+inputs_lib_slow  = $(inputs_lib)
+inputs_lib_typ   = $(inputs_lib)
+inputs_lib_fast  = $(inputs_lib)
+
 # Levels
+# Each level's settings add the targets that the release signs to
+# RELEASE_TARGETS, which plain make builds.
+RELEASE_TARGETS :=
 include $(wildcard flow/*/level.mk)
 include tools/tools.mk
 -include tools/sim.mk
@@ -46,16 +99,36 @@ include tools/tools.mk
 -include signoff.mk
 -include ci.mk
 
-# Scripts of each stage; a change reruns that stage and those after it
+# Scripts of each level
 COMMON := flow/lib/common.tcl
-level_files = $(wildcard flow/$(1)/*.tcl) $(SDC_$(1))
+level_files = $(wildcard flow/$(1)/*.tcl) $(LEVEL_FILES_$(1)) $(SDC_$(1))
+
+# What the release builds and signs stands on the finished partition's
+# views, so those targets stop when other views are asked for.
+release_goals := all signoff% ci% handoff views
+ifneq ($(filter-out build/c2c_strip/abstract,$(VIEWS_c2c_strip)),)
+ifneq ($(filter $(release_goals),$(or $(MAKECMDGOALS),all)),)
+$(error $(filter $(release_goals),$(or $(MAKECMDGOALS),all)) takes the finished partition's views, not $(VIEWS_c2c_strip))
+endif
+endif
 
 .PHONY: all FORCE area-% check-bad-floorplan check-bad-floorplan-top clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.SECONDARY:
 
-all: $(foreach l,$(LEVELS),finish-$(l))
+# No file under build/ is an intermediate. Each level's stamps and stage
+# outputs are named too, so that make takes them for files that ought to
+# exist: it takes no pattern rule twice in a chain, and the top's steps
+# reach the partition's by the same rules. A level that builds by these
+# rules but is not in LEVELS adds itself to STAMP_LEVELS.
+level_outputs = $(foreach s,$(STAMP_STEPS),$(call stamp_of,$(1),$(s))) build/$(1)/synth/netlist.v \
+                $(foreach s,floorplan place cts route,build/$(1)/$(s)/$(s).odb) build/$(1)/finish/final.odb \
+                build/$(1)/finish/final.gds build/$(1)/abstract/block.lef \
+                $(foreach c,slow typ fast,build/$(1)/abstract/block_$(c).lib $(call macro_libs,$(1),$(c)))
+.NOTINTERMEDIATE: build/% $(call stamp_of,kit,kit) $(foreach l,$(LEVELS) $(STAMP_LEVELS),$(call level_outputs,$(l)))
+.DEFAULT_GOAL := all
+
+all: $(RELEASE_TARGETS)
 
 synth-%: build/%/synth/netlist.v ;
 floorplan-%: build/%/floorplan/floorplan.odb ;
@@ -65,31 +138,35 @@ route-%: build/%/route/route.odb ;
 finish-%: build/%/finish/final.odb build/%/finish/final.gds ;
 abstract-%: build/%/abstract/block.lef build/%/abstract/block_slow.lib build/%/abstract/block_typ.lib build/%/abstract/block_fast.lib ;
 
-# Synthesis, again whenever the list of sources changes
-build/%/synth/sources.txt: FORCE
-	mkdir -p $(dir $@)
-	echo "$(RTL_$*)" | cmp -s - $@ || echo "$(RTL_$*)" > $@
+# A stamp of each step, build/LEVEL/stamps/STEP.sha256, by a rule of its
+# own, since make takes no pattern rule twice in a chain
+define stamp_rule
+build/%/stamps/$(1).sha256: FORCE $$$$(call stamp_inputs,$$$$*,$(1))
+	+@scripts/stamp.sh $$(stamp_dry_run) $$@ "$$(call stamp_settings,$$*,$(1))" $$(call stamp_inputs,$$*,$(1)) $$(hash_only_$(1))
+endef
+$(foreach step,$(STAMP_STEPS),$(eval $(call stamp_rule,$(step))))
 
-build/%/synth/netlist.v: build/%/synth/sources.txt $$(RTL_$$*) $$(SDC_$$*) $$(call macro_libs,$$*,slow) tools/synth.tcl tools/tools.mk
+# Synthesis
+build/%/synth/netlist.v: build/%/stamps/synth.sha256
 	$(call synthesize,$*,build/$*/synth)
 
 # Layout stages, each from the database of the one before
-build/%/floorplan/floorplan.odb: build/%/synth/netlist.v $(COMMON) flow/lib/floorplan.tcl flow/lib/pdn.tcl scripts/scan_insert.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
+build/%/floorplan/floorplan.odb: build/%/stamps/floorplan.sha256 | build/%/synth/netlist.v
 	$(call layout,flow/lib/floorplan.tcl,$*,floorplan,build/$*/floorplan/floorplan.log)
 
-build/%/place/place.odb: build/%/floorplan/floorplan.odb $(COMMON) flow/lib/place.tcl flow/lib/ties.tcl scripts/scan_insert.tcl $$(call level_files,$$*)
+build/%/place/place.odb: build/%/stamps/place.sha256 | build/%/floorplan/floorplan.odb
 	$(call layout,flow/lib/place.tcl,$*,place,build/$*/place/place.log)
 
-build/%/cts/cts.odb: build/%/place/place.odb $(COMMON) flow/lib/cts.tcl $$(call level_files,$$*)
+build/%/cts/cts.odb: build/%/stamps/cts.sha256 | build/%/place/place.odb
 	$(call layout,flow/lib/cts.tcl,$*,cts,build/$*/cts/cts.log)
 
-build/%/route/route.odb: build/%/cts/cts.odb $(COMMON) flow/lib/route.tcl $$(call level_files,$$*)
+build/%/route/route.odb: build/%/stamps/route.sha256 | build/%/cts/cts.odb
 	$(call layout,flow/lib/route.tcl,$*,route,build/$*/route/route.log)
 
-build/%/finish/final.odb: build/%/route/route.odb $(COMMON) flow/lib/finish.tcl flow/lib/ties.tcl $$(call level_files,$$*)
+build/%/finish/final.odb: build/%/stamps/finish.sha256 | build/%/route/route.odb
 	$(call layout,flow/lib/finish.tcl,$*,finish,build/$*/finish/finish.log)
 
-build/%/finish/final.gds: build/%/finish/final.odb scripts/write_gds.py
+build/%/finish/final.gds: build/%/stamps/gds.sha256 | build/%/finish/final.odb
 	klayout -zz -r scripts/write_gds.py -rd def_file=build/$*/finish/final.def -rd gds=$@ \
 	  -rd lyt=$(KIT_LYT) -rd top=$(TOP_$*) -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call macro_lefs,$*)" \
 	  -rd cells="$(KIT_GDS) $(call macro_gds,$*)" > build/$*/finish/gds.log 2>&1 || { tail build/$*/finish/gds.log; exit 1; }
@@ -119,18 +196,18 @@ build/pienzara_c2c/finish/top.png: build/pienzara_c2c/finish/final.odb scripts/t
 	  MACRO_LEFS="$(call macro_lefs,pienzara_c2c)" openroad -exit scripts/top_picture.tcl > build/pienzara_c2c/finish/top_picture.log 2>&1
 
 # Partition views
-build/%/abstract/block.lef: build/%/finish/final.odb $(COMMON) flow/lib/abstract.tcl $$(call level_files,$$*)
+build/%/abstract/block.lef: build/%/stamps/lef.sha256 | build/%/finish/final.odb
 	$(call layout,flow/lib/abstract.tcl,$*,abstract,build/$*/abstract/lef.log)
 
 # One session for each corner, since a view written with several corners
 # loaded takes the slow clock-to-output at every corner
-build/%/abstract/block_slow.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl flow/lib/view_clock.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,slow)
+build/%/abstract/block_slow.lib: build/%/stamps/lib_slow.sha256 | build/%/finish/final.odb
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/slow.log,CORNER=slow)
 
-build/%/abstract/block_typ.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl flow/lib/view_clock.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,typ)
+build/%/abstract/block_typ.lib: build/%/stamps/lib_typ.sha256 | build/%/finish/final.odb
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/typ.log,CORNER=typ)
 
-build/%/abstract/block_fast.lib: build/%/finish/final.odb $(COMMON) flow/lib/abstract_timing.tcl flow/lib/view_clock.tcl $$(call level_files,$$*) $$(call macro_libs,$$*,fast)
+build/%/abstract/block_fast.lib: build/%/stamps/lib_fast.sha256 | build/%/finish/final.odb
 	$(call layout,flow/lib/abstract_timing.tcl,$*,abstract,build/$*/abstract/fast.log,CORNER=fast)
 
 # Floorplan and scan check of the placed layout, by the level's own script

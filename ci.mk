@@ -5,10 +5,6 @@ CI_JOBS ?= 6
 
 .PHONY: ci ci-function ci-function-eco1 ci-layout ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
 
-# Every step takes the finished partition's views, on which the top and
-# its ECO are built
-ci ci-function ci-layout: export VIEWS_c2c_strip := build/c2c_strip/abstract
-
 # Run the function checks beside the layout steps, which follow one another
 ci:
 	$(MAKE) -j 2 ci-function ci-layout

@@ -15,9 +15,6 @@ HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 handoff_build  = $(if $(filter pienzara_c2c,$(1)),$(RELEASED_TOP),$(1))
 HANDOFF_CHANGE := ECO 1 on release 1.1: rec_tdata reset to 0 on the core reset and s_axi_rdata on the AXI reset
 
-# The top's views stand on the finished partition's views
-build/pienzara_c2c/abstract/% build/pienzara_c2c/sdc/%: VIEWS_c2c_strip = build/c2c_strip/abstract
-
 # Constraints of each mode with every figure resolved
 # As in the flat timing, the netlist stands for the finished database.
 define constraints_rule

@@ -14,7 +14,7 @@ signoff:
 # partition's views, then the ECO on the top and the released top's views
 signoff-build:
 	$(MAKE) finish-c2c_strip abstract-c2c_strip
-	$(MAKE) finish-pienzara_c2c VIEWS_c2c_strip=build/c2c_strip/abstract
+	$(MAKE) finish-pienzara_c2c
 	$(MAKE) eco1 abstract-pienzara_c2c_eco1
 
 # Run the sign-off command at each level, the partition first
@@ -30,13 +30,13 @@ signoff-pienzara_c2c_eco1: signoff-build signoff-pienzara_c2c
 # Run the project's own checks on the finished partition and the released
 # top, and the four-state runs of the frozen and the patched RTL
 signoff-own: signoff-build
-	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract flat budgets port-conditions handoff check-handoff tm2-spacing scan-sim reset-x-sim \
+	$(MAKE) -k flat budgets port-conditions handoff check-handoff tm2-spacing scan-sim reset-x-sim \
 	  netsim-scans netlist-latency sim-strip sim-top sim-top-eco1 check-c2c_strip check-pienzara_c2c_eco1 equiv-c2c_strip \
 	  equiv-pienzara_c2c_eco1
 
 # See each own check fail on its bad case
 signoff-bad:
-	$(MAKE) -k VIEWS_c2c_strip=build/c2c_strip/abstract check-bad-floorplan check-bad-floorplan-top check-bad-flat check-bad-budgets \
+	$(MAKE) -k check-bad-floorplan check-bad-floorplan-top check-bad-flat check-bad-budgets \
 	  check-bad-port-conditions check-bad-tm2-spacing check-bad-handoff netsim-bad sim-bad equiv-bad-c2c_strip
 	@echo "signoff: the flow gate must fail on its bad case"
 	! tclsh scripts/flow_gate.tcl c2c_strip route tests/cases/flow_gate tests/cases/flow_gate/pending

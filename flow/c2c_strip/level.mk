@@ -6,3 +6,4 @@ RTL_c2c_strip    ?= $(wildcard rtl/common/*_pkg.sv) $(filter-out %_pkg.sv,$(wild
                     $(wildcard rtl/strip/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/strip/*.sv))
 SDC_c2c_strip    := constraints/c2c_strip.sdc constraints/c2c_strip_drive.sdc
 MACROS_c2c_strip := RM_IHPSG13_1P_256x64_c2_bm_bist
+RELEASE_TARGETS  += finish-c2c_strip abstract-c2c_strip

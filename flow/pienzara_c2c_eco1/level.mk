@@ -19,6 +19,10 @@ SDC_$(ECO1)           = $(SDC_pienzara_c2c)
 MACROS_$(ECO1)        = $(MACROS_pienzara_c2c)
 BLOCKS_$(ECO1)        = $(BLOCKS_pienzara_c2c)
 CHECK_SCRIPT_$(ECO1)  = $(CHECK_SCRIPT_pienzara_c2c)
+# The ECO's settings source the top's
+LEVEL_FILES_$(ECO1)   = flow/pienzara_c2c/setup.tcl
+RELEASE_TARGETS      += eco1 abstract-$(ECO1)
+STAMP_LEVELS         += $(ECO1)
 
 # Bench files and runs of the patched copy
 ECO1_TOP_BENCH_FILES = $(foreach file,$(TOP_BENCH_FILES),$(if $(filter rtl/% tb/% model/%,$(file)),$(ECO1_SRC)/$(file),$(file)))
@@ -26,15 +30,17 @@ ECO1_TOP_RUNS        = $(TOP_RUNS)
 
 .PHONY: eco1 eco1-src
 
-# The ECO and the frozen top under it stand on the finished partition
-build/$(ECO1)/%: VIEWS_c2c_strip = build/c2c_strip/abstract
-
 eco1: build/$(ECO1)/finish/final.odb build/$(ECO1)/finish/final.gds
 
 # Patched copy of the RTL, bench and model
 eco1-src: $(ECO1_SRC)/patches.txt
 
-$(ECO1_SRC)/patches.txt: $(ECO1_PATCHES) $(shell find rtl tb model -type f)
+# The copy is made again when a patch or a file of rtl/, tb/ or model/
+# changes in content.
+STAMP_STEPS += src
+inputs_src = $(ECO1_PATCHES) $(sort $(shell find rtl tb model -type f))
+
+$(ECO1_SRC)/patches.txt: $(call stamp_of,$(ECO1),src)
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r rtl tb model $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do \
@@ -47,8 +53,12 @@ $(ECO1_SRC)/tb/%: $(ECO1_SRC)/patches.txt ;
 $(ECO1_SRC)/model/%: $(ECO1_SRC)/patches.txt ;
 
 # The ECO on the top's finished database, as the patched synthesis shows it
-build/$(ECO1)/finish/final.odb: $(ECO1_START) build/pienzara_c2c/synth/netlist.v build/$(ECO1)/synth/netlist.v \
-                                $(COMMON) $(wildcard flow/$(ECO1)/*.tcl) $(SDC_pienzara_c2c)
+# Its stamp takes those of the top's finish, which holds the frozen
+# synthesis, and of the patched synthesis.
+inputs_finish_$(ECO1) = $(call layout_inputs,$(ECO1)) scripts/corner_parasitics.tcl \
+                        $(call stamp_of,pienzara_c2c,finish) $(call stamp_of,$(ECO1),synth)
+
+build/$(ECO1)/finish/final.odb: $(call stamp_of,$(ECO1),finish) | $(ECO1_START) build/pienzara_c2c/synth/netlist.v build/$(ECO1)/synth/netlist.v
 	$(call layout,flow/$(ECO1)/eco1.tcl,$(ECO1),finish,build/$(ECO1)/finish/eco1.log,START_DB=$(ECO1_START) START_DEF=$(ECO1_START_DEF) \
 	  FROZEN_NETLIST=build/pienzara_c2c/synth/netlist.v PATCHED_NETLIST=build/$(ECO1)/synth/netlist.v)
 	grep "^eco:\|^flow: step" build/$(ECO1)/finish/eco1.log

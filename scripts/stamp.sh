@@ -1,0 +1,42 @@
+#!/bin/bash
+# Content stamp of a build step
+#
+# Usage: scripts/stamp.sh [--dry-run] STAMP SETTINGS FILE...
+# Writes the sha256 of each file and a line of settings, and replaces STAMP
+# only when that differs from what it holds, so that the stamp's date moves
+# with a change of content alone. Says which files or settings changed.
+# Under make -n, --dry-run lists a file that is not built yet as missing.
+set -euo pipefail
+dry_run=0
+if [ "$1" = --dry-run ]; then
+    dry_run=1
+    shift
+fi
+stamp=$1
+settings=$2
+shift 2
+mkdir -p "$(dirname "$stamp")"
+new=$stamp.$$
+trap 'rm -f "$new"' EXIT
+{
+    for file in "$@"; do
+        if [ $dry_run = 1 ] && [ ! -e "$file" ]; then
+            echo "missing  $file"
+        else
+            sha256sum -- "$file"
+        fi
+    done
+    echo "settings: $settings"
+} > "$new"
+if cmp -s "$new" "$stamp"; then
+    exit 0
+fi
+if [ -f "$stamp" ]; then
+    changed=$(awk 'NR == FNR { seen[$0] = 1; next } !seen[$0] { print ($1 == "settings:") ? "settings" : $2 }' \
+        "$stamp" "$new" | head -4 | tr '\n' ' ')
+    echo "stamp: $stamp changed: $changed"
+else
+    echo "stamp: $stamp written"
+fi
+mv "$new" "$stamp"
+trap - EXIT
