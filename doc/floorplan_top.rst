@@ -26,13 +26,16 @@ cell, like the SRAMs. Each stage writes its database and a DEF under
     make place-pienzara_c2c       # placement, scan chains, repair
     make cts-pienzara_c2c route-pienzara_c2c finish-pienzara_c2c
 
-By default the views come from the partition's clock tree stage, written by
-``make views-c2c_strip`` into ``build/pienzara_c2c/partition/``, so that the
-top can be laid out before the partition is finished. Give
-``PARTITION_STAGE=place`` to start from the placed partition, and
-``VIEWS_c2c_strip=build/c2c_strip/abstract`` to use the finished views. The
-top never starts a stage of the partition. Only the LEF's outline and pins
-must stay the same between the early and the finished views.
+By default the views are the finished partition's, in
+``build/c2c_strip/abstract/``, and make builds the partition to its finish
+and views first. Give ``PARTITION_VIEWS=early`` to lay out the top before
+the partition is finished, on views from the partition's clock tree stage
+that ``make views-c2c_strip`` writes into
+``build/pienzara_c2c/partition/``; the top then never starts a stage of the
+partition. ``PARTITION_STAGE=place`` takes them from the placed partition.
+A change between the two redoes the top from synthesis. Only the LEF's
+outline and pins must stay the same between the early and the finished
+views.
 
 The sizes below are computed in ``flow/pienzara_c2c/setup.tcl`` from the
 partition's LEF, so the floorplan follows the partition when its outline
