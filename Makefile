@@ -51,8 +51,9 @@ build/kit/%.lib: $(PLATFORM)/lib/%.lib
 # stand. Views read from another level, such as the partition's, are hashed
 # by content. The kit's files are hashed by content too, in one stamp that
 # every step takes: the 14 files that the flow reads come to 7 MB and hash
-# in about 15 ms, so a path and size would save nothing. Stamps are written
-# under make -n too, so that a dry run lists only the steps that would run.
+# in about 15 ms, so a path and size would save nothing. Under make -n the
+# stamps are worked out but not written, and a dry run names those that
+# would change.
 # A step's inputs are inputs_STEP, or inputs_STEP_LEVEL where a level
 # names its own, and its settings settings_STEP; a level's settings add
 # their own steps to STAMP_STEPS.
