@@ -21,13 +21,13 @@ mkdir -p "$(dirname "$stamp")"
 new=$stamp.$$
 trap 'rm -f "$new"' EXIT
 {
-    for file in "$@"; do
-        if [ $dry_run = 1 ] && [ ! -e "$file" ]; then
-            echo "missing  $file"
-        else
-            sha256sum -- "$file"
-        fi
-    done
+    if [ $dry_run = 1 ]; then
+        for file in "$@"; do
+            if [ -e "$file" ]; then sha256sum -- "$file"; else echo "missing  $file"; fi
+        done
+    else
+        sha256sum -- "$@"
+    fi
     echo "settings: $settings"
 } > "$new"
 if cmp -s "$new" "$stamp"; then
