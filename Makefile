@@ -50,7 +50,7 @@ build/kit/%.lib: $(PLATFORM)/lib/%.lib
 # flow gives the same result at the same thread count, the steps after it
 # stand. Views read from another level, such as the partition's, are hashed
 # by content. The kit's files are hashed by content too, in one stamp that
-# every step takes: the 14 files that the flow reads come to 7 MB and hash
+# every step takes: the 15 files that the flow reads come to 7 MB and hash
 # in about 15 ms, so a path and size would save nothing. Under make -n the
 # stamps are worked out but not written, and a dry run names those that
 # would change.
