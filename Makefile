@@ -52,8 +52,8 @@ build/kit/%.lib: $(PLATFORM)/lib/%.lib
 # by content. The kit's files are hashed by content too, in one stamp that
 # every step takes: the 15 files that the flow reads come to 7 MB and hash
 # in about 15 ms, so a path and size would save nothing. Under make -n the
-# stamps are worked out but not written, and a dry run names those that
-# would change.
+# stamps are worked out but not written: a dry run names each stamp whose
+# own inputs changed, and lists a stage only where its output is missing.
 # A step's inputs are inputs_STEP, or inputs_STEP_LEVEL where a level
 # names its own, and its settings settings_STEP; a level's settings add
 # their own steps to STAMP_STEPS.
