@@ -32,6 +32,14 @@ endef
 # $(call layout_command,SCRIPT,LEVEL,STAGE,LOG,ENV)
 layout_command = LEVEL=$(2) STAGE=$(3) $(5) MACRO_LEFS="$(call macro_lefs,$(2))" laypnr -exit $(1) > $(4) 2>&1
 
+# A whole session as one shell command that gives the tool's exit status,
+# for a stage that runs again on a status of its own
+# $(call layout_attempt,SCRIPT,LEVEL,STAGE,LOG,ENV)
+layout_attempt = mkdir -p $(dir $(4)) && LEVEL=$(2) STAGE=$(3) $(5) \
+	MACRO_SLOW_LIBS="$(call macro_libs,$(2),slow)" MACRO_FAST_LIBS="$(call macro_libs,$(2),fast)" \
+	MACRO_TYP_LIBS="$(call macro_libs,$(2),typ)" MACRO_LEFS="$(call macro_lefs,$(2))" \
+	MACRO_GDS="$(call macro_gds,$(2))" laypnr -exit $(1) > $(4) 2>&1
+
 # Versions of the tools that write the layout, for the build's content
 # stamps; asked once a make call, and only when a stamp that runs a tool is
 # written (about 0.4 s)
