@@ -33,6 +33,16 @@ def split_nets(body):
     return entries, order
 
 
+def wiring_layers(entry):
+    """Layers and cut layers that a net entry's wiring touches"""
+    layers = set()
+    for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)", entry):
+        layers.add(match.group(1))
+    for match in re.finditer(r"\)\s+(Via\d|TopVia\d)\w*", entry):
+        layers.add(match.group(1))
+    return layers
+
+
 def components(text):
     match = re.search(r"^COMPONENTS \d+ ;\n.*?^END COMPONENTS\n", text, re.M | re.S)
     return match.group(0) if match else None
@@ -63,6 +73,15 @@ def main():
     unrouted = [name for name in names if "ROUTED" not in change_nets[name] and change_nets[name].count("(") > 1]
     if unrouted:
         sys.exit(f"splice: {len(unrouted)} listed nets with pins have no wires: {', '.join(unrouted[:5])}")
+
+    # Name the layers whose wiring changes
+    touched = set()
+    for name in names:
+        touched |= wiring_layers(change_nets[name])
+        if name in start_nets:
+            touched |= wiring_layers(start_nets[name])
+    order_key = lambda layer: (0 if layer.startswith(("Metal", "Via")) else 1, layer[-1], layer.startswith("Via"))
+    print(f"splice: wiring changes on {', '.join(sorted(touched, key=order_key))}")
 
     # Replace the listed nets and append the new ones
     added = [name for name in names if name not in start_nets]

@@ -6,7 +6,7 @@
 # where the groups of an area lie among the placed cells whose names match
 # its patterns, spread over them from west to east by equal counts of
 # cells (SPREAD cells) or equal lengths (span), and CLOCK is the net whose
-# tree takes the group's flop.
+# tree takes the group's flop (- for groups without one).
 
 # Input pins of a master that take a constant, and the constant
 proc spare_input_ties {master} {
@@ -59,8 +59,8 @@ proc insert_spares {cells groups} {
     foreach {area count clock patterns spread} $groups {
         set points [lsort -integer -index 0 [spare_area_cells $patterns]]
         if {[llength $points] < $count} { error "spares: $area matches [llength $points] placed cells, fewer than its $count groups" }
-        set clock_net [$block findNet $clock]
-        if {$clock_net eq "NULL"} { error "spares: no clock net $clock for $area" }
+        set clock_net [expr {$clock eq "-" ? "NULL" : [$block findNet $clock]}]
+        if {$clock ne "-" && $clock_net eq "NULL"} { error "spares: no clock net $clock for $area" }
 
         # Put each group at the median of its slice of the area's cells
         # Slices hold equal counts of cells, or with the spread "span" equal
@@ -105,6 +105,7 @@ proc insert_spares {cells groups} {
                 }
                 set clock_pin [$inst findITerm CLK]
                 if {$clock_pin ne "NULL"} {
+                    if {$clock_net eq "NULL"} { error "spares: $cell in $area needs a clock" }
                     $clock_pin connect $clock_net
                 } else {
                     lappend untouched $inst
@@ -133,7 +134,7 @@ proc insert_spares {cells groups} {
                 }
             }
         }
-        puts "spares: $count groups among [llength $points] cells of $area, flops on $clock"
+        puts "spares: $count groups among [llength $points] cells of $area[expr {$clock eq {-} ? {} : ", flops on $clock"}]"
     }
     foreach object $untouched { $object setDoNotTouch 1 }
     set_opt_config -keep_tie_cells 1

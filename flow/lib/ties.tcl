@@ -35,6 +35,9 @@ proc tie_pins {} {
         if {![dict exists $::tie_cell_ports $master]} continue
         set net [[$inst findITerm [dict get $::tie_cell_ports $master]] getNet]
         if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        # Leave the spare groups' ties as they are, since they are shared
+        # and dont_touch from the start
+        if {[$net isDoNotTouch]} continue
         # A tie cell that drives nothing serves no function
         if {[llength [$net getITerms]] == 1} {
             odb::dbInst_destroy $inst
@@ -171,7 +174,7 @@ proc report_tie_cells {path} {
             lassign [tie_pin_middle $iterm] x y
             lappend points [list $load $x $y]
             set farthest [expr {max($farthest, (abs($x - $tx) + abs($y - $ty)) / double($dbu))}]
-            if {[string match sg13g2_buf_* [[$load getMaster] getName]]} { incr buffered }
+            if {[string match sg13g2_buf_* [[$load getMaster] getName]] && ![string match spare_* [$load getName]]} { incr buffered }
         }
         foreach bterm [$net getBTerms] { incr loads }
         dict incr loads_histogram $loads

@@ -130,7 +130,12 @@ set near [dict create]
 foreach {name master pins} $eco2_gates {
     dict for {pin source} $pins {
         if {$pin eq "near"} {
-            dict set near $name [pin_xy [[register_inst $source] findITerm CLK]]
+            set net [$block findNet $source]
+            if {$net ne "NULL"} {
+                dict set near $name [pin_xy [net_driver $net]]
+            } else {
+                dict set near $name [pin_xy [[register_inst $source] findITerm CLK]]
+            }
         } elseif {[string match D:* $source]} {
             set register [register_inst [string range $source 2 end]]
             set sink [$register findITerm D]

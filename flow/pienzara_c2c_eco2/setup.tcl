@@ -5,7 +5,8 @@ source flow/pienzara_c2c/setup.tcl
 
 # Gates of the REVISION register
 # Each gate takes the free spare cell of its type nearest its target: the
-# register whose next state it takes, or the register named by near. An
+# register whose next state it takes, or the register or the driver of the
+# net named by near. An
 # input names a net of the synthesized netlist or, with ~, its complement
 # (any copy behind buffers and inverters serves), a port by P:NAME (the net
 # after its input buffer), an earlier gate by @NAME, or a register's next
@@ -14,20 +15,24 @@ source flow/pienzara_c2c/setup.tcl
 # AND gate, a MUX2 with A0 tied low as well, and an OR-AND-invert gate with
 # A2 tied low as a NAND gate. The address index is s_axi_*addr[11:2], and
 # REVISION is index 6. The ports' budget leaves the paths from the address
-# about 5 ns, so the read decode stays at the west end beside the ports and
-# the read channel's registers, and one buffer carries its match east to
-# the data registers, while the write decode stays beside the write
-# response register and the address decode that feeds it.
+# about 5 ns, and the buffered address bits of the read channel run on
+# Metal5 to the read decode in the middle of the band, which the fix does
+# not touch. The read side therefore takes the upper bits at the west end
+# and the low bits from the decode of recipe word 6 (_01184_, index bits
+# 3:0 equal to 6) in the middle, and buffers carry the match east to the
+# data registers and back west to the response register. The read
+# handshake, the latest input, joins last, from its copy beside each
+# register. The write decode stays beside the write response register.
 set eco2_gates {
-    read_middle_n     sg13g2_nand2_1 {A P:s_axi_araddr[3] B P:s_axi_araddr[4] near u_axi_regs.read_ready}
-    read_low          sg13g2_nor2_1  {A @read_middle_n B P:s_axi_araddr[2] near u_axi_regs.read_ready}
-    read_upper        sg13g2_nor2_1  {A _01229_ B P:s_axi_araddr[8] near u_axi_regs.read_ready}
-    read_match        sg13g2_a21o_1  {A1 @read_low A2 @read_upper near u_axi_regs.read_ready}
-    read_revision     sg13g2_mux2_1  {S @read_match A1 ~_01152_ near u_axi_regs.read_ready}
-    read_response     sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_rresp[1] S @read_revision}
-    read_revision_far sg13g2_buf_2   {A @read_revision near u_axi_regs.read_ready}
-    read_data_0       sg13g2_a21o_1  {A1 @read_revision_far A2 @read_revision_far B1 D:u_axi_regs.s_axi_rdata[0]}
-    read_data_8       sg13g2_a21o_1  {A1 @read_revision_far A2 @read_revision_far B1 D:u_axi_regs.s_axi_rdata[8]}
+    read_upper         sg13g2_nor2_1  {A _01229_ B P:s_axi_araddr[8] near u_axi_regs.read_ready}
+    read_upper_far     sg13g2_buf_2   {A @read_upper near u_axi_regs.read_ready}
+    read_revision      sg13g2_a21o_1  {A1 @read_upper_far A2 _01184_ near _01184_}
+    read_revision_east sg13g2_buf_2   {A @read_revision near _01184_}
+    read_revision_west sg13g2_buf_2   {A @read_revision near _01184_}
+    read_data_0        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01152_ B1 D:u_axi_regs.s_axi_rdata[0]}
+    read_data_8        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01152_ B1 D:u_axi_regs.s_axi_rdata[8]}
+    read_go_revision   sg13g2_a21o_1  {A1 @read_revision_west A2 ~_01152_ near u_axi_regs.s_axi_rresp[1]}
+    read_response      sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_rresp[1] S @read_go_revision}
     write_middle_n    sg13g2_nand2_1 {A P:s_axi_awaddr[3] B P:s_axi_awaddr[4] near u_axi_regs.s_axi_bresp[1]}
     write_middle      sg13g2_nor2_1  {A @write_middle_n B P:s_axi_awaddr[5] near u_axi_regs.s_axi_bresp[1]}
     write_upper_n     sg13g2_o21ai_1 {A1 _00758_ B1 _00607_ near u_axi_regs.s_axi_bresp[1]}
