@@ -40,9 +40,9 @@ set tie_sharing {fanout 8 span 60}
 # Spare cells
 # 24 groups of eight, without a flop, spread over the datapath by cell
 # count. They are as many as the utilization target after placement
-# allows: 30 groups came to 61.999%, too close to the bound, and with a scan
-# flop in each group only
-# 12 fit, whose flops on clk also lengthened the clock tree by about 0.1 ns.
+# allows: 30 groups came to 61.999%, too close to the bound, and with a
+# scan flop in each group only 12 fit, whose flops on clk also lengthened
+# the clock tree by about 0.1 ns.
 set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_a21o_1 sg13g2_o21ai_1
     sg13g2_mux2_1 sg13g2_buf_2}
 set spare_groups {
