@@ -13,7 +13,7 @@ HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 # folder, and the manifest names the change on the top's files and the flat
 # timing
 handoff_build  = $(if $(filter pienzara_c2c,$(1)),$(RELEASED_TOP),$(1))
-HANDOFF_CHANGE := ECO 1 on release 1.1: rec_tdata reset to 0 on the core reset and s_axi_rdata on the AXI reset
+HANDOFF_CHANGE := ECO 1: rec_tdata reset to 0 on the core reset and s_axi_rdata on the AXI reset; ECO 2 in metal: REVISION at 0x018
 
 # Constraints of each mode with every figure resolved
 # As in the flat timing, the netlist stands for the finished database.
@@ -27,7 +27,7 @@ $(foreach l,$(HANDOFF_LEVELS),$(eval $(call constraints_rule,$(call handoff_buil
 # Files of each level, named after the level
 handoff_level_files = $(HANDOFF)/$(1)/$(1).lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).lib) \
                       $(HANDOFF)/$(1)/$(1).v $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(c).spef) \
-                      $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(m).sdc)
+                      $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(m).sdc) $(HANDOFF)/$(1)/$(1).spares.txt
 
 define handoff_level_rule
 $(HANDOFF)/$(1)/$(1).lef: build/$(2)/abstract/block.lef
@@ -40,6 +40,8 @@ $(HANDOFF)/$(1)/$(1).%.spef: build/$(2)/finish/parasitics.%.spef
 	mkdir -p $$(@D) && cp $$< $$@
 $(HANDOFF)/$(1)/$(1).%.sdc: build/$(2)/sdc/%.sdc
 	mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).spares.txt: build/$(2)/finish/final.odb
+	mkdir -p $$(@D) && cp build/$(2)/finish/spares.txt $$@
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rule,$(l),$(call handoff_build,$(l)))))
 

@@ -16,6 +16,7 @@ RULES = [
     (r"LEVEL\.v", "netlist", "", "", "finish"),
     (r"LEVEL\.(slow|typ|fast)\.spef", "parasitics", "{0}", "", "finish"),
     (r"LEVEL\.(func|shift)\.sdc", "constraints", "", "{0}", "sdc"),
+    (r"LEVEL\.spares\.txt", "spare cells", "", "", "finish"),
 ]
 FLAT_RULES = [
     (r"budgets\.txt", "budget table", "slow, fast", "func, shift", "budgets"),

@@ -10,9 +10,6 @@ ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO1_START  := build/pienzara_c2c/finish/final.odb
 ECO1_START_DEF := build/pienzara_c2c/finish/final.def
 
-# The released top, which the own checks and the hand-off take
-RELEASED_TOP := $(ECO1)
-
 TOP_$(ECO1)          := pienzara_c2c
 RTL_$(ECO1)           = $(addprefix $(ECO1_SRC)/,$(RTL_pienzara_c2c))
 SDC_$(ECO1)           = $(SDC_pienzara_c2c)

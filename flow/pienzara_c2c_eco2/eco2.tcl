@@ -368,6 +368,9 @@ if {$violations} {
     }
     error "eco: the router left $violations violations, see $stage_dir/drc.rpt"
 }
+set record [open $stage_dir/router_violations.txt w]
+puts $record $violations
+close $record
 set list [open $stage_dir/nets.txt w]
 foreach net [concat $changed $released] { puts $list [$net getName] }
 close $list

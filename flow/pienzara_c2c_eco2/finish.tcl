@@ -18,8 +18,14 @@ report_spares $stage_dir/spares.txt
 
 # Time the layout on each corner's extracted wires
 corner_parasitics
-report_stage finish [list unrouted_nets [unrouted_nets] limit_violations [limit_violations] \
-    hold_buffers [llength [hold_buffers]]]
+set record [open $stage_dir/router_violations.txt]
+set violations [string trim [read $record]]
+close $record
+set list [open $stage_dir/nets.txt]
+set routed [llength [split [string trim [read $list]] \n]]
+close $list
+report_stage finish [list router_violations $violations unrouted_nets [unrouted_nets] \
+    limit_violations [limit_violations] hold_buffers [llength [hold_buffers]] eco_nets_routed $routed]
 
 # Report the paths through the fix
 set eco_nets [get_nets eco2_*]

@@ -24,26 +24,25 @@ source flow/pienzara_c2c/setup.tcl
 # handshake, the latest input, joins last, from its copy beside each
 # register. The write decode stays beside the write response register.
 set eco2_gates {
-    read_upper         sg13g2_nor2_1  {A _01229_ B P:s_axi_araddr[8] near u_axi_regs.read_ready}
-    read_upper_far     sg13g2_buf_2   {A @read_upper near u_axi_regs.read_ready}
-    read_revision      sg13g2_a21o_1  {A1 @read_upper_far A2 _01184_ near _01184_}
-    read_revision_east sg13g2_buf_2   {A @read_revision near _01184_}
-    read_revision_west sg13g2_buf_2   {A @read_revision near _01184_}
-    read_data_0        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01152_ B1 D:u_axi_regs.s_axi_rdata[0]}
-    read_data_8        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01152_ B1 D:u_axi_regs.s_axi_rdata[8]}
-    read_go_revision   sg13g2_a21o_1  {A1 @read_revision_west A2 ~_01152_ near u_axi_regs.s_axi_rresp[1]}
+    read_revision      sg13g2_nor2_1  {A ~_01200_ B _01058_ near _01058_}
+    read_revision_east sg13g2_buf_2   {A @read_revision near _01058_}
+    read_revision_west sg13g2_buf_2   {A @read_revision near _01058_}
+    read_data_0        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01012_ B1 D:u_axi_regs.s_axi_rdata[0]}
+    read_data_8        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01012_ B1 D:u_axi_regs.s_axi_rdata[8]}
+    read_go_revision   sg13g2_a21o_1  {A1 @read_revision_west A2 ~_01012_ near u_axi_regs.s_axi_rresp[1]}
     read_response      sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_rresp[1] S @read_go_revision}
-    write_middle_n    sg13g2_nand2_1 {A P:s_axi_awaddr[3] B P:s_axi_awaddr[4] near u_axi_regs.s_axi_bresp[1]}
-    write_middle      sg13g2_nor2_1  {A @write_middle_n B P:s_axi_awaddr[5] near u_axi_regs.s_axi_bresp[1]}
-    write_upper_n     sg13g2_o21ai_1 {A1 _00758_ B1 _00607_ near u_axi_regs.s_axi_bresp[1]}
-    write_low         sg13g2_nor2_1  {A @write_upper_n B P:s_axi_awaddr[2] near u_axi_regs.s_axi_bresp[1]}
-    write_match       sg13g2_a21o_1  {A1 @write_middle A2 @write_low near u_axi_regs.s_axi_bresp[1]}
-    write_revision    sg13g2_mux2_1  {S @write_match A1 _01233_ near u_axi_regs.s_axi_bresp[1]}
-    write_response    sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_bresp[1] S @write_revision}
+    write_upper_n      sg13g2_nand2_1 {A _01849_ B _01696_ near _01849_}
+    write_middle       sg13g2_nor2_1  {A @write_upper_n B P:s_axi_awaddr[5] near u_axi_regs.s_axi_bresp[1]}
+    write_match_n      sg13g2_nand2_1 {A @write_middle B P:s_axi_awaddr[4] near u_axi_regs.s_axi_bresp[1]}
+    write_revision     sg13g2_nor2_1  {A @write_match_n B _01030_ near u_axi_regs.s_axi_bresp[1]}
+    write_response     sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_bresp[1] S @write_revision}
 }
 
 # Layers of the fix
-# The changed nets are routed on Metal1 to Metal3 alone, and every other
-# net keeps its wires, so Via3 and the layers above it stay as they are.
+# The changed nets are routed on Metal1 to Metal4 alone, and every other
+# net keeps its wires, so Via4 and the layers above it stay as they are.
+# The write side needs awaddr[2], which only nets on Metal4 (_01849_, the
+# decode of index bits 1:0 equal to 2 with the top address bits) and
+# Metal5 (the port's buffered net) carry.
 set eco2_bottom_layer Metal1
-set eco2_top_layer Metal3
+set eco2_top_layer Metal4
