@@ -25,6 +25,14 @@ EQUIV_CONTROL_RULE_pienzara_c2c_eco1 := $(EQUIV_CONTROL_RULE_pienzara_c2c)
 EQUIV_RTL_pienzara_c2c_eco1          := $(ECO1_SRC)/rtl/strip/c2c_strip.sv
 EQUIV_NETLIST_pienzara_c2c_eco1      := build/pienzara_c2c_eco1/finish/final.v
 
+# ECO 2's top likewise, against the RTL with both patches
+EQUIV_CLOCKS_pienzara_c2c_eco2       := $(EQUIV_CLOCKS_pienzara_c2c)
+EQUIV_RESETS_pienzara_c2c_eco2       := $(EQUIV_RESETS_pienzara_c2c)
+EQUIV_BOXES_pienzara_c2c_eco2        := $(EQUIV_BOXES_pienzara_c2c)
+EQUIV_CONTROL_RULE_pienzara_c2c_eco2 := $(EQUIV_CONTROL_RULE_pienzara_c2c)
+EQUIV_RTL_pienzara_c2c_eco2          := $(ECO2_SRC)/rtl/strip/c2c_strip.sv
+EQUIV_NETLIST_pienzara_c2c_eco2      := build/pienzara_c2c_eco2/finish/final.v
+
 # A proof that runs longer than this ends undecided, which fails
 EQUIV_WALL_S := 1200
 
