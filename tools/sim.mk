@@ -9,7 +9,7 @@ SIM_DIR     ?= $(BENCH_DIR)/sim
 SIM_SEED    ?= 1
 SIM_PENDING ?= signoff/pending
 
-.PHONY: sim-strip sim-top sim-top-eco1 sim-bad
+.PHONY: sim-strip sim-top sim-top-eco1 sim-top-eco2 sim-bad
 
 $(SIM_DIR)/strip.f: $(STRIP_BENCH_FILES)
 	@mkdir -p $(SIM_DIR)/strip
@@ -67,6 +67,14 @@ $(SIM_DIR)/top_eco1.f: $(ECO1_TOP_BENCH_FILES)
 
 sim-top-eco1: $(SIM_DIR)/top_eco1.f
 	$(call poppy_runs,$(SIM_DIR)/top_eco1.f,pienzara_c2c_tb,$(SIM_DIR)/top_eco1,$(ECO1_TOP_RUNS),eco1-top)
+
+# The top's runs on ECO 2's patched copy, listed under fourstate-eco2-top
+$(SIM_DIR)/top_eco2.f: $(ECO2_TOP_BENCH_FILES)
+	@mkdir -p $(SIM_DIR)/top_eco2
+	@printf '%s\n' +define+FUNCTIONAL $(ECO2_TOP_BENCH_FILES) > $@
+
+sim-top-eco2: $(SIM_DIR)/top_eco2.f
+	$(call poppy_runs,$(SIM_DIR)/top_eco2.f,pienzara_c2c_tb,$(SIM_DIR)/top_eco2,$(ECO2_TOP_RUNS),eco2-top)
 
 # Without the pending list the top's runs must fail
 sim-bad: $(SIM_DIR)/top.f
