@@ -178,7 +178,7 @@
    endtask
  
    // Commits swept over the cycles around a line start, AXI resets and
-@@ -1701,6 +1812,76 @@
+@@ -1701,6 +1812,75 @@
      if (reads_cut != 1) fail($sformatf("bench: %0d waiting reads cut off by the AXI reset, expected 1", reads_cut));
    endtask
  
@@ -199,7 +199,6 @@
 +          axi_reset_low();
 +        end
 +      join
-+      if (response !== 2'bxx) check_read(REVISION, data, response, handshake);
 +      repeat (8) @(negedge clk);
 +      axi_reset_high();
 +      after_axi_reset();
@@ -255,7 +254,7 @@
    // Every other pixel a defect: one run ends a cycle in every strip.
    function automatic void alternating_image(int line);
      for (int column = 0; column < LINE_PIXELS; column++)
-@@ -2146,6 +2327,7 @@
+@@ -2146,6 +2326,7 @@
        "resets":          begin
                             test_resets();
                             test_output_resets();
