@@ -25,7 +25,8 @@ NETSIM_BLOCKS_pienzara_c2c   := u_strip0,u_strip1,u_strip2,u_strip3
 comma := ,
 
 # The per-level targets are pattern rules, which make skips for phony targets
-.PHONY: scan-sim reset-x-sim netlist-latency netsim-scans netsim-scans-bad netsim-bad scan-sim-bad reset-x-sim-bad netlist-latency-bad
+.PHONY: scan-sim reset-x-sim netlist-latency netsim-scans netsim-scans-bad netsim-revision netsim-revision-bad netsim-bad \
+        scan-sim-bad reset-x-sim-bad netlist-latency-bad
 
 # Netlist of a level, with the design file list for the simulator
 # The netlist comes from the layout stage named by NETSIM_STAGE_<level>: the
@@ -118,6 +119,14 @@ reset-x-sim-%: netsim-netlist-%
 netsim-scans: netsim-netlist-pienzara_c2c
 	$(call netsim_run,pienzara_c2c scans,$(NETSIM_DIR)/pienzara_c2c/scans.log,-f $(NETSIM_DIR)/pienzara_c2c/design.f $(ECO1_SRC)/model/c2c_model_pkg.sv $(ECO1_SRC)/tb/pienzara_c2c_tb.sv,pienzara_c2c_tb,+test=scans +period_ns=$(BENCH_PERIOD))
 
+# The top bench's registers run, which holds ECO 2's REVISION checks, on the
+# released top's netlist with the bench of ECO 2's patched copy. It passes
+# only once the released top is ECO 2's; on release 1.3's top (ECO 1's) it
+# fails as netsim-revision-bad shows.
+netsim-revision: netsim-netlist-pienzara_c2c $(ECO2_SRC)/patches.txt
+	$(call netsim_run,pienzara_c2c registers (REVISION),$(NETSIM_DIR)/pienzara_c2c/registers.log,-f $(NETSIM_DIR)/pienzara_c2c/design.f $(ECO2_SRC)/model/c2c_model_pkg.sv $(ECO2_SRC)/tb/pienzara_c2c_tb.sv,pienzara_c2c_tb,+test=registers +period_ns=$(BENCH_PERIOD))
+	@grep '^\[[0-9]*\] REVISION checked' $(NETSIM_DIR)/pienzara_c2c/registers.log | sed 's/^/netsim: /'
+
 # Flag latency of the strip's workload run on its netlist
 netlist-latency: netsim-netlist-c2c_strip
 	$(call netsim_run,c2c_strip workload,$(NETSIM_DIR)/c2c_strip/workload.log,-f $(NETSIM_DIR)/c2c_strip/design.f $(MODEL_FILES) tb/c2c_strip_tb.sv,c2c_strip_tb,+test=workload +period_ns=$(BENCH_PERIOD))
@@ -134,8 +143,18 @@ netsim-scans-bad: netsim-netlist-pienzara_c2c
 	grep -q '^build/pienzara_c2c/finish/final.v$$' $(NETSIM_DIR)/bad/frozen_top.f
 	$(call netsim_must_fail,scans on release 1.1's top,$(NETSIM_DIR)/bad/frozen_top_scans.log,-f $(NETSIM_DIR)/bad/frozen_top.f $(ECO1_SRC)/model/c2c_model_pkg.sv $(ECO1_SRC)/tb/pienzara_c2c_tb.sv,pienzara_c2c_tb,+test=scans +period_ns=$(BENCH_PERIOD),^ERROR.*unknown after reset)
 
-# Failing cases, each on a faulty copy of the strip's netlist
-netsim-bad: scan-sim-bad reset-x-sim-bad netlist-latency-bad netsim-scans-bad
+# The registers run of ECO 2's bench must fail on release 1.3's top, ECO 1's
+# routed netlist, where 0x018 is unmapped and answers SLVERR with 0
+netsim-revision-bad: netsim-netlist-pienzara_c2c $(ECO2_SRC)/patches.txt
+	@mkdir -p $(NETSIM_DIR)/bad
+	sed 's|^$(NETSIM_DIR)/pienzara_c2c/netlist.v$$|build/pienzara_c2c_eco1/finish/final.v|' $(NETSIM_DIR)/pienzara_c2c/design.f \
+	  > $(NETSIM_DIR)/bad/release13_top.f
+	grep -q '^build/pienzara_c2c_eco1/finish/final.v$$' $(NETSIM_DIR)/bad/release13_top.f
+	$(call netsim_must_fail,registers on release 1.3's top,$(NETSIM_DIR)/bad/release13_top_registers.log,-f $(NETSIM_DIR)/bad/release13_top.f $(ECO2_SRC)/model/c2c_model_pkg.sv $(ECO2_SRC)/tb/pienzara_c2c_tb.sv,pienzara_c2c_tb,+test=registers +period_ns=$(BENCH_PERIOD),^ERROR.*REVISION (0x018))
+
+# Failing cases, each on a faulty copy of the strip's netlist, and the
+# released tops before each ECO
+netsim-bad: scan-sim-bad reset-x-sim-bad netlist-latency-bad netsim-scans-bad netsim-revision-bad
 	@echo "netsim-bad: every netlist check failed on its faulty netlist"
 
 netsim_bad      := $(NETSIM_DIR)/bad
