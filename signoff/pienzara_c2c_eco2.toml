@@ -1,0 +1,147 @@
+# ECO 2 on pienzara_c2c: draft for the function checks
+#
+# REVISION at 0x018 (specification, "Revision"), on a copy patched with ECO
+# 1's and ECO 2's patches (flow/pienzara_c2c_eco2/level.mk). The function
+# checks run with
+#   signoff run signoff/pienzara_c2c_eco2.toml --only lock,design,bench,coverage,mutants
+# The layout's files, the frozen start, the goals of the ECO's size, the
+# rebuilt views and the rule decks are added with the ECO's layout.
+
+include = "signoff/pienzara_c2c.limits.toml"
+design = "designs/pienzara_c2c_eco2.json"
+patience = 3
+
+# Views of the partition; CI gives the early views of its clock tree stage
+[vars]
+strip_views = "build/c2c_strip/abstract"
+
+# The patched RTL's synthesis
+[files]
+synth = "build/pienzara_c2c_eco2/synth/netlist.v"
+
+# Edge limit that the constraints set (specification, "Sizes and margins")
+[timing]
+max_slew_ns = 1.2
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pienzara_c2c.sdc", "constraints/pienzara_c2c_drive.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pienzara_c2c.sdc", "constraints/pienzara_c2c_drive.sdc"]
+
+# Queue SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Strip partition, placed four times
+[[macro]]
+name = "c2c_strip"
+lef = "$strip_views/block.lef"
+gds = "build/c2c_strip/finish/final.gds"
+lib = { slow = "$strip_views/block_slow.lib", typical = "$strip_views/block_typ.lib", fast = "$strip_views/block_fast.lib" }
+
+# Drivers and loads at the chip
+# The weakest driver that the chip may place at each input and the wire to
+# it, and the wire and first input at each output (specification, "Port
+# conditions at the chip").
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+load_ff = 40
+
+[[timing.port]]
+name = ["tap_*"]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = ["rst_n", "axi_rst_n"]
+driver = "sg13g2_buf_4"
+load_ff = 75
+
+[[timing.port]]
+name = ["rec_tready"]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = ["rec_tdata*", "rec_tvalid", "rec_tlast"]
+load_ff = 45
+
+[[timing.port]]
+name = ["axi_clk"]
+driver = "sg13g2_buf_8"
+load_ff = 75
+
+[[timing.port]]
+name = ["s_axi_awaddr*", "s_axi_awvalid", "s_axi_wdata*", "s_axi_wstrb*", "s_axi_wvalid", "s_axi_bready", "s_axi_araddr*", "s_axi_arvalid", "s_axi_rready"]
+driver = "sg13g2_buf_4"
+load_ff = 75
+
+[[timing.port]]
+name = ["s_axi_awready", "s_axi_wready", "s_axi_bresp*", "s_axi_bvalid", "s_axi_arready", "s_axi_rdata*", "s_axi_rresp*", "s_axi_rvalid"]
+load_ff = 80
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+driver = "sg13g2_buf_2"
+load_ff = 90
+
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 95
+
+# Scan ports in func
+# They carry no data in func; the constraints keep a 1 ns budget on them
+# so that the long chain wires to the partitions stay short.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Every port in shift keeps at least the func budgets of its interface
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+# Reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each synchronized on assertion and release by its domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset pins around the synchronizers while the chains shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after placement; the partitions' chains pass through"
+
+# Workload for power
+[power]
+workload = "test=workload"
+
+# Lockup latches of the top's chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds a chain's bit for half a cycle where the chain passes from clk to axi_clk"
+
+# Byte-offset address bits
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so the AXI4-Lite byte offset within a word is ignored"
