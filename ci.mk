@@ -3,7 +3,7 @@
 CI_OUT  := build/ci
 CI_JOBS ?= 6
 
-.PHONY: ci ci-function ci-function-eco1 ci-layout ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
+.PHONY: ci ci-function ci-function-eco1 ci-function-eco2 ci-layout ci-flow ci-gate ci-early ci-equiv ci-floorplan ci-netsim
 
 # Every step takes the finished partition's views, on which the top and
 # its ECO are built
@@ -24,7 +24,7 @@ ci-layout:
 
 # Check the lock, the design descriptions, the benches, coverage and
 # mutants, and run the benches in the four-state simulator, for both levels
-# and for the ECO's patched copy
+# and for the ECOs' patched copies
 ci-function:
 	$(MAKE) sim-strip sim-top sim-bad
 	@echo "ci: function checks of c2c_strip"
@@ -32,11 +32,19 @@ ci-function:
 	@echo "ci: function checks of pienzara_c2c"
 	signoff run signoff/pienzara_c2c.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pienzara_c2c_function
 	$(MAKE) ci-function-eco1
+	$(MAKE) ci-function-eco2
 
 ci-function-eco1:
 	$(MAKE) eco1-src sim-top-eco1
 	@echo "ci: function checks of the ECO's patched copy"
 	signoff run signoff/pienzara_c2c_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pienzara_c2c_eco1_function
+
+# ECO 2's patched copy (REVISION at 0x018); these checks take only the
+# sources, not the patched copy's synthesis
+ci-function-eco2:
+	$(MAKE) eco2-src sim-top-eco2
+	@echo "ci: function checks of ECO 2's patched copy"
+	signoff run signoff/pienzara_c2c_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/pienzara_c2c_eco2_function
 
 # Build the partition through detailed routing and its views, the top on
 # them, and the ECO on the finished top through its detailed routing
