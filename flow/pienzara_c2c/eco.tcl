@@ -69,6 +69,26 @@ proc eco_floorplan {} {
 # and the tree work around them
 proc eco_place {} {
     partition_pin_buffers
+    hold_status_next_states
+}
+
+# Keep hold repair off the next states of the sticky status registers
+# Their D pins take the partitions' status outputs, which have 4.0 ns of
+# the period at the top, and the mask from the AXI registers, whose path
+# is short. A delay cell at D slowed the status path of u_strip0 to
+# 4.12 ns (top run 30); with the D nets dont_touch, hold repair puts its
+# delay cells on the short paths instead.
+proc hold_status_next_states {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {u_recipe_bus.status[[]*} [string map {\\ {}} [$inst getName]]]} continue
+        set pin [$inst findITerm D]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        [$pin getNet] setDoNotTouch 1
+        incr count
+    }
+    puts "flow: $count status register next states held from repair"
+    if {$count != 7} { error "flow: $count status registers found, not 7" }
 }
 
 # Put a buffer beside each partition pin that the settings name
