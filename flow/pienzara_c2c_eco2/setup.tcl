@@ -31,9 +31,10 @@ set eco2_gates {
     read_data_8        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01012_ B1 D:u_axi_regs.s_axi_rdata[8]}
     read_go_revision   sg13g2_a21o_1  {A1 @read_revision_west A2 ~_01012_ near u_axi_regs.s_axi_rresp[1]}
     read_response      sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_rresp[1] S @read_go_revision}
-    write_upper_n      sg13g2_nand2_1 {A _01849_ B _01696_ near _01849_}
-    write_middle       sg13g2_nor2_1  {A @write_upper_n B P:s_axi_awaddr[5] near u_axi_regs.s_axi_bresp[1]}
-    write_match_n      sg13g2_nand2_1 {A @write_middle B P:s_axi_awaddr[4] near u_axi_regs.s_axi_bresp[1]}
+    write_decode_far   sg13g2_buf_2   {A _01849_ near _01849_}
+    write_middle_n     sg13g2_nand2_1 {A _01696_ B P:s_axi_awaddr[4] near u_axi_regs.s_axi_bresp[1]}
+    write_middle       sg13g2_nor2_1  {A @write_middle_n B P:s_axi_awaddr[5] near u_axi_regs.s_axi_bresp[1]}
+    write_match_n      sg13g2_nand2_1 {A @write_middle B @write_decode_far near u_axi_regs.s_axi_bresp[1]}
     write_revision     sg13g2_nor2_1  {A @write_match_n B _01030_ near u_axi_regs.s_axi_bresp[1]}
     write_response     sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_bresp[1] S @write_revision}
 }
