@@ -371,8 +371,15 @@ def main():
             progress(f"chains {first} to {count - 1} pass through {', '.join(blocks)} in order")
 
     # Each scan flop of each module lies on exactly one chain
+    # A spare flop whose output drives nothing stays off the chains until a
+    # fix takes it, and is counted apart.
     for name, module in modules.items():
         scan_flops = {inst for cell, inst, pins in module.instances if "SCD" in pins}
+        spares = {inst for cell, inst, pins in module.instances
+                  if inst in scan_flops and inst.lstrip("\\").startswith("spare_") and not pins.get("Q")}
+        if spares:
+            progress(f"{name}: {len(spares)} unused spare flops, off the chains")
+        scan_flops -= spares
         if not scan_flops:
             continue
         on_chains = []
