@@ -121,6 +121,29 @@ When the RTL changes by more than a few percent of cell area, rerun
 ``make check-c2c_strip``. If the utilization leaves the window, scale the
 outline with the same rules and record the new trial in ``runs/``.
 
+Spare cells
+-----------
+
+The partition carries 192 spare cells in 24 groups of eight: a NAND2, a
+NOR2, an inverter of each of two sizes, an AND-OR (``sg13g2_a21o_1``), an
+OR-AND-invert (``sg13g2_o21ai_1``), a MUX2 and a buffer (``sg13g2_buf_2``),
+with two tie-low cells beside them, 2,177 um2 in all. Eight groups lie
+among the row window, and four each among the line store, the taps, the
+offset accumulators and the registers with the comparator, each at the
+median of an equal share of those cells. They are added after the
+timing-driven global placement, inputs tied low and ``dont_touch``, as in
+the top (pienzara_c2c floorplan guide, "Spare cells"), and the tie sharing
+leaves their ties alone.
+
+The count is what the utilization target after placement allows: 24
+groups come to 61.94% (strip run 28), where 30 came to 61.999%, too close
+to the 62.0% bound to hold for a change elsewhere. The groups carry no
+flop, since with a scan flop in each only 12 groups fit, and those flops on
+``clk`` lengthened the partition's clock tree by about 0.1 ns, which the
+top's tree is balanced to. A fix in the partition that needs a register
+therefore needs a new base layer. The stages list every spare in
+``build/c2c_strip/place/spares.txt`` and ``build/c2c_strip/finish/spares.txt``.
+
 Bands and SRAMs
 ---------------
 

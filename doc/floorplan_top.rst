@@ -313,6 +313,61 @@ the channels below the link registers' fences, which have no rows, so
 their buffers stand at the channel heads and drive up to about 580 um of
 channel wire.
 
+Spare cells
+-----------
+
+The top carries 270 spare cells for a fix in metal alone, about 2% of its
+13,408 synthesized cells, in 30 groups of nine. Each group holds a NAND2,
+a NOR2, an inverter of each of two sizes, an AND-OR (``sg13g2_a21o_1``), an
+OR-AND-invert (``sg13g2_o21ai_1``), a MUX2, a buffer (``sg13g2_buf_2``) and a
+scan flop (``sg13g2_sdfrbpq_1``), with three tie-low cells and one tie-high
+cell beside them. With their ties the spares take 5,062 um2, 1% of the
+top's cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - among
+     - spread
+     - flop clock
+   * - ``spare_axi_00`` to ``_09``
+     - the AXI4-Lite registers (``u_axi_regs``), west end of the south band
+     - equal lengths from x = 25 um to 1,273 um
+     - ``axi_clk``
+   * - ``spare_record_00`` to ``_09``
+     - the record builder and queue, east of them in the south band
+     - equal cell counts, x = 2,148 um to 4,475 um
+     - ``clk``
+   * - ``spare_north_00`` to ``_09``
+     - tap staging and the overlap re-timing, north band
+     - equal cell counts, x = 125 um to 4,661 um
+     - ``clk``
+
+``flow/lib/spares.tcl`` adds the groups after the timing-driven global
+placement, at the median of their slice of the matching cells, and the
+legalization that follows places them. The AXI groups are spread over the
+length of their logic, since the interface logic at its west end, by the
+ports, is too sparse to draw a group of its own by cell count. Every spare
+input is tied, at most eight pins to a tie cell: all to tie-low, except
+the flop's ``RESET_B``, which is tied high so that the flop is out of
+reset. The logic spares, their ties and tie nets are ``dont_touch``, so no
+repair sizes, buffers or removes them.
+
+The spare flops hang on their clock's tree. A flop's ``CLK`` joins the clock
+net before the tree is built, and the flop is left free of ``dont_touch``,
+since the tree builder stops on a ``dont_touch`` sink. A fix that takes a
+spare flop then needs no new clock branch, which a metal-only change could
+not balance. Their ``D``, ``SCD`` and ``SCE`` are tied low. The flop is a
+scan flop, so that a fix that takes one can also stitch it into a chain in
+metal. The floorplan check counts unused spare flops apart from the
+chains.
+
+The stages list every spare in ``build/pienzara_c2c/place/spares.txt`` and
+``build/pienzara_c2c/finish/spares.txt``, with its cell, place, the logic
+nearest it and whether a fix uses it. The released top's list, after its
+ECOs, is ``pienzara_c2c.spares.txt`` in the hand-off.
+
 Checking it
 -----------
 

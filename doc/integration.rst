@@ -580,6 +580,52 @@ Sign-off times setup and hold at all three corners in both modes. Setup is
 closest at the slow corner and hold at the fast one. The typical corner
 serves the power estimate.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.4 both levels carry spare cells in their base layers, so
+that a late fix can change the metal and via masks alone. The top has 270
+in 30 groups of nine, among the AXI4-Lite registers, the record builder and
+queue, and tap staging with the overlap re-timing. The partition has 192 in
+24 groups of eight, without flops. Each top group holds a NAND2, a NOR2, an
+inverter of each of two sizes, an AND-OR, an OR-AND-invert, a MUX2, a buffer
+and a scan flop that hangs on its clock's tree, and the partition's groups
+hold the same without the flop. Every input is tied, to tie cells of the
+group's own. The floorplan guides give the places and the reasons
+("Spare cells").
+
+The hand-off lists every spare in ``pienzara_c2c.spares.txt`` and
+``c2c_strip.spares.txt``: its name, cell, place and orientation, whether a
+fix uses it, and the logic nearest it. In the released top, ECO 2 uses 12
+of the AXI groups' spares for the ``REVISION`` register (run record
+``eco_2``), and the other 258 are free.
+
+To make the next metal-only fix on the top:
+
+1. Write the change as RTL and bench patches that apply after ECO 2's, as
+   ``eco/README.rst`` shows for ECOs 1 and 2, and raise ``REVISION``'s
+   metal revision (bits 7:0) to 2.
+2. Synthesize the patched copy and compare it with the released netlist
+   to find the registers whose next state changes.
+3. List the new gates as ECO 2's settings list its own
+   (``flow/pienzara_c2c_eco2/setup.tcl``): a spare cell type for each gate,
+   and its inputs as nets of the released netlist, ports, earlier gates or a
+   register's next state. A gate's constant inputs stay on the spare's own
+   ties. Place the decodes where their inputs are, join the latest signal
+   last, and buffer a net that crosses the band with a spare buffer.
+4. Run the stage on the released top. It holds every other wire and routes
+   only the nets whose pins change, within the layers that you name, then
+   splices them into the released DEF and times the result.
+5. Sign the fix off with a configuration like
+   ``signoff/pienzara_c2c_eco2.toml``: ``[frozen]`` on the released DEF
+   with ``base_layers`` kept and the masks that the fix does not need held
+   under ``layers``, and goals of no cell added, removed, moved or resized.
+   Prove the routed netlist equal to the patched RTL.
+
+A fix inside the partition follows the same steps on the partition's
+finished layout. The partition's spares have no flop, so a fix that needs a
+new register there needs new base layers.
+
 Estimates and open items
 ------------------------
 
@@ -615,9 +661,11 @@ open:
        reset until first loaded, and stands in the pending list. Release 1.2
        resets both. The run passes on its RTL and on its netlist.
    * - spare cells
-     - neither level carries spare cells. A later change to a released
-       level needs new cells placed on free sites, as ECO 1 places its
-       buffers.
+     - the top's spare flops hang on their clocks' trees, the partition has
+       no spare flop, and both levels' spare logic is tied and
+       ``dont_touch``. A fix that needs more cells of a kind than the groups
+       near its logic hold, or a register in the partition, needs new base
+       layers.
    * - partition area
      - from release 1.3 the partition shares each tie cell among up to
        eight neighbouring pins within 60 um, which takes its utilization

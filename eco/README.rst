@@ -66,3 +66,75 @@ neighbouring pins (run record ``area_1``). The top's scripts, the ECO's
 patches, stage and goals do not change, and the stage runs on the rebuilt
 top as it ran on release 1.1's; the top's own tie cells are still one for
 each pin, so the stage finds the same 96.
+
+ECO 2: the REVISION register in metal
+=====================================
+
+Release 1.4 adds spare cells to the base layers of both levels. ECO 2 uses
+12 of the top's spares to add the read-only register ``REVISION`` at
+AXI4-Lite offset 0x018, which reads 0x0000_0101: metal revision 1 on
+base-layer revision 1. Reads and writes of it answer OKAY, and a write
+changes nothing (specification, "Revision"; interface description,
+"Registers"). Only metal and via masks change, and no cell is added,
+removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+     - reason
+   * - ``eco2_rtl.patch``
+     - ``axi_regs``: index 6 is mapped, and reads ``REVISION_VALUE``
+     - the register
+   * - ``eco2_bench.patch``
+     - the top bench reads and writes ``REVISION`` in its ``registers`` run,
+       checks 0x01C and other unmapped offsets, and reads ``REVISION`` in
+       the first cycle after each reset in its ``resets`` run
+     - the frozen bench takes 0x018 for unmapped
+
+Make applies ECO 1's patches and then ECO 2's to a copy in
+``build/pienzara_c2c_eco2/src``.
+
+How the change reaches the layout
+---------------------------------
+
+No tool derives the gates of a metal-only fix, so the gates are listed by
+hand in ``flow/pienzara_c2c_eco2/setup.tcl`` (``eco2_gates``). In this
+netlist a register's response and read data each pass through a
+multiplexer of its enable, so the fix ORs the match into the data
+registers' next states (``s_axi_rdata[0]`` and ``[8]``) and clears the
+SLVERR bit of the two responses' next states (``s_axi_rresp[1]`` and
+``s_axi_bresp[1]``) on a read or a write of index 6. Each gate names a spare
+cell type and its inputs: nets of the synthesized netlist or their copies
+behind buffers and inverters, ports after their input buffers, earlier
+gates, or a register's next state, which the gate's output then replaces
+(ahead of its hold buffer where it has one). A spare pin that the list
+does not name keeps its tie, so an AND-OR gate with B1 tied low serves as an
+AND gate.
+
+``make eco2`` runs ``flow/pienzara_c2c_eco2/eco2.tcl`` on the finished DEF of
+ECO 1 from the same build. The script gives each gate the free spare of its
+type nearest its target, joins the pins, and notes every net whose pins
+change. Every other net becomes a special net whose wires are special
+wires, so that the router keeps them as they are, and the changed nets are
+routed on Metal1 to Metal4. Where the router cannot meet a spacing rule
+beside a held wire, it releases that neighbour and routes it again, if the
+neighbour's wires lie on the same layers, for up to three rounds. Where a
+held wire over a spare's pin leaves it no way in, the attempt names the
+spare and stops (exit status 3), and make starts the next attempt without
+it. ``scripts/splice_def.py`` then replaces the changed nets of ECO 1's DEF
+by the routed ones, and checks that the components are unchanged. A
+session reads the spliced DEF back, writes the database, netlist and
+parasitics, and reports the timing through the new nets and the spare list
+(``build/pienzara_c2c_eco2/finish/spares.txt``).
+
+The gate list names nets of this netlist by their synthesized names. A top
+that synthesis builds differently needs a new list, and a wrong one fails
+the equivalence proof against the patched RTL, in sign-off and in ``make
+equiv-pienzara_c2c_eco2``.
+
+The ECO is signed off by ``signoff/pienzara_c2c_eco2.toml``. Its ``[frozen]``
+table starts from ECO 1's DEF, keeps the base layers, placement, clock tree,
+ports, pins and outline, and holds every wire and via from Via4 up. The
+result, the gates and what each does are in the run record of ECO 2.

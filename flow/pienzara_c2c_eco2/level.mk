@@ -63,7 +63,7 @@ inputs_finish_$(ECO2) = $(call layout_inputs,$(ECO2)) flow/lib/spares.tcl script
                         $(call stamp_of,$(ECO1),finish)
 
 build/$(ECO2)/finish/final.odb: $(call stamp_of,$(ECO2),finish) | build/$(ECO1)/finish/final.odb
-	rm -f build/$(ECO2)/finish/avoided.txt
+	rm -f build/$(ECO2)/finish/avoided.txt build/$(ECO2)/finish/eco2_*.log
 	for attempt in $$(seq $(ECO2_ATTEMPTS)); do \
 	  $(call layout_attempt,flow/$(ECO2)/eco2.tcl,$(ECO2),finish,build/$(ECO2)/finish/eco2_$$attempt.log,START_DEF=$(ECO2_START_DEF)); \
 	  status=$$?; grep "^eco: round\|^eco: avoiding\|^eco: the violations\|^eco: .* routed$$" build/$(ECO2)/finish/eco2_$$attempt.log; \
