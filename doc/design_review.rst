@@ -16,6 +16,11 @@ Release 1.3 changes the partition's layout alone: its tie cells are shared
 among neighbouring pins (run record ``area_1``). Row A1 holds the case
 worked through that change.
 
+Release 1.4 adds spare cells to both levels' base layers, ECO 2 on the top
+in metal alone (the ``REVISION`` register), and a build that redoes a stage
+when its inputs change in content. Rows M1 to M5 hold the cases worked
+through those changes.
+
 The "covered by" column names the testbench run (``strip:`` for the
 partition's testbench, ``top:`` for the top's) or the run record that shows
 the case. Its status is given in the testbench description and the run
@@ -246,3 +251,67 @@ table.
        netlist is proved equal to the RTL, and the locked bench runs on it.
      - sign-off of the partition (equiv, gatesim, electrical);
        ``runs/area_1.rst``
+   * - M1
+     - major
+     - A spare cell is a cell that no RTL names. If its inputs floated, or a
+       repair sized, buffered or removed it, or the equivalence proof or the
+       scan check took it for logic or a lost register, the block could
+       not be signed off with spares, or the spares would not be there when
+       a fix needs them.
+     - Every spare input is tied, at most eight pins to a tie cell, and the
+       logic spares, their ties and tie nets are ``dont_touch``. The spare
+       lists at placement and finish count 270 and 192 placed spares. The
+       routed netlists are proved equal to the RTL with the spares in, and
+       the floorplan check and the scan chain tracer count unused spare
+       flops apart from the chains.
+     - sign-off of both levels (equiv, rtl, structure); ``make
+       check-pienzara_c2c_eco2 scan-sim``
+   * - M2
+     - major
+     - A spare flop that is ``dont_touch`` stops the tree builder, and one
+       left off the tree needs a new clock branch when a fix takes it, which
+       a metal-only change cannot balance.
+     - The top's spare flops join their clock net before the tree is built
+       and are left free, so they hang on the tree as sinks. The partition's
+       spares carry no flop (floorplan guide, "Spare cells").
+     - sign-off of the top (clocks); ``doc/floorplan_top.rst``
+   * - M3
+     - major
+     - A metal-only fix must not move any other wire. The router, asked to
+       route a few nets on a routed layout, also moves its neighbours and
+       may take any layer, which would change masks that the fix does not
+       need.
+     - The ECO stage makes every other net special, with its wires as fixed
+       special wires, routes only the changed nets within the named layers,
+       and splices them into the start's DEF, whose other nets stay as
+       written. A neighbour is released only where the router cannot meet a
+       rule beside it, and only if its wires lie on the same layers.
+       Sign-off's frozen check holds the base layers and every mask from
+       Via4 up.
+     - sign-off of ECO 2 (frozen, goals); ``runs/eco_2.rst``
+   * - M4
+     - major
+     - The ``REVISION`` read and write must answer OKAY and the read return
+       0x0000_0101 from the first cycle after either reset, while 0x01C and
+       every other unmapped offset keeps SLVERR and 0. A fix that decodes
+       the index too loosely would answer OKAY at 0x01C; one that gates the
+       response with the wrong handshake would change a response while no
+       request is accepted.
+     - The fix decodes all ten index bits and joins the read or write
+       handshake, and only then changes the response and data registers'
+       next states. The patched bench checks REVISION, its writes, 0x01C
+       and other unmapped offsets, and the reads after each reset; its
+       ``registers`` run passes on ECO 2's routed netlist and fails on ECO
+       1's.
+     - top: ``registers``, ``resets`` (patched copy); ``make
+       netsim-revision netsim-revision-bad``
+   * - M5
+     - minor
+     - With stages chained by file dates, a make call could build the top on
+       the partition's early views, and a changed or deleted intermediate
+       could leave a stale result standing.
+     - Each stage depends on a stamp of the content of its inputs, settings
+       and the stage before it; the top takes the finished partition's views
+       unless the early ones are asked for by name, and the release targets
+       refuse other views.
+     - ``runs/content_rebuild.rst``

@@ -136,7 +136,8 @@ the top (pienzara_c2c floorplan guide, "Spare cells"), and the tie sharing
 leaves their ties alone.
 
 The count is what the utilization target after placement allows: 24
-groups come to 61.94% (strip run 28), where 30 came to 61.999%, too close
+groups come to 61.94% (strip run 31), where 30 came to 61.999% (strip run
+29), too close
 to the 62.0% bound to hold for a change elsewhere. The groups carry no
 flop, since with a scan flop in each only 12 groups fit, and those flops on
 ``clk`` lengthened the partition's clock tree by about 0.1 ns, which the
