@@ -137,11 +137,10 @@ leaves their ties alone.
 
 The count is what the utilization target after placement allows: 24
 groups come to 61.94% (strip run 31), where 30 came to 61.999% (strip run
-29), too close
-to the 62.0% bound to hold for a change elsewhere. The groups carry no
-flop, since with a scan flop in each only 12 groups fit, and those flops on
-``clk`` lengthened the partition's clock tree by about 0.1 ns, which the
-top's tree is balanced to. A fix in the partition that needs a register
+29), too close to the 62.0% bound to hold for a change elsewhere. The
+groups carry no flop, since with a scan flop in each only 12 groups fit,
+and those flops on ``clk`` lengthened the partition's clock tree by about
+0.1 ns, which the top's tree is balanced to. A fix in the partition that needs a register
 therefore needs a new base layer. The stages list every spare in
 ``build/c2c_strip/place/spares.txt`` and ``build/c2c_strip/finish/spares.txt``.
 
