@@ -52,7 +52,7 @@ ci-flow:
 	@echo "ci: ECO 1 on pienzara_c2c"
 	$(MAKE) build/pienzara_c2c_eco1/finish/final.odb
 	@echo "ci: ECO 2 on ECO 1, in metal"
-	$(MAKE) build/pienzara_c2c_eco2/finish/final.odb
+	$(MAKE) build/pienzara_c2c_eco2/finish/final.odb build/pienzara_c2c_eco2/synth/netlist.v
 
 # Hold the routed levels and both ECOs to slack, router violations and
 # open nets

@@ -30,7 +30,7 @@ ECO2_TOP_RUNS        = $(TOP_RUNS)
 
 .PHONY: eco2 eco2-src
 
-eco2: build/$(ECO2)/finish/final.odb build/$(ECO2)/finish/final.gds
+eco2: build/$(ECO2)/synth/netlist.v build/$(ECO2)/finish/final.odb build/$(ECO2)/finish/final.gds
 
 # Patched copy of the RTL, bench and model: ECO 1's patches, then ECO 2's
 # The copy is made again when a patch or a file of rtl/, tb/ or model/
