@@ -7,8 +7,7 @@ the Pienzara-C2C interface, and the design in the Pienzara-C2C
 specification. The pin and supply figures below were read from the
 finished top of commit 2e3edb9, whose outline, pins and straps release 1.0
 keeps. The clock figures come from the record runs on the layouts of
-release 1.3 (strip run 26, the top rebuilt on it by release 1.1's scripts,
-and ECO 1).
+release 1.4 (strip run 31, top run 34 with ECO 1 and ECO 2).
 
 Camera and taps
 ---------------
@@ -69,7 +68,7 @@ in the table below. The times count from the edge at the input of the clock
 driver that the port conditions give (an ``sg13g2_buf_8``), at the slow
 corner on max-RC wires and at the fast corner on min-RC wires.
 
-.. list-table:: Clock arrival inside the block (ns), release 1.3 layouts
+.. list-table:: Clock arrival inside the block (ns), release 1.4 layouts
    :header-rows: 1
 
    * - corner
@@ -79,42 +78,46 @@ corner on max-RC wires and at the fast corner on min-RC wires.
      - ``clk`` at the partitions' pins
      - ``axi_clk``, registers, mean
    * - slow, 1.08 V, 125 C
-     - 2.102
-     - 2.059 to 2.084
-     - 2.081 to 2.111
-     - 0.816 to 0.866
-     - 2.171
+     - 2.540
+     - 2.488 to 2.547
+     - 2.500 to 2.559
+     - 1.204 to 1.274
+     - 2.560
    * - typical, 1.20 V, 25 C
-     - 1.366
+     - 1.643
      - not timed flat
      - not timed flat
      - not timed flat
-     - 1.363
+     - 1.597
    * - fast, 1.32 V, -40 C
-     - 0.950
-     - 0.959 to 0.976
-     - 0.962 to 0.979
-     - 0.407 to 0.428
-     - 0.930
+     - 1.127
+     - 1.124 to 1.149
+     - 1.129 to 1.154
+     - 0.563 to 0.590
+     - 1.079
 
 Every register at a data pin of the block belongs to the top, except the
 partitions' scan chains.
 
 The top's figures are sign-off's ``clock_arrival_<clock>_func_<corner>_ns``
-of the ECO's record run on the layouts of release 1.3 (strip run 26), the
-mean arrival at the top's own registers. The ``axi_clk`` figure there
-includes 0.15 ns of source latency, the middle of its 0 to 0.3 ns range
-(2.321, 1.513 and 1.080 ns); the table gives it from the pin. The
-partitions' columns come from flat timing of the same layouts
-(``build/flat/func_CORNER/ports.tsv`` and ``summary.txt``), which runs at
-the slow and fast corners only. The top's tree is balanced against the
-partitions' port registers, the registers on their functional ports, so
-the top's registers arrive within 0.043 ns of them at the slow corner and
-0.026 ns at the fast one. Counted from the pins, ``axi_clk`` reaches its
-registers from 0.02 ns before (fast corner) to 0.07 ns after (slow corner)
-``clk`` reaches the top's; with the middle of its 0 to 0.3 ns lag at the
-pins, its mean arrival trails ``clk``'s by 0.13 to 0.22 ns (the flow aims
-at 0.15 ns).
+of ECO 2's record run on the layouts of release 1.4, the mean arrival at
+the top's own registers. The ``axi_clk`` figure there includes 0.15 ns of
+source latency, the middle of its 0 to 0.3 ns range (2.710, 1.747 and
+1.229 ns); the table gives it from the pin. The partitions' columns come
+from flat timing of the same layouts (``build/flat/func_CORNER/ports.tsv``
+and ``summary.txt``), which runs at the slow and fast corners only. The
+top's tree is balanced against the partitions' port registers, the
+registers on their functional ports, so the top's registers arrive within
+0.052 ns of them at the slow corner and 0.022 ns at the fast one. Counted
+from the pins, ``axi_clk`` reaches its registers from 0.05 ns before (fast
+corner) to 0.02 ns after (slow corner) ``clk`` reaches the top's; with the
+middle of its 0 to 0.3 ns lag at the pins, its mean arrival trails
+``clk``'s by 0.10 to 0.17 ns (the flow aims at 0.15 ns). Both trees are
+about 0.44 ns longer than in release 1.3, where ``clk`` reached the top's
+registers at 2.102 ns (slow) and 0.950 ns (fast): the top's tree,
+rebuilt by its unchanged scripts on the placement with spare cells, reaches
+the partitions' pins 0.39 ns later. Balance your tree to the figures of
+the release that you take.
 
 Resets
 ~~~~~~
@@ -475,11 +478,11 @@ Views and corners
 -----------------
 
 ``make handoff`` builds ``build/handoff/`` from the finished partition and
-the released top, which is the top that release 1.1's scripts build, on
-the partition of the same build, after ECO 1. Its
-``manifest.csv`` names each file with its view, corner or mode, the stage
-that made it, the change it carries and the commit. The top's files and the
-flat timing name ECO 1 and its reset values.
+the released top, which is the top that the top's scripts build on the
+partition of the same build, after ECO 1 and ECO 2. Its ``manifest.csv``
+names each file with its view, corner or mode, the stage that made it, the
+change it carries and the commit. The top's files and the flat timing name
+both ECOs.
 
 .. list-table::
    :header-rows: 1
@@ -502,14 +505,17 @@ flat timing name ECO 1 and its reset values.
      - the constraints of each mode, written with every figure resolved
    * - ``pienzara_c2c/pienzara_c2c.gds``
      - the top's layout, with the partition placed four times
+   * - ``LEVEL/LEVEL.spares.txt``
+     - each spare cell of the level: cell, place, whether a fix uses it and
+       the logic nearest it
    * - ``flat/``
      - the flat timing reports of both modes and the budget table
 
 Each timing view was written in a session of its own corner, from the
 constraints without their driving cells, so your drivers set the input
 slews. The partition's views give, as both clock tree path figures, the
-mean insertion of the registers on its functional ports (1.245 ns slow,
-0.817 ns typical, 0.569 ns fast), not its earliest and latest register:
+mean insertion of the registers on its functional ports (1.291 ns slow,
+0.829 ns typical, 0.568 ns fast), not its earliest and latest register:
 that is the figure a tree above it balances to. Every written SDC holds
 each signal edge to 1.2 ns (specification, "Sizes and margins"). A view's setup and hold checks carry the block's 5% derates, early
 and late. Its clock-to-output arcs carry none, since the view writer
@@ -523,18 +529,17 @@ slack of flat timing within 20 ps on every port group but the scan ports.
 Flat timing credits the clock reconvergence between the path's register
 and the reference register, which share the block's tree. A register of
 yours shares none of it, so the view is compared with flat timing less
-that credit (0.024 ns on the record outputs, 0.507 ns on the AXI outputs,
+that credit (0.037 ns on the record outputs, 0.496 ns on the AXI outputs,
 where it includes the source latency range of ``axi_clk``). The gaps on
-the layouts of release 1.3 (``make check-handoff``) are:
+the layouts of release 1.4 (``make check-handoff``) are:
 
-* outputs: record 2.6 ps and AXI 2.5 ps, view pessimistic; scan 31.7 ps,
+* outputs: record 4.6 ps and AXI 2.5 ps, view pessimistic; scan 21.5 ps,
   view pessimistic;
-* inputs: within 2.3 ps; scan 21.0 ps, view optimistic.
+* inputs: within 2.3 ps; scan 9.2 ps, view optimistic.
 
-The scan groups miss the 20 ps and stand as listed misses. The gap lies in
-the partition's view against its netlist on the scan paths into
-``u_strip3`` and out of ``u_strip2``; the scan ports carry data only in
-``shift``, at 40 ns.
+The scan outputs miss the 20 ps and stand as a listed miss. The gap lies in
+the partition's view against its netlist on the scan paths out of
+``u_strip2``; the scan ports carry data only in ``shift``, at 40 ns.
 
 The wires were extracted with the kit's nominal rules and scaled as
 sign-off scales them. Only the capacitance is scaled, and the resistance
@@ -596,9 +601,9 @@ group's own. The floorplan guides give the places and the reasons
 
 The hand-off lists every spare in ``pienzara_c2c.spares.txt`` and
 ``c2c_strip.spares.txt``: its name, cell, place and orientation, whether a
-fix uses it, and the logic nearest it. In the released top, ECO 2 uses 12
+fix uses it, and the logic nearest it. In the released top, ECO 2 uses 13
 of the AXI groups' spares for the ``REVISION`` register (run record
-``eco_2``), and the other 258 are free.
+``eco_2``), and the other 257 are free.
 
 To make the next metal-only fix on the top:
 
@@ -640,10 +645,10 @@ open:
    * - power
      - an estimate at the typical corner from the workload's activity,
        simulated without cell delays, so glitches are not counted. Sign-off
-       of the release gave 343.4 mW for the block, each
-       partition counted at the 78.8 mW of its own run.
+       of release 1.4 gave 345.2 mW for the block, each partition counted
+       at the 79.1 mW of its own run.
    * - IR drop
-     - static only, at most 0.67% at the top and 0.18% in a partition, 0.84%
+     - static only, at most 0.68% at the top and 0.17% in a partition, 0.85%
        per rail in all against 3% (specification, "Static drop by level"). No
        dynamic drop was analysed.
    * - design rules
@@ -668,13 +673,13 @@ open:
        layers.
    * - partition area
      - from release 1.3 the partition shares each tie cell among up to
-       eight neighbouring pins within 60 um, which takes its utilization
-       after placement from 64.7% to 61.7% (570,756 um2 of cells, strip run
-       26, commit f71f3a6) against the specification's 62%, and the finished layout's from
-       67.4% to 64.7%. Its outline, pins, pin order and constraints are
-       release 1.2's, and its LEF differs from release 1.2's only in the
-       pins' antenna figures, which follow the new wiring inside
-       (floorplan guide, "Tie cells").
+       eight neighbouring pins within 60 um, which took its utilization
+       after placement from 64.7% to 61.7%; with the spare cells of release
+       1.4 it stands at 61.94% (572,931 um2 of cells, strip run 31) against
+       the specification's 62%, and 64.5% at the finished layout. Its
+       outline, pins, pin order and constraints are release 1.2's, and its
+       LEF differs only in the pins' antenna figures, which follow the
+       wiring inside (floorplan guide, "Tie cells").
    * - SRAMs
      - timed and simulated with the kit's models of
        ``RM_IHPSG13_1P_256x64_c2_bm_bist``. The fast Liberty of the kit is

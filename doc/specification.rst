@@ -514,11 +514,12 @@ included. At the partition utilization of 62% (standard-cell area over the
 core area outside the SRAMs and their halos) that needs about 922,000 um2
 beside the four macros (373,000 um2). The outline that results, on the
 cell-site and row grid, is 1,203.84 um by 1,156.68 um (1.39 mm2). The
-placed partition of release 1.3 measures 61.7% (570,756 um2, strip run 26,
-commit f71f3a6),
-and its finished layout 64.7% of the same area, with the clock tree and hold
-buffers; releases 1.1 and 1.2 measured 64.7% after placement, because every
-tied pin had a tie cell of its own (floorplan guide, "Tie cells"). The four
+placed partition of release 1.4 measures 61.94% with its 192 spare cells
+(572,931 um2, strip run 31), and its finished layout 64.5% of the same
+area, with the clock tree and hold buffers; release 1.3 measured 61.7%
+without spares, and releases 1.1 and 1.2 64.7% after placement, because
+every tied pin had a tie cell of its own (floorplan guides, "Tie cells" and
+"Spare cells"). The four
 macros and their halos take 475 um of its height, and the column beside
 them is 399 um wide.
 
@@ -756,7 +757,8 @@ Static drop by level
 The drops of the two levels add on each rail, so the 3% of the
 requirements is shared as 1.5% in the partition and 1.5% in the top. Each
 level's worst static drop comes from its sign-off record run on the
-layouts of release 1.3 (strip run 26, the top with ECO 1 on it). The partition is fed over its TopMetal1 pins, and the top
+layouts of release 1.4 (strip run 31, the top with ECO 1 and ECO 2 on it).
+The partition is fed over its TopMetal1 pins, and the top
 over its TopMetal2 straps at both ends, with each partition drawing the
 power of its own run.
 
@@ -768,15 +770,15 @@ power of its own run.
      - VSS
      - limit
    * - ``c2c_strip``
-     - 0.128% (1.54 mV)
-     - 0.137% (1.64 mV)
+     - 0.127% (1.52 mV)
+     - 0.169% (2.03 mV)
      - 1.5%
    * - ``pienzara_c2c``
-     - 0.655% (7.86 mV)
-     - 0.675% (8.10 mV)
+     - 0.651% (7.81 mV)
+     - 0.678% (8.13 mV)
      - 1.5%
    * - sum
-     - 0.783%
-     - 0.812%
+     - 0.777%
+     - 0.847%
      - 3%
 

@@ -71,7 +71,7 @@ ECO 2: the REVISION register in metal
 =====================================
 
 Release 1.4 adds spare cells to the base layers of both levels. ECO 2 uses
-12 of the top's spares to add the read-only register ``REVISION`` at
+13 of the top's spares to add the read-only register ``REVISION`` at
 AXI4-Lite offset 0x018, which reads 0x0000_0101: metal revision 1 on
 base-layer revision 1. Reads and writes of it answer OKAY, and a write
 changes nothing (specification, "Revision"; interface description,

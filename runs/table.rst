@@ -328,8 +328,53 @@ c2c_strip
      - 573,545, 62.01%
      - not run
      - ``area_1``
+   * - 28
+     - as 26, 12 spare groups of nine with a scan flop on clk each
+     - finish
+     - -
+     - 0.000 / 0.000 (0.259)
+     - 0.074
+     - -
+     - 0
+     - 573,006, 61.95% after placement
+     - 0.257 / 0.074
+     - backed out: the floorplan check counts the spare flops as unchained,
+       and the flops lengthen the tree by 0.1 ns (``eco_2``)
+   * - 29
+     - as 26, 30 spare groups of eight without a flop
+     - finish
+     - -
+     - 0.000 / 0.000 (0.252)
+     - 0.084
+     - -
+     - 0
+     - 573,476, 61.999% after placement
+     - 0.253 / 0.084
+     - backed out: 12 um2 under the 62.0% bound
+   * - 30
+     - as 28 with 13 groups
+     - place
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 573,506, 62.002%
+     - not run
+     - stopped over the bound
+   * - 31
+     - as 26, 24 spare groups of eight without a flop
+     - finish
+     - 0.000 (worst +0.584)
+     - 0.000 / 0.000 (0.135)
+     - 0.087
+     - 0
+     - 0
+     - 572,931, 61.94% after placement; 597,036 at the finish
+     - 0.136 / 0.087; record run passes; the partition of release 1.4
+     - ``eco_2``, ``release_1_4``
 
-The layout picture ``c2c_strip_layout.png`` shows run 26; it is made by
+The layout picture ``c2c_strip_layout.png`` shows run 31; it is made by
 ``make build/c2c_strip/finish/layout.png``.
 
 pienzara_c2c
@@ -679,14 +724,72 @@ the finished partition's views.
      - 479,958
      - 0.593 / 0.072; record run passes; the top of release 1.3 under ECO 1
      - ``area_1``, ``release_1_3``
+   * - 30
+     - as 29, 30 spare groups of nine placed among their logic by cell
+       count
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.617)
+     - 0.066
+     - -
+     - 0
+     - 484,476 (964 hold buffers)
+     - logic, timing and layout checks pass with the spares
+     - ``eco_2``
+   * - 31
+     - as 30, every area's groups spread by length
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.537)
+     - 0.075
+     - -
+     - 0
+     - 490,470 (1,458 hold buffers)
+     - not run; backed out for the hold buffers on the recipe copies
+     - ``eco_2``
+   * - 32
+     - as 30, the AXI groups spread by length, the others by cell count
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.659)
+     - 0.066
+     - -
+     - 0
+     - 488,634 (1,170 hold buffers)
+     - not run; ECO 2 developed on it
+     - ``eco_2``
+   * - 33
+     - as 32, on the views of strip run 31
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.498)
+     - 0.057
+     - -
+     - 0
+     - 493,865 (1,313 hold buffers)
+     - not run; flat timing passes, but u_strip0's status outputs take
+       4.116 ns of their 4.0 ns budget through a hold buffer at the status
+       register's D
+     - ``eco_2``
+   * - 34
+     - as 33, the status registers' next states dont_touch
+     - finish
+     - 0.000 (worst +0.485)
+     - 0.000 / 0.000 (func 0.511)
+     - 0.069
+     - 24 nets at the first global route, rerouted
+     - 0
+     - 493,444 (1,259 hold buffers)
+     - TOP34SIGNOFF
+     - ``eco_2``, ``release_1_4``
 
 Runs 18 to 28 balanced the top's tree against the partitions' port
 registers and buffered every partition pin; ``clock_balance`` and
 ``port_conditions`` tell what each decided. Run 28 is the layout of
 release 1.1, and run 29 the same scripts' top on release 1.3's partition.
 
-The layout picture ``top_layout.png`` shows run 29; it is made by
-``make build/pienzara_c2c/finish/top.png VIEWS_c2c_strip=build/c2c_strip/abstract``.
+The layout picture ``top_layout.png`` shows run 34; it is made by
+``make build/pienzara_c2c/finish/top.png``.
 
 pienzara_c2c, ECO 1
 -------------------
@@ -756,3 +859,62 @@ strip run 20 (``eco_1``), and from release 1.3 that of run 29 on strip run
      - 14 / 96, 113 (1 neighbour, ``_00652_``)
      - 479,399
      - record run passes (frozen, goals); the ECO of release 1.3
+   * - E6
+     - as E3 (the same stage and goals), on top run 34
+     - ECO
+     - 0.000 / 0.000 (worst 0.511)
+     - 0.069
+     - 0
+     - 14 / 96, ECO1NETS
+     - 492,885
+     - ECO1SIGNOFF
+
+pienzara_c2c, ECO 2
+-------------------
+
+Runs of ECO 2, the ``REVISION`` register in metal (``eco_2``). No run adds,
+removes, moves or resizes a cell. Slack is the flow's through the new nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - start
+     - setup / hold through the new nets (ns)
+     - DRC
+     - nets rerouted, masks changed
+     - sign-off
+   * - R1
+     - 16 gates, decodes from the address ports, each spare at the middle of
+       its inputs, routed on Metal1 to Metal3
+     - top run 30 with ECO 1
+     - -0.741 / +0.252
+     - 0, after one attempt that avoided a spare
+     - 33, Metal1 to Metal3
+     - not run; the chains crossed the band between groups 500 um apart
+   * - R2
+     - each spare beside the register whose next state it takes, decodes
+       where their inputs are, the read handshake last, buffers across the
+       band
+     - top run 32 with ECO 1
+     - +0.430 / +0.182
+     - 0
+     - 45, Metal1 to Metal3
+     - not run
+   * - R3
+     - the list written again on the release build's netlist; the write
+       side takes ``_01849_`` on Metal4
+     - top run 33 with ECO 1
+     - +0.354 / +0.145
+     - 0
+     - 37, Metal1 to Metal4
+     - not run
+   * - R4
+     - as R3, the write decode buffered and joined last
+     - top run 34 with ECO 1 (E6)
+     - +1.090 / +0.080
+     - 0
+     - 38, Metal1 to Metal4
+     - ECO2SIGNOFF
+

@@ -152,14 +152,8 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the AXI4-Lite byte offset within a word is ignored"
 
-# Committed views of the top, copied by make views from the ECO's abstract
-[[rebuilt]]
-committed = "views/pienzara_c2c/*.lef"
-built = "build/pienzara_c2c_eco1/abstract/*.lef"
-
-[[rebuilt]]
-committed = "views/pienzara_c2c/*.lib"
-built = "build/pienzara_c2c_eco1/abstract/*.lib"
+# The committed views of the top are ECO 2's, the released top's, and its
+# configuration compares them with their build.
 
 # Size of the ECO
 # Each reset takes one leaf buffer for every eight register pins and one

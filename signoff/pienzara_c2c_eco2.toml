@@ -179,8 +179,8 @@ figure = "cells_resized"
 max = 0
 
 # Nets whose wires change
-# Derived from the gate list before its first run on this top: the 12
-# gates' new output nets, at most 11 nets that gain a gate input (the
+# Derived from the gate list before its first run on this top: the 13
+# gates' new output nets, at most 10 nets that gain a gate input (the
 # decodes, address bits and handshake copies that the list names), the 4
 # next-state nets that now end at a gate, and at most 20 tie nets that lose
 # a pin, two for each of the ten AXI spare groups. Up to 3 neighbours that
