@@ -780,7 +780,7 @@ the finished partition's views.
      - 24 nets at the first global route, rerouted
      - 0
      - 493,444 (1,259 hold buffers)
-     - TOP34SIGNOFF
+     - 0.521 / 0.071; record run passes; the top of release 1.4 under both ECOs
      - ``eco_2``, ``release_1_4``
 
 Runs 18 to 28 balanced the top's tree against the partitions' port
@@ -865,9 +865,9 @@ strip run 20 (``eco_1``), and from release 1.3 that of run 29 on strip run
      - 0.000 / 0.000 (worst 0.511)
      - 0.069
      - 0
-     - 14 / 96, ECO1NETS
+     - 14 / 96, 113
      - 492,885
-     - ECO1SIGNOFF
+     - record run passes (frozen, goals); ECO 1 of release 1.4
 
 pienzara_c2c, ECO 2
 -------------------
@@ -916,5 +916,5 @@ removes, moves or resizes a cell. Slack is the flow's through the new nets.
      - +1.090 / +0.080
      - 0
      - 38, Metal1 to Metal4
-     - ECO2SIGNOFF
+     - 0.521 / 0.072; record run passes (frozen, goals 38 of at most 50); the ECO of release 1.4
 
