@@ -22,7 +22,7 @@ Release 1.4 puts spare cells into the base layers of both levels
      - places
      - area with ties
    * - top
-     - 30 of 9 cells, 270 in all (2% of 13,408 synthesized cells)
+     - 30 of 9 cells, 270 in all (2% of 13,452 synthesized cells)
      - NAND2, NOR2, two inverters, AND-OR, OR-AND-invert, MUX2, buffer,
        scan flop on its clock's tree; 3 tie-low and 1 tie-high cell
      - 10 among the AXI4-Lite registers (west end of the south band, by
