@@ -113,7 +113,7 @@ $(error $(filter $(release_goals),$(or $(MAKECMDGOALS),all)) takes the finished 
 endif
 endif
 
-.PHONY: all FORCE area-% check-bad-floorplan check-bad-floorplan-top clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-%
+.PHONY: all FORCE area-% check-bad-floorplan check-bad-floorplan-top clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-% power-%
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
@@ -262,3 +262,13 @@ tie-edges-%: build/%/finish/final.def
 	  openroad -no_splash -exit scripts/tie_net_edges.tcl > build/$*/finish/tie_edges.log 2>&1 \
 	  || { tail build/$*/finish/tie_edges.log; exit 1; }
 	grep "^tie edges:" build/$*/finish/tie_edges.log
+
+# Power of a level by group from its sign-off run, a top's partitions
+# counted at the power of the partition's own run
+power-%: scripts/power_table.py
+	mkdir -p build/$*
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/$* \
+	  $(foreach block,$(BLOCKS_$*),--partition $(block)=$(SIGNOFF_OUT)/$(block)/report.json) \
+	  > build/$*/power_table.rst || { rm -f build/$*/power_table.rst; exit 1; }
+	cat build/$*/power_table.rst
+
