@@ -113,7 +113,7 @@ $(error $(filter $(release_goals),$(or $(MAKECMDGOALS),all)) takes the finished 
 endif
 endif
 
-.PHONY: all FORCE area-% check-bad-floorplan check-bad-floorplan-top clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-% power-%
+.PHONY: all FORCE area-% check-bad-floorplan check-bad-floorplan-top clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-% power-% power-bad
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
@@ -272,3 +272,35 @@ power-%: scripts/power_table.py
 	  > build/$*/power_table.rst || { rm -f build/$*/power_table.rst; exit 1; }
 	cat build/$*/power_table.rst
 
+# The power table must pass on a copy of the partition's outputs and fail
+# on each broken copy for its own reason
+power_bad := build/power_bad
+# Each broken copy and the message that it must fail with
+power_bad_cases := "header:header is" "cut:no line end" "columns:columns, not 6" "text:not a finite number" \
+                   "nan:not a finite number" "drop:placed cells" "sum:add up to" "figure:no figure power_mw" \
+                   "missing:can't read"
+power-bad: scripts/power_table.py
+	rm -rf $(power_bad)
+	mkdir -p $(power_bad)/good/power
+	cp $(SIGNOFF_OUT)/c2c_strip/report.json $(power_bad)/good/
+	cp $(SIGNOFF_OUT)/c2c_strip/power/instances.tsv $(power_bad)/good/power/
+	python3 scripts/power_table.py $(power_bad)/good > /dev/null
+	for item in $(power_bad_cases); do cp -r $(power_bad)/good $(power_bad)/$${item%%:*}; done
+	sed -i '1s/total_w/power_w/' $(power_bad)/header/power/instances.tsv
+	head -c -9 $(power_bad)/good/power/instances.tsv > $(power_bad)/cut/power/instances.tsv
+	sed -i '100s/\t[^\t]*$$//' $(power_bad)/columns/power/instances.tsv
+	sed -i '$$s/\t[^\t]*$$/\t3.9e-6W/' $(power_bad)/text/power/instances.tsv
+	sed -i '$$s/\t[^\t]*$$/\tnan/' $(power_bad)/nan/power/instances.tsv
+	sed -i '$$d' $(power_bad)/drop/power/instances.tsv
+	awk -F '\t' -v OFS='\t' 'NR > 1 && !done && $$6 > 1e-6 { $$6 *= 2; done = 1 } 1' \
+	  $(power_bad)/good/power/instances.tsv > $(power_bad)/sum/power/instances.tsv
+	sed -i '0,/"power_mw"/{/"power_mw"/d}' $(power_bad)/figure/report.json
+	rm $(power_bad)/missing/power/instances.tsv
+	for item in $(power_bad_cases); do \
+	  case=$${item%%:*}; \
+	  if python3 scripts/power_table.py $(power_bad)/$$case > /dev/null 2> $(power_bad)/$$case.log; then \
+	    echo "power-bad: the table passed the $$case case"; exit 1; fi; \
+	  grep "FAIL" $(power_bad)/$$case.log; \
+	  grep -q "FAIL.*$${item#*:}" $(power_bad)/$$case.log || { echo "power-bad: the $$case case failed for another reason"; exit 1; }; \
+	done
+	@echo "power-bad: every broken copy failed for its own reason"
