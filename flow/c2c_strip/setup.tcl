@@ -68,9 +68,17 @@ set macro_strap_width 2.0
 set macro_strap_pitch 19.32
 
 # Clock tree
+# Leaves drive eight sinks, the kit's fanout limit. An sg13g2_inv_4 leaf
+# meets the builder's 94 ps aim at the slow corner up to about 50 fF,
+# eight clock pins take 24 fF, and the 26 fF left allow some 150 um of
+# wire, the span of eight sinks within 120 um. The register bands hold
+# eight sinks within about 50 um, the logic between them within 100 to
+# 120 um (floorplan guide, "Clock tree").
 set clock_fanout 8
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 120
+set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew 0.3
 set clock_useful_skew 0.3
 
