@@ -5,8 +5,11 @@
 # registers as their clock tree path, which the builder takes as insertion
 # delay at their clk pins, so that the top's registers are balanced
 # against the registers that they exchange data with.
+# Inverters are named among the tree's cells: left to choose, the builder
+# kept to buffers, and the partitions' clock pins came 0.3 ns later than on
+# release 1.3's tree of inverters.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-    -useful_skew $clock_useful_skew
+    -useful_skew $clock_useful_skew -buf_list $clock_cells
 
 # Drive the clk port's net from one buffer beside the pin
 # The builder placed the tree's first two buffers 440 um and 1,080 um from

@@ -86,13 +86,14 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 set place_density 0.66
 
 # Spare cells
-# About 2% of the synthesized cells (13,408) in 30 groups of nine, ten
-# among the AXI4-Lite registers at the west end of the south band, ten
-# among the record builder and queue east of them, and ten in the north
-# band among tap staging and the overlap re-timing. The flop is a scan flop,
-# so that a fix that takes it can stitch it into a chain in metal. The AXI
-# groups are spread over the area's length, since the interface logic at
-# its west end, by the ports, is too sparse to draw a group by cell count.
+# About 2% of the synthesized cells (13,452 in sign-off's count) in 30
+# groups of nine, ten among the AXI4-Lite registers at the west end of the
+# south band, ten among the record builder and queue east of them, and
+# ten in the north band among tap staging and the overlap re-timing. The
+# flop is a scan flop, so that a fix that takes it can stitch it into a
+# chain in metal. The AXI groups are spread over the area's length, since
+# the interface logic at its west end, by the ports, is too sparse to draw
+# a group by cell count.
 set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_a21o_1 sg13g2_o21ai_1
     sg13g2_mux2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1}
 set spare_groups {
@@ -122,6 +123,8 @@ set feed_length 20.0
 set clock_fanout 8
 set clock_cluster_size 8
 set clock_max_skew 0.3
+set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # No useful skew
 # The top's registers of clk already sit up to 0.5 ns after the
@@ -137,13 +140,15 @@ set partition_clock_cell sg13g2_buf_16
 # Lag of axi_clk's mean arrival behind clk's, at the tree and again after
 # the first global routes
 # The mean counts axi_clk's source latency at the middle of its 0 to
-# 0.3 ns range, so with the means equal an axi_clk register launches up to
-# 0.15 ns before a clk register captures. The 512 recipe copies then took
-# 1,038 hold buffers, two a bit (top run 19), where the paths the other
-# way, from clk to axi_clk, end at the few status and read-data registers.
-# The axi_clk tree trails by half the range, so that its earliest edge
-# meets clk's mean.
-set axi_clock_lag 0.15
+# 0.3 ns range. At a lag of 0 the 512 recipe copies took 1,038 hold
+# buffers, two a bit (top run 19), and at 0.15 ns, where axi_clk's
+# earliest edge meets clk's mean, the registers of clk that trail the mean
+# still took 527 chains (release 1.4) and 2,548 buffers on a tree of
+# inverters. A lag of the whole range puts axi_clk's earliest edge behind
+# most registers of clk. The paths the other way, from clk to axi_clk, end
+# at the few status and read-data registers, which keep over 0.4 ns of
+# setup.
+set axi_clock_lag 0.3
 set clock_balance_tolerance 0.05
 
 # Repair margins before routing
