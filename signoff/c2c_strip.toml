@@ -178,6 +178,16 @@ reason = "scan flops are swapped in and chained after the floorplan"
 [power]
 workload = "test=workload"
 
+# Power on the workload at the typical corner, and the clock tree's share
+# (run record "Power 1")
+[[goal]]
+figure = "power_mw"
+max = 71.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 10.0
+
 # Scan inputs that the RTL leaves unread
 [[allow]]
 what = "unread_input"

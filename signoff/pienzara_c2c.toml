@@ -126,6 +126,12 @@ reason = "the top's own chains are stitched after placement; the partitions' cha
 [power]
 workload = "test=workload"
 
+# Power on the workload at the typical corner, the partitions' own runs
+# included (run record "Power 1")
+[[goal]]
+figure = "power_mw"
+max = 315.0
+
 # Lockup latches of the top's chains
 [[allow]]
 what = "latch"
