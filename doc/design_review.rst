@@ -292,7 +292,7 @@ table.
    * - M4
      - major
      - The ``REVISION`` read and write must answer OKAY and the read return
-       0x0000_0101 from the first cycle after either reset, while 0x01C and
+       0x0000_0201 from the first cycle after either reset, while 0x01C and
        every other unmapped offset keeps SLVERR and 0. A fix that decodes
        the index too loosely would answer OKAY at 0x01C; one that gates the
        response with the wrong handshake would change a response while no

@@ -108,13 +108,12 @@ The top's ``registers`` run with ``REVISION``
 
 ``make netsim-revision`` runs the top testbench's ``registers`` run, as ECO 2
 patches the bench, on the released top's netlist with the strip's netlist in
-each instance. The run reads ``REVISION`` at 0x018 (0x0000_0101 with OKAY),
+each instance. The run reads ``REVISION`` at 0x018 (0x0000_0201 with OKAY),
 writes it (OKAY, no change anywhere), reads 0x01C and other unmapped
 offsets (SLVERR and 0), and reads ``REVISION`` first after an AXI reset and
-after a core reset. It passes only once the released top is ECO 2's; until
-then it fails on the top of release 1.3. ``make netsim-revision-bad`` runs
-the same on release 1.3's top (ECO 1's routed netlist,
-``build/pienzara_c2c_eco1/finish/final.v``), where 0x018 is unmapped, and
+after a core reset. It passes only on ECO 2's top.
+``make netsim-revision-bad`` runs the same on ECO 1's routed netlist
+(``build/pienzara_c2c_eco1/finish/final.v``), where 0x018 is unmapped, and
 must fail on the ``REVISION`` error.
 
 Flag latency

@@ -72,11 +72,11 @@ ECO 2: the REVISION register in metal
 
 Release 1.4 adds spare cells to the base layers of both levels. ECO 2 uses
 13 of the top's spares to add the read-only register ``REVISION`` at
-AXI4-Lite offset 0x018, which reads 0x0000_0101: metal revision 1 on
-base-layer revision 1. Reads and writes of it answer OKAY, and a write
-changes nothing (specification, "Revision"; interface description,
-"Registers"). Only metal and via masks change, and no cell is added,
-removed, moved or resized.
+AXI4-Lite offset 0x018. From release 1.5 it reads 0x0000_0201, metal
+revision 1 on base-layer revision 2 (0x0000_0101 on release 1.4). Reads and
+writes of it answer OKAY, and a write changes nothing (specification,
+"Revision"; interface description, "Registers"). Only metal and via masks
+change, and no cell is added, removed, moved or resized.
 
 .. list-table::
    :header-rows: 1
