@@ -102,16 +102,17 @@ How the change reaches the layout
 No tool derives the gates of a metal-only fix, so the gates are listed by
 hand in ``flow/pienzara_c2c_eco2/setup.tcl`` (``eco2_gates``). In this
 netlist a register's response and read data each pass through a
-multiplexer of its enable, so the fix ORs the match into the data
-registers' next states (``s_axi_rdata[0]`` and ``[8]``) and clears the
-SLVERR bit of the two responses' next states (``s_axi_rresp[1]`` and
-``s_axi_bresp[1]``) on a read or a write of index 6. Each gate names a spare
-cell type and its inputs: nets of the synthesized netlist or their copies
-behind buffers and inverters, ports after their input buffers, earlier
-gates, or a register's next state, which the gate's output then replaces
-(ahead of its hold buffer where it has one). A spare pin that the list
-does not name keeps its tie, so an AND-OR gate with B1 tied low serves as an
-AND gate.
+multiplexer of its enable, so the fix ORs the match into the next states of
+the data registers whose bits the value sets (``s_axi_rdata[0]`` and
+``[9]``) and clears the SLVERR bit of the two responses' next states
+(``s_axi_rresp[1]`` and ``s_axi_bresp[1]``) on a read or a write of index
+6. Release 1.4's gate list, for 0x0000_0101, took ``[8]`` in place of
+``[9]``. Each gate names a spare cell type and its inputs: nets of the
+synthesized netlist or their copies behind buffers and inverters, ports
+after their input buffers, earlier gates, or a register's next state, which
+the gate's output then replaces (ahead of its hold buffer where it has
+one). A spare pin that the list does not name keeps its tie, so an AND-OR
+gate with B1 tied low serves as an AND gate.
 
 ``make eco2`` runs ``flow/pienzara_c2c_eco2/eco2.tcl`` on the finished DEF of
 ECO 1 from the same build. The script gives each gate the free spare of its

@@ -14,13 +14,14 @@ source flow/pienzara_c2c/setup.tcl
 # keeps its tie, so that an AND-OR gate with its B1 tied low serves as an
 # AND gate, a MUX2 with A0 tied low as well, and an OR-AND-invert gate with
 # A2 tied low as a NAND gate. The address index is s_axi_*addr[11:2], and
-# REVISION is index 6. The ports' budget leaves the paths from the address
-# about 5 ns, and the buffered address bits of the read channel run on
-# Metal5 to the read decode in the middle of the band, which the fix does
-# not touch. The read side therefore takes the upper bits at the west end
-# and the low bits from the decode of recipe word 6 (_01184_, index bits
-# 3:0 equal to 6) in the middle, and buffers carry the match east to the
-# data registers and back west to the response register. The read
+# REVISION is index 6. Its value, 0x0000_0201, sets read data bits 9 and 0.
+# The ports' budget leaves the paths from the address about 5 ns, and the
+# buffered address bits of the read channel run on Metal5 to the read
+# decode in the middle of the band, which the fix does not touch. The read
+# side therefore takes the upper bits at the west end and the low bits from
+# the decode of recipe word 6 (_01184_, index bits 3:0 equal to 6) in the
+# middle, and buffers carry the match east to the data registers and back
+# west to the response register. The read
 # handshake, the latest input, joins last, from its copy beside each
 # register. The write decode stays beside the write response register.
 set eco2_gates {
@@ -28,7 +29,7 @@ set eco2_gates {
     read_revision_east sg13g2_buf_2   {A @read_revision near _01058_}
     read_revision_west sg13g2_buf_2   {A @read_revision near _01058_}
     read_data_0        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01012_ B1 D:u_axi_regs.s_axi_rdata[0]}
-    read_data_8        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01012_ B1 D:u_axi_regs.s_axi_rdata[8]}
+    read_data_9        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01012_ B1 D:u_axi_regs.s_axi_rdata[9]}
     read_go_revision   sg13g2_a21o_1  {A1 @read_revision_west A2 ~_01012_ near u_axi_regs.s_axi_rresp[1]}
     read_response      sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_rresp[1] S @read_go_revision}
     write_decode_far   sg13g2_buf_2   {A _01849_ near _01849_}
