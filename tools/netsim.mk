@@ -121,9 +121,16 @@ netsim-scans: netsim-netlist-pienzara_c2c
 
 # The top bench's registers run, which holds ECO 2's REVISION checks, on the
 # released top's netlist with the bench of ECO 2's patched copy. It passes
-# only once the released top is ECO 2's; on release 1.3's top (ECO 1's) it
-# fails as netsim-revision-bad shows.
+# only on ECO 2's top; on ECO 1's, where 0x018 is unmapped, it fails as
+# netsim-revision-bad shows. The value comes from the patched bench, and
+# the run names it.
+netsim_revision_value = sed -n "s/^ *localparam logic \[31:0\] REVISION_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/0x\1/p" \
+                        $(ECO2_SRC)/tb/pienzara_c2c_tb.sv
+
 netsim-revision: netsim-netlist-pienzara_c2c $(ECO2_SRC)/patches.txt
+	@value=$$($(netsim_revision_value)); \
+	test -n "$$value" || { echo "netsim: no REVISION_VALUE in $(ECO2_SRC)/tb/pienzara_c2c_tb.sv"; exit 1; }; \
+	echo "netsim: REVISION must read $$value"
 	$(call netsim_run,pienzara_c2c registers (REVISION),$(NETSIM_DIR)/pienzara_c2c/registers.log,-f $(NETSIM_DIR)/pienzara_c2c/design.f $(ECO2_SRC)/model/c2c_model_pkg.sv $(ECO2_SRC)/tb/pienzara_c2c_tb.sv,pienzara_c2c_tb,+test=registers +period_ns=$(BENCH_PERIOD))
 	@grep '^\[[0-9]*\] REVISION checked' $(NETSIM_DIR)/pienzara_c2c/registers.log | sed 's/^/netsim: /'
 
@@ -143,14 +150,14 @@ netsim-scans-bad: netsim-netlist-pienzara_c2c
 	grep -q '^build/pienzara_c2c/finish/final.v$$' $(NETSIM_DIR)/bad/frozen_top.f
 	$(call netsim_must_fail,scans on release 1.1's top,$(NETSIM_DIR)/bad/frozen_top_scans.log,-f $(NETSIM_DIR)/bad/frozen_top.f $(ECO1_SRC)/model/c2c_model_pkg.sv $(ECO1_SRC)/tb/pienzara_c2c_tb.sv,pienzara_c2c_tb,+test=scans +period_ns=$(BENCH_PERIOD),^ERROR.*unknown after reset)
 
-# The registers run of ECO 2's bench must fail on release 1.3's top, ECO 1's
-# routed netlist, where 0x018 is unmapped and answers SLVERR with 0
+# The registers run of ECO 2's bench must fail on ECO 1's routed netlist of
+# the same build, where 0x018 is unmapped and answers SLVERR with 0
 netsim-revision-bad: netsim-netlist-pienzara_c2c $(ECO2_SRC)/patches.txt
 	@mkdir -p $(NETSIM_DIR)/bad
 	sed 's|^$(NETSIM_DIR)/pienzara_c2c/netlist.v$$|build/pienzara_c2c_eco1/finish/final.v|' $(NETSIM_DIR)/pienzara_c2c/design.f \
-	  > $(NETSIM_DIR)/bad/release13_top.f
-	grep -q '^build/pienzara_c2c_eco1/finish/final.v$$' $(NETSIM_DIR)/bad/release13_top.f
-	$(call netsim_must_fail,registers on release 1.3's top,$(NETSIM_DIR)/bad/release13_top_registers.log,-f $(NETSIM_DIR)/bad/release13_top.f $(ECO2_SRC)/model/c2c_model_pkg.sv $(ECO2_SRC)/tb/pienzara_c2c_tb.sv,pienzara_c2c_tb,+test=registers +period_ns=$(BENCH_PERIOD),^ERROR.*REVISION (0x018))
+	  > $(NETSIM_DIR)/bad/eco1_top.f
+	grep -q '^build/pienzara_c2c_eco1/finish/final.v$$' $(NETSIM_DIR)/bad/eco1_top.f
+	$(call netsim_must_fail,registers on ECO 1's top,$(NETSIM_DIR)/bad/eco1_top_registers.log,-f $(NETSIM_DIR)/bad/eco1_top.f $(ECO2_SRC)/model/c2c_model_pkg.sv $(ECO2_SRC)/tb/pienzara_c2c_tb.sv,pienzara_c2c_tb,+test=registers +period_ns=$(BENCH_PERIOD),^ERROR.*REVISION (0x018))
 
 # Failing cases, each on a faulty copy of the strip's netlist, and the
 # released tops before each ECO
