@@ -91,3 +91,36 @@ the three make calls and no stage. ``make -n ci THREADS=4`` walks every
 step of ``ci-layout`` with no stage in ``ci-flow``, and ``ci-function``
 stops at ``sim-bad``, as before this change: that target runs its make call
 under ``-n`` too, which then passes where it must fail.
+
+GDS of the top and of ECO 1 for ECO 2
+-------------------------------------
+
+``make eco2`` brings the top's and ECO 1's GDS up to date before the ECO 2
+stage, which takes both as order-only inputs, and ECO 2's GDS stamp lists
+their GDS stamps. Before, only their databases lay on its path, and a
+record run of ECO 2 could read a top GDS older than the top's database. The
+dry runs below are on a copy of release 1.4's build without ECO 2's stage,
+at that build's 8 threads, and compare the change with the make files of
+commit 0e39fbf.
+
+::
+
+    rm build/pienzara_c2c/finish/final.gds
+    make -n eco2
+
+lists the top's GDS merge ahead of ECO 2's first attempt (lines shortened)::
+
+    stamp: build/pienzara_c2c_eco2/stamps/finish.sha256 would change
+    klayout -zz -r scripts/write_gds.py -rd def_file=build/pienzara_c2c/finish/final.def -rd gds=build/pienzara_c2c/finish/final.gds ...
+      mkdir -p build/pienzara_c2c_eco2/finish/ && LEVEL=pienzara_c2c_eco2 STAGE=finish ...
+
+The earlier make files list no GDS merge but ECO 2's. With the GDS in
+place and the top's GDS stamp holding another hash of the top's finish
+stamp, as after a rebuilt database, the dry run names that stamp
+(``stamp: build/pienzara_c2c/stamps/gds.sha256 would change:
+build/pienzara_c2c/stamps/finish.sha256``) and lists the top's merge before
+ECO 2's, where the earlier make files name neither. A change of content in
+``scripts/write_gds.py`` names the GDS stamps of the top and of ECO 1 as
+well as the partition's and ECO 2's. Touching both GDS and the top's
+database names no stamp of the top or of ECO 1 and lists no merge of
+theirs.

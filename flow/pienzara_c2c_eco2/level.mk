@@ -62,7 +62,16 @@ ECO2_ATTEMPTS  := 4
 inputs_finish_$(ECO2) = $(call layout_inputs,$(ECO2)) flow/lib/spares.tcl scripts/corner_parasitics.tcl scripts/splice_def.py \
                         $(call stamp_of,$(ECO1),finish)
 
-build/$(ECO2)/finish/final.odb: $(call stamp_of,$(ECO2),finish) | build/$(ECO1)/finish/final.odb
+# GDS of the top and of ECO 1
+# Only their databases lay on this stage's path, and in release 1.4's
+# working build two record runs of ECO 2 failed on a top GDS older than
+# the top's database. The stage waits for both GDS, each built by its own
+# rule, and the ECO's GDS stamp takes their stamps as the stage takes ECO
+# 1's database.
+ECO2_START_GDS := build/pienzara_c2c/finish/final.gds build/$(ECO1)/finish/final.gds
+inputs_gds_$(ECO2) = $(inputs_gds) $(call stamp_of,pienzara_c2c,gds) $(call stamp_of,$(ECO1),gds)
+
+build/$(ECO2)/finish/final.odb: $(call stamp_of,$(ECO2),finish) | build/$(ECO1)/finish/final.odb $(ECO2_START_GDS)
 	rm -f build/$(ECO2)/finish/avoided.txt build/$(ECO2)/finish/eco2_*.log
 	for attempt in $$(seq $(ECO2_ATTEMPTS)); do \
 	  $(call layout_attempt,flow/$(ECO2)/eco2.tcl,$(ECO2),finish,build/$(ECO2)/finish/eco2_$$attempt.log,START_DEF=$(ECO2_START_DEF)); \
