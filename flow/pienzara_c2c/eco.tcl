@@ -166,6 +166,7 @@ proc partition_pin_buffers {} {
 # at the fast corner, where the crossings' hold is decided.
 proc eco_global_route_first {} {
     global_route -start_incremental
+    balance_top_clock global
     balance_partition_clocks global
     balance_axi_clock global
     global_route -end_incremental
@@ -259,6 +260,32 @@ proc balance_partition_clocks {wires} {
     }
 }
 
+# Delay the top's own tree while its registers lead a partition's port
+# registers at the slow corner, by buffers after the tree's root buffer
+proc balance_top_clock {wires} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set root [lindex [get_cells clk_root*] 0]
+    set odb_root [[ord::get_db_block] findInst [get_full_name $root]]
+    lassign [$odb_root getLocation] x y
+    set at [list [expr {$x / double($dbu) + 20}] [expr {$y / double($dbu)}]]
+    set added 0
+    while {$added < 40} {
+        set lead 0.0
+        foreach inst [get_cells -filter "ref_name == $::partition_master" *] {
+            set gap [partition_clock_gap [get_pins [get_full_name $inst]/clk]]
+            if {-$gap > $lead} { set lead [expr {-$gap}] }
+        }
+        if {$lead <= $::clock_balance_tolerance} break
+        set net [[[$odb_root findITerm X] getNet] getName]
+        insert_buffer -net $net -buffer_cell $::clock_balance_cell -location $at \
+            -buffer_name clk_top_delay -net_name clk_top_delay
+        incr added
+        if {$wires eq "placement"} { estimate_parasitics -placement } else { clock_estimate $wires }
+    }
+    puts [format "clock: %d buffers of %s after clk_root on %s wires leave the top's registers %.3f ns before the partitions' port registers at the slow corner at most" \
+        $added $::clock_balance_cell $wires $lead]
+}
+
 proc balance_axi_clock {wires} {
     set axi_port [[ord::get_db_block] findBTerm axi_clk]
     lassign [$axi_port getFirstPinLocation] found port_x port_y
@@ -291,6 +318,7 @@ proc eco_routed_clocks_met {} {
 # Balance the clocks again on the extracted wires, ahead of a routed
 # round's repairs
 proc eco_routed_round {} {
+    balance_top_clock extracted
     balance_partition_clocks extracted
     balance_axi_clock extracted
 }

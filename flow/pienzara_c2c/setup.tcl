@@ -137,6 +137,12 @@ set clock_balance_cell sg13g2_buf_4
 set clock_root_cell sg13g2_buf_16
 set partition_clock_cell sg13g2_buf_16
 
+# Longest run of the partitions' clock branch between two repeaters
+# Repeaters 1,000 um apart brought the outer partitions' pins to 0.55 and
+# 0.59 ns on placement estimates at the slow corner, where 650 um apart
+# took 0.98 to 1.04 ns behind one root that drove every branch.
+set partition_repeater_step 1100.0
+
 # Lag of axi_clk's mean arrival behind clk's, at the tree and again after
 # the first global routes
 # The mean counts axi_clk's source latency at the middle of its 0 to
