@@ -15,17 +15,18 @@ source flow/pienzara_c2c/setup.tcl
 # AND gate, a MUX2 with A0 tied low as well, and an OR-AND-invert gate with
 # A2 tied low as a NAND gate. The address index is s_axi_*addr[11:2], and
 # REVISION is index 6. Its value, 0x0000_0201, sets read data bits 9 and 0.
-# The nets are those of release 1.5's synthesized top: a new synthesis
-# renames them, and each was found again by its function of the address
-# ports and registers (run record "Power 1"). The ports' budget leaves the
+# The nets are those of release 1.5's routed top, whose synthesis and
+# repairs name them otherwise than release 1.4's: each was found again as
+# the net with the same truth table over the same address ports and
+# registers (run record "Power 1"). The ports' budget leaves the
 # paths from the address about 5 ns. The read side takes the upper bits
-# (_01403_) and the decode of index bits 3:0 (_01023_) where they are
+# (_01340_) and the decode of index bits 3:0 (_01023_) where they are
 # driven, and buffers carry the match east to the data registers and back
 # west to the response register. The read handshake, the latest input,
 # joins last, from its copy beside each register. The write decode stays
 # beside the write response register.
 set eco2_gates {
-    read_revision      sg13g2_nor2_1  {A ~_01403_ B _01023_ near _01023_}
+    read_revision      sg13g2_nor2_1  {A ~_01340_ B _01023_ near _01023_}
     read_revision_east sg13g2_buf_2   {A @read_revision near _01023_}
     read_revision_west sg13g2_buf_2   {A @read_revision near _01023_}
     read_data_0        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01240_ B1 D:u_axi_regs.s_axi_rdata[0]}
