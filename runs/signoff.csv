@@ -1,18 +1,18 @@
 name,figure,value
 c2c_strip,bench_flag_latency_cycles,11
-c2c_strip,cell_area_um2,597036
+c2c_strip,cell_area_um2,599657
 c2c_strip,core_area_um2,1.34229e+06
 c2c_strip,die_area_um2,1.39246e+06
 c2c_strip,excepted_endpoints,0
 c2c_strip,exceptions,4
-c2c_strip,hold_slack_ns,0.086751
-c2c_strip,layout_cells,38834
+c2c_strip,hold_slack_ns,0.048389
+c2c_strip,layout_cells,39528
 c2c_strip,period_ns,6.6667
-c2c_strip,power_mw,79.1429
-c2c_strip,setup_slack_ns,0.135532
+c2c_strip,power_mw,76.2156
+c2c_strip,setup_slack_ns,0.21365
 c2c_strip,synth_cells,33859
 c2c_strip,timed_endpoints,18322
-c2c_strip,wire_length_um,2.74586e+06
+c2c_strip,wire_length_um,2.76786e+06
 pienzara_c2c,bench_line_rate_khz,288.46
 pienzara_c2c,bench_pixels_per_cycle,8
 pienzara_c2c,cell_area_um2,493444
