@@ -130,10 +130,29 @@ session reads the spliced DEF back, writes the database, netlist and
 parasitics, and reports the timing through the new nets and the spare list
 (``build/pienzara_c2c_eco2/finish/spares.txt``).
 
-The gate list names nets of this netlist by their synthesized names. A top
-that synthesis builds differently needs a new list, and a wrong one fails
-the equivalence proof against the patched RTL, in sign-off and in ``make
-equiv-pienzara_c2c_eco2``.
+The gate list names nets of the routed top as its layout names them, which
+are mostly, but not always, the synthesized names: repairs rebuild some
+cones and keep their output names for other functions. Release 1.5's top
+synthesizes from new partition views, so each net of release 1.4's list
+was found again as the net of the new routed netlist with the same truth
+table over the same address ports and registers. A first match against
+the synthesized netlist took the complement of the upper-address decode,
+so that offset 0x118 read ``REVISION``: the equivalence proof against the
+patched RTL failed, and so did ``netsim-revision`` and ``netsim-scans``,
+until the list was matched against the routed netlist (run record "Power
+1"). A top that is synthesized or repaired differently needs its list
+matched again in this way, and a wrong one fails the equivalence proof in
+sign-off and in ``make equiv-pienzara_c2c_eco2``. The search is
+
+.. code-block:: sh
+
+   python3 scripts/match_nets.py $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+       OLD/finish/final.v build/pienzara_c2c/finish/final.v NET ...
+
+with the routed netlist of the top that the list was written for as the
+first netlist. It prints, for each net, the nets of the second netlist
+with the same truth table or its complement (``~``) over the net's
+inputs, and fails where it finds none.
 
 The ECO is signed off by ``signoff/pienzara_c2c_eco2.toml``. Its ``[frozen]``
 table starts from ECO 1's DEF, keeps the base layers, placement, clock tree,
