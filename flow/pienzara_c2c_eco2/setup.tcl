@@ -24,7 +24,9 @@ source flow/pienzara_c2c/setup.tcl
 # driven, and buffers carry the match east to the data registers and back
 # west to the response register. The read handshake, the latest input,
 # joins last, from its copy beside each register. The write decode stays
-# beside the write response register.
+# beside the write response register. It takes awaddr[4] as the complement
+# of _00493_ (awaddr[4] low), since the port's own net runs on Metal5 in
+# this top, which the fix may not change.
 set eco2_gates {
     read_revision      sg13g2_nor2_1  {A ~_01340_ B _01023_ near _01023_}
     read_revision_east sg13g2_buf_2   {A @read_revision near _01023_}
@@ -34,8 +36,8 @@ set eco2_gates {
     read_go_revision   sg13g2_a21o_1  {A1 @read_revision_west A2 ~_01240_ near u_axi_regs.s_axi_rresp[1]}
     read_response      sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_rresp[1] S @read_go_revision}
     write_decode_far   sg13g2_buf_2   {A _00815_ near _00815_}
-    write_middle_n     sg13g2_nand2_1 {A _00494_ B P:s_axi_awaddr[4] near u_axi_regs.s_axi_bresp[1]}
-    write_middle       sg13g2_nor2_1  {A @write_middle_n B P:s_axi_awaddr[5] near u_axi_regs.s_axi_bresp[1]}
+    write_low          sg13g2_nor2_1  {A _00493_ B P:s_axi_awaddr[5] near u_axi_regs.s_axi_bresp[1]}
+    write_middle       sg13g2_a21o_1  {A1 @write_low A2 _00494_ near u_axi_regs.s_axi_bresp[1]}
     write_match_n      sg13g2_nand2_1 {A @write_middle B @write_decode_far near u_axi_regs.s_axi_bresp[1]}
     write_revision     sg13g2_nor2_1  {A @write_match_n B _00491_ near u_axi_regs.s_axi_bresp[1]}
     write_response     sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_bresp[1] S @write_revision}
