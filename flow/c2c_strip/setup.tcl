@@ -71,9 +71,9 @@ set macro_strap_pitch 19.32
 # Leaves drive eight sinks, the kit's fanout limit. An sg13g2_inv_4 leaf
 # meets the builder's 94 ps aim at the slow corner up to about 50 fF,
 # eight clock pins take 24 fF, and the 26 fF left allow some 150 um of
-# wire, the span of eight sinks within 120 um. The register bands hold
-# eight sinks within about 50 um, the logic between them within 100 to
-# 120 um (floorplan guide, "Clock tree").
+# wire. Eight neighbouring registers span 36 to 48 um. The diameter bounds
+# a leaf, which the builder fills up to eight sinks: 120 um gave the least
+# clock power of 60, 90, 120 and 200 um (floorplan guide, "Clock tree").
 set clock_fanout 8
 set clock_cluster_size 8
 set clock_cluster_diameter 120
