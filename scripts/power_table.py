@@ -17,8 +17,8 @@ TOLERANCE_MW = 1e-6
 # Groups by name or cell, first match taken
 GROUPS = [
     ("SRAMs", None, r"RM_IHPSG13_\w+"),
-    ("clock tree", r"clkbuf_\S+|clk_root\d+", None),
-    ("clock balance buffers", r"(axi_clk|u_strip\d+_clk)_delay\d+", None),
+    ("clock tree", r"clkbuf_\S+|clk_root\d+|clk_partitions(_repeater)?\d+|clk_partition_pin\d+", None),
+    ("clock balance buffers", r"(axi_clk|u_strip\d+_clk|clk_top)_delay\d+", None),
     ("clock gates", None, r"sg13g2_s?lgcp_\d+"),
     ("setup repair", r"rebuffer\d+", None),
     ("design repair", r"(fanout|load_slew|remap|wire)\d+", None),
