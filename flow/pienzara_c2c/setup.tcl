@@ -86,7 +86,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 set place_density 0.66
 
 # Spare cells
-# About 2% of the synthesized cells (13,452 in sign-off's count) in 30
+# About 2% of the synthesized cells (13,386 in sign-off's count) in 30
 # groups of nine, ten among the AXI4-Lite registers at the west end of the
 # south band, ten among the record builder and queue east of them, and
 # ten in the north band among tap staging and the overlap re-timing. The
