@@ -185,17 +185,15 @@ figure = "cells_resized"
 max = 0
 
 # Nets whose wires change
-# Derived from the gate list of release 1.5's top:
-# the 16 gates' new output nets, at most 10 nets that gain a gate input
-# (the two read decodes, up to three copies of the read handshake, the
-# write decode, the upper write bits, the address bit 4 copy, the port net
-# of address bit 5 and the write handshake), the 4 next-state nets that now
-# end at a gate, and at most 20 tie nets that lose a pin, two for each of
-# the ten AXI spare groups. Up to 3 neighbours that the router releases
-# beside a spare's pin make 53. Release 1.4's list of 13 gates had 50.
+# Derived from the gate list before its first run on this top: the 13
+# gates' new output nets, at most 10 nets that gain a gate input (the
+# decodes, address bits and handshake copies that the list names), the 4
+# next-state nets that now end at a gate, and at most 20 tie nets that lose
+# a pin, two for each of the ten AXI spare groups. Up to 3 neighbours that
+# the router releases beside a spare's pin make 50.
 [[goal]]
 figure = "nets_rerouted"
-max = 53
+max = 50
 
 # Design rule decks
 # The extra rules run on one core and take over an hour on a die of this size;

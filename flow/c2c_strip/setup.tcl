@@ -68,18 +68,15 @@ set macro_strap_width 2.0
 set macro_strap_pitch 19.32
 
 # Clock tree
-# Leaves drive eight sinks, the kit's fanout limit. An sg13g2_inv_2 leaf
-# drives about 46 fF within the builder's 154 ps aim at the slow corner,
-# eight clock pins take 24 fF, and the 22 fF left allow some 125 um of
-# wire. Eight neighbouring registers span 36 to 48 um, about 100 um of
-# wire. The diameter bounds a leaf, which the builder fills up to eight
-# sinks: 120 um gave the least clock power of 60 to 200 um (floorplan
-# guide, "Clock tree").
+# Leaves drive eight sinks, the kit's fanout limit. An sg13g2_inv_4 leaf
+# meets the builder's 94 ps aim at the slow corner up to about 50 fF,
+# eight clock pins take 24 fF, and the 26 fF left allow some 150 um of
+# wire. Eight neighbouring registers span 36 to 48 um. The diameter bounds
+# a leaf, which the builder fills up to eight sinks: 120 um gave the least
+# clock power of 60, 90, 120 and 200 um (floorplan guide, "Clock tree").
 set clock_fanout 8
 set clock_cluster_size 8
 set clock_cluster_diameter 120
-set clock_leaf_cell sg13g2_inv_2
-set clock_leaf_slew 0.2
 set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
     sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew 0.3

@@ -152,11 +152,6 @@ foreach {name master pins} $eco2_gates {
             if {[llength $loads] != 1} { error "eco: port [$port getName] has [llength $loads] loads, not its one input buffer" }
             set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
             dict set gates $name $pin [list copies [net_copies $net]]
-        } elseif {[string match B:* $source]} {
-            set port [$block findBTerm [string range $source 2 end]]
-            if {$port eq "NULL"} { error "eco: no port [string range $source 2 end]" }
-            lassign [$port getFirstPinLocation] found px py
-            dict set gates $name $pin [list net [$port getNet] [list $px $py]]
         } elseif {[string match @* $source]} {
             dict set gates $name $pin [list gate [string range $source 1 end]]
         } else {
