@@ -21,6 +21,13 @@ in metal alone (the ``REVISION`` register), and a build that redoes a stage
 when its inputs change in content. Rows M1 to M5 hold the cases worked
 through those changes.
 
+Release 1.5 lays out both levels again for power: trees of inverters and
+buffers with leaves derived from the leaf cell's load, a clock branch of
+the partitions' own in the top, and ``axi_clk`` lagging ``clk`` by its
+whole source range. The RTL and the repair settings
+stay as they were. Rows P1 to P4 hold the cases worked through those
+changes.
+
 The "covered by" column names the testbench run (``strip:`` for the
 partition's testbench, ``top:`` for the top's) or the run record that shows
 the case. Its status is given in the testbench description and the run
@@ -315,3 +322,49 @@ table.
        unless the early ones are asked for by name, and the release targets
        refuse other views.
      - ``runs/content_rebuild.rst``
+   * - P1
+     - major
+     - An inverter tree gives a register the wrong edge if a path holds an
+       odd count of inverters, and a leaf that gathers more sinks or wire
+       than its cell drives breaks the clock slew limit or the fanout limit
+       of 8.
+     - The builder pairs inverters on every path, and the leaves keep eight
+       sinks within 120 um, which an ``sg13g2_inv_4`` drives within the
+       94 ps aim (floorplan guide, "Clock tree"). Sign-off's clocks check
+       traces every register's edge, and the electrical check passes at
+       every corner and mode.
+     - sign-off of both levels (clocks, electrical, slack, gatesim)
+   * - P2
+     - major
+     - Fewer repairs or a smaller margin before routing could leave setup
+       for the routed rounds that they cannot close, and power recovery
+       could shrink the cells that the later repairs then buffer again.
+     - The margins and repairs stay as in release 1.4. Five trials that
+       repaired less each drew more power, which the run record gives with
+       their figures.
+     - ``runs/power_1.rst``
+   * - P3
+     - major
+     - A later ``axi_clk`` moves slack from the paths from ``clk`` to
+       ``axi_clk`` (status and read data) to those the other way (the
+       recipe copies), and the partitions' budgets follow ``clk``'s tree.
+     - The lag is 0.3 ns, the source latency's range, and the flow rebalances
+       it on each corner's extracted wires. The top's sign-off setup and
+       hold, its flat timing and its port budgets pass at both corners.
+     - sign-off of the top (slack, constrained); ``make flat
+       budgets``
+   * - P4
+     - major
+     - The partitions' clock branch is built outside the tree builder. Its
+       long runs could give the partitions' ``clk`` pins a slow edge, over
+       the edge that the partition's port conditions state, and the
+       partitions' registers could fall out of balance with the top's.
+     - Each partition pin, which loads 140 fF, has an ``sg13g2_buf_16``
+       beside it, and repeaters stand at most 1,100 um apart. The flow
+       balances the top's registers against each partition's port
+       registers after the tree, on global routes and on each routed
+       round's extracted wires, delaying whichever leads.
+     - ``make port-conditions`` (the clock group's edge at every
+       partition pin); ``make flat`` (the top's registers within 0.048 ns
+       of every partition's port registers); sign-off of the top
+       (clocks, electrical)

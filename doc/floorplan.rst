@@ -258,9 +258,51 @@ TopMetal2 with vias alone.
 Clock tree
 ----------
 
-``clk`` enters on the north edge. The tree builder clusters the leaves by
-eight within 60 um and may spend 0.3 ns of skew in all, of it up to
-0.3 ns as useful skew on the data paths (the strip's clock settings).
+``clk`` enters on the north edge. The tree is built of inverters and
+buffers of the ``sg13g2_inv`` and ``sg13g2_buf`` families, with every
+level at minimum width. The tree builder clusters the leaves by eight
+within 120 um and may spend 0.3 ns of skew in all, of it up to 0.3 ns as
+useful skew on the data paths (the strip's clock settings).
+
+The leaves follow from the leaf cell's load, the edge that the builder
+aims at and the registers' spacing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - leaf edge aimed at, slow corner
+     - 94 ps
+     - the builder's aim from the libraries
+   * - load that an ``sg13g2_inv_4`` drives within that edge, slow corner
+     - about 50 fF
+     - the kit's slow Liberty, input edge 20 to 100 ps
+   * - eight clock pins (``sg13g2_sdfrbpq_1``, 2.94 fF)
+     - 24 fF
+     - the kit's Liberty; the fanout limit is 8
+   * - wire left to the leaf
+     - about 26 fF, some 150 um on Metal2 and Metal3 (0.17 to 0.18 fF/um)
+     - the kit's wire values
+   * - distance from a register to its seventh nearest register
+     - median 18 um, 90th percentile 24 um, alike in every unit
+     - placement of release 1.5
+   * - span of eight neighbouring registers
+     - 36 to 48 um, about 100 um of wire
+     - twice the distance above
+
+Eight sinks within 50 um therefore fit one ``sg13g2_inv_4`` leaf, with a
+margin of wire for the registers that stand apart. The diameter is a
+bound, within which the builder fills a leaf up to eight sinks, and it
+gathers on average 5.3 sinks a leaf at 120 um. At 60 um the leaves took
+3.3 sinks on average and the tree 1,571 cells; at 90 um the tree grew to
+1,172 cells, and at 200 um the longer leaf wires cost more than the fewer
+cells saved. Clock power is 10.53 mW, against 13.36 mW for release 1.4's
+tree of buffers with leaves within 60 um. ``sg13g2_inv_2`` leaves under a
+0.2 ns leaf edge drew 10.02 mW in a trial, but that layout's view gave
+six trail inputs their gates on Metal5 alone, and the top's Metal4 wires
+to them then broke the antenna rule in sign-off (run record "Power 1").
 
 The spread of the tree is intended within those bounds. Release 1.0's
 partition (strip run 15) had a slow view whose clock tree path ran from

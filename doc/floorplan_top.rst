@@ -274,32 +274,54 @@ connection, so the top draws nothing inside a partition.
 Clock tree
 ----------
 
-The tree of ``clk`` drives the four partitions' ``clk`` pins, the top's
-registers and the queue SRAMs, with leaves of eight, from one
-``sg13g2_buf_16`` beside the ``clk`` pin, so that the chip's clock driver
-sees a short net. The partition views
-give the mean insertion of the partition's port registers, which the
-builder takes as insertion delay at each ``clk`` pin, so that the top's
-registers are balanced against the registers that they exchange data with
-(run record "The top's tree balanced to the partitions' port registers").
-This leaves the registers of ``clk`` about 1.0 to 1.3 ns behind those of
-``axi_clk`` at the slow corner. A chain of ``sg13g2_buf_4`` after the
-``axi_clk`` port brings the mean arrival of ``axi_clk`` to 0.15 ns after
-that of ``clk``, half its source-latency range, so that its earliest edge
-meets ``clk``'s mean.
+The tree of ``clk`` drives the top's registers and the queue SRAMs from
+one ``sg13g2_buf_16`` beside the ``clk`` pin, so that the chip's clock
+driver sees a short net. It is built of inverters and buffers, with leaves
+of eight. The four partitions' ``clk`` pins have a branch of their own: a
+second ``sg13g2_buf_16`` beside the pin, one repeater on each side at most
+1,100 um along the partitions' north edge, and an ``sg13g2_buf_16`` beside
+each partition pin, which loads 140 fF. The branch reaches the outer
+partitions, 2 mm from the port, in 0.55 to 0.59 ns on placement estimates
+at the slow corner, where a tree over all sinks put its first branch 600 to
+750 um east of its root and reached them in 0.74 to 0.82 ns (run record
+"Power 1").
+
+The leaves follow the partition's derivation (floorplan guide of the
+partition, "Clock tree"): the top's registers stand as close as the
+partition's, each within median 18.6 um and at the 90th percentile
+23.4 um of its seventh nearest register, so eight of them fit a leaf of
+the builder's own choice, and the builder fills 443 of its 610 leaves of
+``clk`` and 32 of the 81 of ``axi_clk`` to eight without a bound on their
+span. The top's trees keep the builder's own edge aim, which its leaves
+meet with the cells it picks.
+
+The partition views give the mean insertion of the partition's port
+registers, and the top's registers are balanced against the registers
+that they exchange data with (run record "The top's tree balanced to the
+partitions' port registers"). Where the top's registers lead a partition's
+port registers at the slow corner, buffers after the root buffer delay the
+top's tree; where they trail, ``sg13g2_buf_16`` cells go ahead of that
+partition's pin. A chain of ``sg13g2_buf_4`` after the ``axi_clk`` port
+brings the mean arrival of ``axi_clk`` to 0.3 ns after that of ``clk``, the
+whole of its source-latency range, so that its earliest edge meets the
+registers of ``clk`` that trail their mean. At 0.15 ns the recipe copies
+from ``axi_clk`` to ``clk`` took most of the hold buffers (527 chains in
+release 1.4).
 
 The placement estimate of the long ``clk`` branches came out up to 0.3 ns
 short of the routed wires, so the flow balances both again: after the
 first global routes, and in the routed rounds on each corner's extracted
 wires, it puts ``sg13g2_buf_16`` cells ahead of a partition's ``clk`` pin
 whose port registers lead the top's registers by more than 50 ps at the
-slow corner, and more ``sg13g2_buf_4`` into the ``axi_clk`` chain. The
+slow corner, buffers after the root where the top's registers lead, and
+more ``sg13g2_buf_4`` into the ``axi_clk`` chain. The
 clock logs of the tree and route stages print each count and the gap
 left. A partition's insertion is read from its view's table at the edge
-that reaches its ``clk`` pin. In release 1.1 the chain holds 11 buffers
-and two partitions have one buffer each ahead of ``clk``; the top's
-registers stand within 0.06 ns of every partition's port registers at
-both corners.
+that reaches its ``clk`` pin. In release 1.5 the partitions' branch has
+two repeaters, the top's tree two buffers after its root, the ``axi_clk``
+chain 13 buffers, and ``u_strip0`` one buffer ahead of ``clk``,
+``u_strip1`` and ``u_strip2`` three each and ``u_strip3`` none; the top's registers stand within 0.048 ns of every
+partition's port registers at both corners (flat timing).
 
 Partition pins
 --------------

@@ -68,7 +68,7 @@ in the table below. The times count from the edge at the input of the clock
 driver that the port conditions give (an ``sg13g2_buf_8``), at the slow
 corner on max-RC wires and at the fast corner on min-RC wires.
 
-.. list-table:: Clock arrival inside the block (ns), release 1.4 layouts
+.. list-table:: Clock arrival inside the block (ns), release 1.5 layouts
    :header-rows: 1
 
    * - corner
@@ -78,46 +78,46 @@ corner on max-RC wires and at the fast corner on min-RC wires.
      - ``clk`` at the partitions' pins
      - ``axi_clk``, registers, mean
    * - slow, 1.08 V, 125 C
-     - 2.540
-     - 2.488 to 2.547
-     - 2.500 to 2.559
-     - 1.204 to 1.274
-     - 2.560
+     - 2.070
+     - 2.021 to 2.079
+     - 2.011 to 2.069
+     - 0.779 to 0.829
+     - 2.400
    * - typical, 1.20 V, 25 C
-     - 1.643
+     - 1.333
      - not timed flat
      - not timed flat
      - not timed flat
-     - 1.597
+     - 1.505
    * - fast, 1.32 V, -40 C
-     - 1.127
-     - 1.124 to 1.149
-     - 1.129 to 1.154
-     - 0.563 to 0.590
-     - 1.079
+     - 0.914
+     - 0.926 to 0.963
+     - 0.907 to 0.948
+     - 0.343 to 0.386
+     - 1.023
 
 Every register at a data pin of the block belongs to the top, except the
 partitions' scan chains.
 
 The top's figures are sign-off's ``clock_arrival_<clock>_func_<corner>_ns``
-of ECO 2's record run on the layouts of release 1.4, the mean arrival at
-the top's own registers. The ``axi_clk`` figure there includes 0.15 ns of
-source latency, the middle of its 0 to 0.3 ns range (2.710, 1.747 and
-1.229 ns); the table gives it from the pin. The partitions' columns come
-from flat timing of the same layouts (``build/flat/func_CORNER/ports.tsv``
-and ``summary.txt``), which runs at the slow and fast corners only. The
-top's tree is balanced against the partitions' port registers, the
-registers on their functional ports, so the top's registers arrive within
-0.052 ns of them at the slow corner and 0.022 ns at the fast one. Counted
-from the pins, ``axi_clk`` reaches its registers from 0.05 ns before (fast
-corner) to 0.02 ns after (slow corner) ``clk`` reaches the top's; with the
+of the top's record run on the layouts of release 1.5, the mean arrival at
+the top's own registers; ECO 1 and ECO 2 leave them within 0.2 ps. The
+``axi_clk`` figure there includes 0.15 ns of source latency, the middle of
+its 0 to 0.3 ns range (2.550, 1.655 and 1.173 ns); the table gives it from
+the pin. The partitions' columns come from flat timing of the same layouts
+(``build/flat/func_CORNER/ports.tsv`` and ``summary.txt``), which runs at
+the slow and fast corners only. The partitions' ``clk`` pins have a branch
+of their own from the port, and the top's tree is balanced against the
+partitions' port registers, the registers on their functional ports, so
+the top's registers arrive within 0.048 ns of them at both corners.
+Counted from the pins, ``axi_clk`` reaches its registers 0.33 ns (slow
+corner) and 0.11 ns (fast corner) after ``clk`` reaches the top's; with the
 middle of its 0 to 0.3 ns lag at the pins, its mean arrival trails
-``clk``'s by 0.10 to 0.17 ns (the flow aims at 0.15 ns). Both trees are
-about 0.44 ns longer than in release 1.3, where ``clk`` reached the top's
-registers at 2.102 ns (slow) and 0.950 ns (fast): the top's tree,
-rebuilt by its unchanged scripts on the placement with spare cells, reaches
-the partitions' pins 0.39 ns later. Balance your tree to the figures of
-the release that you take.
+``clk``'s by 0.26 to 0.48 ns (the flow aims at 0.3 ns at the fast corner,
+where the crossings' hold is decided). In release 1.4, whose top tree was
+built of buffers over all sinks, ``clk`` reached the partitions' pins at
+1.204 to 1.274 ns and the top's registers at 2.540 ns (slow). Balance your
+tree to the figures of the release that you take.
 
 Resets
 ~~~~~~
@@ -514,8 +514,9 @@ both ECOs.
 Each timing view was written in a session of its own corner, from the
 constraints without their driving cells, so your drivers set the input
 slews. The partition's views give, as both clock tree path figures, the
-mean insertion of the registers on its functional ports (1.291 ns slow,
-0.829 ns typical, 0.568 ns fast), not its earliest and latest register:
+mean insertion of the registers on its functional ports (1.242 ns slow,
+0.810 ns typical, 0.564 ns fast; release 1.4: 1.291, 0.829 and 0.568 ns),
+not its earliest and latest register:
 that is the figure a tree above it balances to. Every written SDC holds
 each signal edge to 1.2 ns (specification, "Sizes and margins"). A view's setup and hold checks carry the block's 5% derates, early
 and late. Its clock-to-output arcs carry none, since the view writer

@@ -515,9 +515,10 @@ included. At the partition utilization of 62% (standard-cell area over the
 core area outside the SRAMs and their halos) that needs about 922,000 um2
 beside the four macros (373,000 um2). The outline that results, on the
 cell-site and row grid, is 1,203.84 um by 1,156.68 um (1.39 mm2). The
-placed partition of release 1.4 measures 61.94% with its 192 spare cells
-(572,931 um2, strip run 31), and its finished layout 64.5% of the same
-area, with the clock tree and hold buffers; release 1.3 measured 61.7%
+placed partition of releases 1.4 and 1.5 measures 61.94% with its 192
+spare cells (572,931 um2, strip runs 31 and 32), and its finished layout
+64.8% of the same area, with the clock tree and hold buffers (release 1.4:
+64.5%); release 1.3 measured 61.7%
 without spares, and releases 1.1 and 1.2 64.7% after placement, because
 every tied pin had a tie cell of its own (floorplan guides, "Tie cells" and
 "Spare cells"). The four
@@ -563,6 +564,15 @@ tighter. The partition's stated input conditions (below) give edges of
 driver, ``sg13g2_buf_1`` into 210 fF, would give 1.32 ns and was replaced.
 Both levels' constraints set the limit, so that the flow, sign-off and the
 hand-off constraints hold the same figure.
+
+Power is judged at the typical corner on the ``workload`` test of each
+level's bench at 150 MHz, from activity without cell delays. The goals
+are 71.0 mW for the partition, 10.0 mW of it in the clock tree, and
+315.0 mW for the block with each partition counted at its own run's
+power. Release 1.5 draws 76.22 mW in the partition, 10.53 mW of it in the
+clock tree, and 333.2 mW in the block; the three stand open with their
+causes (run record "Power 1"). Release 1.4 drew 79.14, 13.36 and
+345.2 mW.
 
 Port conditions at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -758,7 +768,8 @@ Static drop by level
 The drops of the two levels add on each rail, so the 3% of the
 requirements is shared as 1.5% in the partition and 1.5% in the top. Each
 level's worst static drop comes from its sign-off record run on the
-layouts of release 1.4 (strip run 31, the top with ECO 1 and ECO 2 on it).
+layouts of release 1.5 (strip run 32, top run 36 with ECO 1 and ECO 2
+on it).
 The partition is fed over its TopMetal1 pins, and the top
 over its TopMetal2 straps at both ends, with each partition drawing the
 power of its own run.
@@ -771,15 +782,15 @@ power of its own run.
      - VSS
      - limit
    * - ``c2c_strip``
-     - 0.127% (1.52 mV)
-     - 0.169% (2.03 mV)
+     - 0.132% (1.59 mV)
+     - 0.139% (1.66 mV)
      - 1.5%
    * - ``pienzara_c2c``
-     - 0.651% (7.81 mV)
-     - 0.678% (8.13 mV)
+     - 0.687% (8.25 mV)
+     - 0.677% (8.13 mV)
      - 1.5%
    * - sum
-     - 0.777%
-     - 0.847%
+     - 0.820%
+     - 0.816%
      - 3%
 

@@ -373,8 +373,35 @@ c2c_strip
      - 572,931, 61.94% after placement; 597,036 at the finish
      - 0.136 / 0.087; record run passes; the partition of release 1.4
      - ``eco_2``, ``release_1_4``
+   * - 32
+     - as 31, clock tree of inverters and buffers, leaves within 120 um,
+       every level at minimum width
+     - finish
+     - 0.000 (worst +0.584)
+     - 0.000 / 0.000 (0.213)
+     - 0.048
+     - 0
+     - 0
+     - 572,931, 61.94% after placement; 599,657 at the finish
+     - 0.214 / 0.048; record run open on the power goals (76.22 mW, clock
+       10.53 mW); the partition of release 1.5
+     - ``power_1``, ``release_1_5``
+   * - 33
+     - as 32, ``sg13g2_inv_2`` leaves, leaf edges limited to 0.2 ns for the
+       tree builder
+     - finish
+     - 0.000 (worst +0.584)
+     - 0.000 / 0.000 (0.282)
+     - 0.084
+     - 0
+     - 0
+     - 572,931, 61.94% after placement; 594,129 at the finish
+     - 0.282 / 0.084 (75.60 mW, clock 10.02 mW); backed out: its view gives
+       six trail inputs their gates on Metal5 alone, and the top on it broke
+       the antenna rule on them (top run 37)
+     - ``power_1``
 
-The layout picture ``c2c_strip_layout.png`` shows run 31; it is made by
+The layout picture ``c2c_strip_layout.png`` shows run 32; it is made by
 ``make build/c2c_strip/finish/layout.png``.
 
 pienzara_c2c
@@ -782,13 +809,50 @@ the finished partition's views.
      - 493,444 (1,259 hold buffers)
      - 0.521 / 0.071; record run passes; the top of release 1.4 under both ECOs
      - ``eco_2``, ``release_1_4``
+   * - 35
+     - as 34, trees of inverters and buffers, ``axi_clk`` 0.3 ns behind
+       ``clk``, on the views of strip run 32
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.175)
+     - 0.068
+     - -
+     - 0
+     - 482,110 (858 hold buffers, flow)
+     - not completed; the partitions' pins at 0.98 to 1.08 ns (flow, slow)
+     - ``power_1``
+   * - 36
+     - as 35, the partitions' ``clk`` pins on a branch of their own
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.519)
+     - 0.067
+     - -
+     - 0
+     - 479,247 (473 hold buffers)
+     - 0.521 / 0.069; record run open on the power goal (333.2 mW);
+       the top of release 1.5 under both ECOs
+     - ``power_1``, ``release_1_5``
+   * - 37
+     - as 36, on the views of strip run 33
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.673)
+     - 0.066
+     - -
+     - 0
+     - 478,651 (342 hold buffers)
+     - 0.680 / 0.066 (330.6 mW); backed out: antenna failed on five trail
+       nets into the partitions (Metal4 ratios 232 to 463), and diodes
+       beside their buffers did not mend it
+     - ``power_1``
 
 Runs 18 to 28 balanced the top's tree against the partitions' port
 registers and buffered every partition pin; ``clock_balance`` and
 ``port_conditions`` tell what each decided. Run 28 is the layout of
 release 1.1, and run 29 the same scripts' top on release 1.3's partition.
 
-The layout picture ``top_layout.png`` shows run 34; it is made by
+The layout picture ``top_layout.png`` shows run 36; it is made by
 ``make build/pienzara_c2c/finish/top.png``.
 
 pienzara_c2c, ECO 1
@@ -868,6 +932,24 @@ strip run 20 (``eco_1``), and from release 1.3 that of run 29 on strip run
      - 14 / 96, 113
      - 492,885
      - record run passes (frozen, goals); ECO 1 of release 1.4
+   * - E7
+     - as E6, on top run 36
+     - ECO
+     - 0.000 / 0.000
+     - 0.070
+     - 0
+     - 14 / 96, 113
+     - 478,688
+     - 0.521 / 0.070; record run open on the power goal; ECO 1 of release 1.5
+   * - E8
+     - as E6, on top run 37
+     - ECO
+     - 0.000 / 0.000
+     - 0.066
+     - 0
+     - 14 / 96, 113
+     - 478,088
+     - backed out with top run 37
 
 pienzara_c2c, ECO 2
 -------------------
@@ -917,4 +999,55 @@ removes, moves or resizes a cell. Slack is the flow's through the new nets.
      - 0
      - 38, Metal1 to Metal4
      - 0.521 / 0.072; record run passes (frozen, goals 38 of at most 50); the ECO of release 1.4
-
+   * - R5
+     - R4's list, its nets found again by function on the synthesized
+       netlist
+     - top run 35 with ECO 1
+     - -
+     - 0
+     - -
+     - not run; the proof failed: the upper-address net had been taken in
+       its complement, and 0x118 read ``REVISION``
+   * - R6
+     - R5 with its nets found on the routed netlist (``scripts/match_nets.py``)
+     - top run 35 with ECO 1
+     - -
+     - 0
+     - 36, Metal1 to Metal4
+     - proof, ``netsim-revision`` and ``scans`` pass; not signed off
+   * - R7
+     - R6
+     - top run 36 with ECO 1 (E7)
+     - -
+     - 0
+     - 36
+     - ``frozen`` failed: rerouting awaddr[4]'s buffered net took away a
+       Via4 on Metal5
+   * - R8
+     - R7, awaddr[4] from the complement of a decode of it on Metal3
+     - top run 36 with ECO 1 (E7)
+     - +0.594 / +0.193
+     - 0
+     - 36
+     - 0.521 / 0.070; record run open on the power goal; frozen 13 of 13;
+       the ECO of release 1.5
+   * - R9
+     - nets found again on top run 37; awaddr[5] from its port net
+       (``B:``), the low pair at a MUX2 beside the port
+     - top run 37 with ECO 1 (E8)
+     - -0.823 / +0.221
+     - 0
+     - 38
+     - not run; the read handshake's copy behind an ``sg13g2_inv_1`` took
+       three more loads, and the write response's MUX2 stood 353 um from
+       its register
+   * - R10
+     - R9, the handshake through a spare inverter beside each register from a
+       copy of its complement, the write side as R4 with awaddr[5] from its
+       port net; 16 gates
+     - top run 37 with ECO 1 (E8)
+     - +0.574 / +0.220
+     - 0
+     - 42, Metal1 to Metal4
+     - proof, ``netsim-revision`` and ``frozen`` pass; electrical failed, since
+       the port meets logic without its buffer; backed out with top run 37
