@@ -73,13 +73,13 @@ strip's width to its height. Together these give:
    * - utilization after placement, planned
      - 61.8%
    * - utilization after placement, measured
-     - 61.94%, 572,931 um2 with 192 spare cells (release 1.4, strip run
-       31, ``make check-c2c_strip``); 61.7% in release 1.3, 64.7% in
-       releases 1.1 and 1.2
+     - 61.94%, 572,931 um2 with 192 spare cells (releases 1.4 and 1.5,
+       strip runs 31 and 32, ``make check-c2c_strip``); 61.7% in release
+       1.3, 64.7% in releases 1.1 and 1.2
    * - utilization at the finished layout, measured
-     - 64.5%, 597,036 um2 (release 1.4, strip run 31; clock tree, hold
-       buffers and repairs on the routes included); 64.7% in release 1.3,
-       67.4% in release 1.2
+     - 64.8%, 599,657 um2 (release 1.5, strip run 32; clock tree, hold
+       buffers and repairs on the routes included); 64.5% in release 1.4,
+       64.7% in release 1.3, 67.4% in release 1.2
 
 Tie cells
 ~~~~~~~~~

@@ -339,7 +339,7 @@ Spare cells
 -----------
 
 The top carries 270 spare cells for a fix in metal alone, about 2% of its
-13,452 synthesized cells, in 30 groups of nine. Each group holds a NAND2,
+13,386 synthesized cells, in 30 groups of nine. Each group holds a NAND2,
 a NOR2, an inverter of each of two sizes, an AND-OR (``sg13g2_a21o_1``), an
 OR-AND-invert (``sg13g2_o21ai_1``), a MUX2, a buffer (``sg13g2_buf_2``) and a
 scan flop (``sg13g2_sdfrbpq_1``), with three tie-low cells and one tie-high

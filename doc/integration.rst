@@ -7,7 +7,7 @@ the Pienzara-C2C interface, and the design in the Pienzara-C2C
 specification. The pin and supply figures below were read from the
 finished top of commit 2e3edb9, whose outline, pins and straps release 1.0
 keeps. The clock figures come from the record runs on the layouts of
-release 1.4 (strip run 31, top run 34 with ECO 1 and ECO 2).
+release 1.5 (strip run 32, top run 36 with ECO 1 and ECO 2).
 
 Camera and taps
 ---------------
@@ -530,13 +530,13 @@ slack of flat timing within 20 ps on every port group but the scan ports.
 Flat timing credits the clock reconvergence between the path's register
 and the reference register, which share the block's tree. A register of
 yours shares none of it, so the view is compared with flat timing less
-that credit (0.037 ns on the record outputs, 0.496 ns on the AXI outputs,
-where it includes the source latency range of ``axi_clk``). The gaps on
-the layouts of release 1.4 (``make check-handoff``) are:
+that credit (none on the record outputs in release 1.5, 0.503 ns on the
+AXI outputs, where it includes the source latency range of ``axi_clk``). The gaps on
+the layouts of release 1.5 (``make check-handoff``) are:
 
-* outputs: record 4.6 ps and AXI 2.5 ps, view pessimistic; scan 21.5 ps,
+* outputs: record 6.2 ps and AXI 2.4 ps, view pessimistic; scan 31.2 ps,
   view pessimistic;
-* inputs: within 2.3 ps; scan 9.2 ps, view optimistic.
+* inputs: within 2.0 ps; scan 16.0 ps, view optimistic.
 
 The scan outputs miss the 20 ps and stand as a listed miss. The gap lies in
 the partition's view against its netlist on the scan paths out of
@@ -646,10 +646,10 @@ open:
    * - power
      - an estimate at the typical corner from the workload's activity,
        simulated without cell delays, so glitches are not counted. Sign-off
-       of release 1.4 gave 345.2 mW for the block, each partition counted
-       at the 79.1 mW of its own run.
+       of release 1.5 gave 333.2 mW for the block, each partition counted
+       at the 76.22 mW of its own run (release 1.4: 345.2 and 79.1 mW).
    * - IR drop
-     - static only, at most 0.68% at the top and 0.17% in a partition, 0.85%
+     - static only, at most 0.69% at the top and 0.14% in a partition, 0.82%
        per rail in all against 3% (specification, "Static drop by level"). No
        dynamic drop was analysed.
    * - design rules
