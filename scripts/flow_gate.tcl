@@ -26,7 +26,9 @@ proc read_pending {path} {
         if {$line eq "" || [string index $line 0] eq "#"} {
             continue
         }
-        lappend keys [lindex $line 0]
+        # Take the key as a word, since a reason may hold quotes or braces
+        regexp {^(\S+)} $line -> key
+        lappend keys $key
     }
     close $handle
     return $keys
