@@ -24,13 +24,14 @@ interface, and this page describes how the partition produces it.
    * - ``line_store``
      - ``u_line_store``
      - SRAMs ``u_sram0`` to ``u_sram3``, read prefetch, capture registers,
-       serializers, live word write
+       serializers, live word register and write
    * - ``row_window``
      - ``u_window``
-     - nine rows of 26 pixels
+     - nine rows of 13 pair columns, written in place
    * - ``offset_accum``
      - ``u_offsets``
-     - offset accumulators, rounding and clamping, selects, clamp status
+     - write pointer ``head``, offset accumulators, rounding and clamping,
+       rotated selects, clamp status
    * - ``tap_select``
      - ``u_taps``
      - the taps of the eight neighbors (two pixels, four neighbors each)
@@ -147,7 +148,11 @@ a valid pair, driven from the port registers.
 
 The read of word w + 1 wraps to word 0 in the last group of a line, so the
 first words of the next line are fetched before its blanking. The live word
-is the current pair and the three newest pairs of the window's live row.
+is the current pair and the three earlier pairs of its group. A 48-bit
+register takes those one 16-bit part a cycle, the pair of phase p into part
+p, each part behind its own clock gate. Pair indices only count up by one or
+restart at 0, so the pairs of phases 0 to 2 are always the three valid pairs
+just before a phase 3 pair.
 Slot n mod 8 holds line n - 8, whose word w was read one group before it is
 overwritten.
 
@@ -168,20 +173,48 @@ are ordered by slot rather than by distance from the center line, so the
 rotation row r = slot (n + r) mod 8 is applied to the row selects and costs
 no multiplexer.
 
+Each row holds 13 pair columns of 16 bits, and a pixel stays in the
+register it was written to until it is overwritten 13 pairs later. The
+pointer ``head`` (0 to 12) names the pair column that the next valid pair is
+written to, in all nine rows at once. It advances by one, modulo 13, with
+each valid pair, ``rst_n`` clears it, and it is clocked behind the
+valid-pair gate of the accumulators. The 144 registers of a pair column (16
+bits in each of the nine rows) sit behind one clock gate that is enabled by
+a valid pair while ``head`` equals the column's number. A window register's
+D input is its row's entering bit, with no multiplexer, so that a valid pair
+clocks 144 of the 1,872 window registers instead of all of them.
+
+Logical pair j, which holds window columns 2j and 2j + 1 (stream indices x -
+12 + 2j and x - 11 + 2j), is in pair column (head + j) mod 13, with
+``head`` as it stands while the taps are read. The even pixel of a pair is
+its bits 7 to 0 and the odd pixel its bits 15 to 8. After a reset, the
+mapping starts again at column 0. The first flag pair of a line is its pair
+12, so all 13 columns have been written since the line's first pair, and
+since the reset, when a flag pair's taps are read.
+
 The four accumulators hold the raw offsets of the first pixel of the pair two
 cycles ahead of the window. They are loaded with ``S * 1024`` at pair 10 and
 advance by ``2 * D`` with every pair. The next register rounds and clamps
-both pixels of the pair, and the one after forms the selects.
+both pixels of the pair, and the one after forms the selects. The selects
+carry the window's rotation: they are rotated by the value that ``head``
+takes at the edge at which they are registered, which is ``head`` + 1 modulo
+13, because the selects and ``head`` change only with a valid pair. The
+rotation is a 4-bit add and a compare with 13 behind the select's own
+arithmetic, and it fits the select stage.
 
 Each neighbor needs columns p and p + 1 of two adjacent rows, where p is the
 window column of its integer offset. One of the two columns is even and the
 other odd, so the tap select picks column 2e out of 13 even columns and
 column 2o + 1 out of 13 odd ones, with e = (p + 1)/2 and o = p/2 rounded
-down. Which of the two comes first changes only the column weight. With E
+down. The even column 2e is the even pixel of pair column (e + head) mod 13
+and the odd column 2o + 1 the odd pixel of pair column (o + head) mod 13.
+Which of the two comes first changes only the column weight. With E
 and O the even and odd pixel, ``h0 = 32 E + (O - E) w``, where w is the
 fraction when p is even and 32 less the fraction when p is odd. The
 fractions of the neighbors at -v are those of -r, formed from the fractions
-of +v in the tap select.
+of +v in the tap select. The center pixels are window columns 12 and 13,
+logical pair 6 of the center row. Their pair column, (6 + head) mod 13, is
+registered beside the center row's slot and selected in the tap stage.
 
 Clock gates
 -----------
@@ -195,15 +228,18 @@ gates are on during shift.
    * - gates
      - enable
      - registers
-   * - 9 in ``u_window``
-     - valid pair
-     - one window row each
+   * - 13 in ``u_window``
+     - valid pair while ``head`` equals the column
+     - one pair column of all nine rows each (144 registers)
    * - 1 in ``u_offsets``
      - valid pair
-     - accumulators, rounded offsets, selects
+     - ``head``, accumulators, rounded offsets, selects
    * - 8 in ``u_line_store``
      - cycle after a phase 0 read, phase 3
      - capture registers of the first and second slots
+   * - 3 in ``u_line_store``
+     - valid pair of phase 0, 1 or 2
+     - one 16-bit part of the live word register each
    * - 1 in ``c2c_strip``
      - a flag pair in the taps or in compare 1 to 3
      - taps, interpolation and compare registers
@@ -237,7 +273,7 @@ The active registers reset to the same values.
 Resets and test
 ---------------
 
-``rst_n`` clears the control registers asynchronously. The window, the
+``rst_n`` clears the control registers and ``head`` asynchronously. The window, the live word register, the
 capture registers, the accumulators and the datapath registers have no
 reset. Their contents reach a flag only on inspected lines, whose rows were
 all written since the reset, and on other lines the flags are forced to 0.
