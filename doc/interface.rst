@@ -236,9 +236,9 @@ Registers
      - ``REVISION``
      - 7:0 ``METAL``, 15:8 ``BASE``
      - R
-     - 0x0000_0201
+     - 0x0000_0301
      - revision of the layout: metal revision 1 (ECO 2) on base-layer
-       revision 2 (release 1.5); bits 31:16 read 0. From release 1.4
+       revision 3 (release 1.6); bits 31:16 read 0. Present with ECO 2 from release 1.4
    * - 0x100 + 0x10k + 4i
      - ``RECIPE[k][i]``
      - 15:0 ``START``, 31:16 ``INC``
@@ -286,7 +286,7 @@ Requests that meet
    * - counter event and clearing write in one cycle
      - free
    * - read of ``REVISION`` in the first cycle after either reset
-     - returns OKAY and 0x0000_0201
+     - returns OKAY and 0x0000_0301
    * - write to ``REVISION``
      - returns OKAY and changes nothing
 

@@ -333,15 +333,15 @@ Revision
 
 A host tells the layout it talks to by the read-only register ``REVISION``
 at AXI4-Lite offset 0x018. Bits 7:0 hold the metal revision and bits 15:8 the
-base-layer revision, and bits 31:16 read 0. Release 1.5 is base-layer
-revision 2, and ECO 2 on it is metal revision 1, so the register reads
-0x0000_0201. A read returns OKAY and that value from the first read after
+base-layer revision, and bits 31:16 read 0. Release 1.6 is base-layer
+revision 3, and ECO 2 on it is metal revision 1, so the register reads
+0x0000_0301. A read returns OKAY and that value from the first read after
 either reset. A write returns OKAY and changes nothing. Offset 0x01C and
 every other unmapped offset still answer SLVERR and read 0. The base layers
-of release 1.5 and ECO 1 on them leave 0x018 unmapped. The next metal-only
+of release 1.6 and ECO 1 on them leave 0x018 unmapped. The next metal-only
 fix raises bits 7:0, and a new base-layer release raises bits 15:8 and
-clears bits 7:0. On release 1.4, base-layer revision 1, ECO 2 read
-0x0000_0101.
+clears bits 7:0. ECO 2 read 0x0000_0101 on release 1.4 (base-layer revision
+1) and 0x0000_0201 on release 1.5 (base-layer revision 2).
 
 
 Clocks, resets and modes

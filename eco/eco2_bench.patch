@@ -8,8 +8,8 @@
    localparam logic [11:0] RECIPE    = 12'h100;
    localparam logic [1:0]  OKAY      = 2'd0;
    localparam logic [1:0]  SLVERR    = 2'd2;
-+  // REVISION: metal revision 1 in bits 7:0, base-layer revision 2 in 15:8
-+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0201;
++  // REVISION: metal revision 1 in bits 7:0, base-layer revision 3 in 15:8
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_0301;
  
    // record check modes
    localparam int EXACT  = 0;
@@ -82,8 +82,8 @@
 +    check_revision();
 +  endtask
 +
-+  // REVISION (ECO 2): the read-only register at 0x018 reads 0x0000_0201
-+  // with OKAY (bits 7:0 metal revision 1, 15:8 base-layer revision 2, 31:16
++  // REVISION (ECO 2): the read-only register at 0x018 reads 0x0000_0301
++  // with OKAY (bits 7:0 metal revision 1, 15:8 base-layer revision 3, 31:16
 +  // zero); a write to it is answered OKAY and changes nothing, in it or in
 +  // any other register; 0x01C and the other unmapped offsets still answer
 +  // SLVERR and read 0; and the value comes from the first read after an AXI
@@ -186,7 +186,7 @@
 +  // of six cycles, each followed by a read in the first cycle after the reset
 +  // ends; a read of it across a core reset at each of four cycles, and one
 +  // in the first cycle after; both resets together. Every read returns OKAY
-+  // and 0x0000_0201, a write OKAY and no change.
++  // and 0x0000_0301, a write OKAY and no change.
 +  task automatic test_revision_resets();
 +    logic [31:0] data;
 +    logic [1:0]  response;
@@ -275,7 +275,7 @@
 +       the reset ends (its address handshake in the first cycle that allows
 +       it); a read of it across a core reset at each of four cycles and one
 +       right after; both resets together with a read in the first cycle
-+       after. Every read must return OKAY and 0x0000_0201, and a write to it
++       after. Every read must return OKAY and 0x0000_0301, and a write to it
 +       OKAY with no change
     * - ``+test=burst``
       - the stream stalled throughout with sparse runs (each strip's first
@@ -286,7 +286,7 @@
         read and a write of one register accepted in one cycle, ``COMMIT``
 -       reading 1 until the switch
 +       reading 1 until the switch. From ECO 2: ``REVISION`` at 0x018 reads
-+       0x0000_0201 with OKAY (also with bits 1:0 of the address set); writes
++       0x0000_0301 with OKAY (also with bits 1:0 of the address set); writes
 +       to it with every strobe and data unlike the value (all ones, zero,
 +       0xFEFEFEFE, bit 0 alone, bit 9 alone), with single bytes, three bytes
 +       and no strobe, are answered OKAY and change nothing: ``REVISION``
@@ -304,7 +304,7 @@
    ends. The line must still use one whole recipe.
  * ``CTRL.COMMIT`` reads 0 from 48 cycles after the switching line start.
 +* From ECO 2, 0x018 is the read-only ``REVISION`` and counts as mapped: a
-+  read returns OKAY and 0x0000_0201, also with bits 1:0 of the address set
++  read returns OKAY and 0x0000_0301, also with bits 1:0 of the address set
 +  (registers are 32-bit words), and a write returns OKAY and changes
 +  nothing. The AXI domain answers while the core domain alone is in reset,
 +  so a read of ``REVISION`` then returns the value too. Messages name the

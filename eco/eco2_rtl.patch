@@ -8,7 +8,7 @@
    localparam logic [5:0] RECIPE    = 6'h04;
  
 +  // Metal revision in bits 7:0, base-layer revision in bits 15:8
-+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0201;
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_0301;
 +
    function automatic logic mapped(logic [9:0] index);
 -    return index <= QUEUE || index[9:4] == RECIPE;
