@@ -54,14 +54,15 @@ module c2c_strip #(
   logic [3:0][15:0]      increment;
   logic [7:0]            threshold;
   logic [7:0][15:0]      slot_pairs;
-  logic [2:0][15:0]      recent_pairs;
-  logic [8:0][25:0][7:0] window;
+  logic [3:0]            head;
+  logic [8:0][12:0][15:0] window;
   logic [7:0][3:0]       even_column;
   logic [7:0][3:0]       odd_column;
   logic [7:0]            odd_first;
   logic [7:0][2:0]       upper_slot;
   logic [7:0]            lower_live;
   logic [2:0]            center_slot;
+  logic [3:0]            center_column;
   logic [1:0][3:0][4:0]  fraction;
   logic [7:0][3:0][7:0]  taps;
   logic [7:0][5:0]       along_weight;
@@ -123,7 +124,6 @@ module c2c_strip #(
     .pair_valid   (pair_valid),
     .pair_index   (pair_index),
     .pair_data    (pair_data),
-    .recent_pairs (recent_pairs),
     .line_slot    (line_slot),
     .line_open    (line_open),
     .slot_pairs   (slot_pairs)
@@ -133,10 +133,10 @@ module c2c_strip #(
     .clk          (clk),
     .scan_en      (scan_en),
     .pair_valid   (pair_valid),
+    .head         (head),
     .slot_pairs   (slot_pairs),
     .live_pair    (pair_data),
-    .window       (window),
-    .recent_pairs (recent_pairs)
+    .window       (window)
   );
 
   offset_accum u_offsets (
@@ -157,6 +157,8 @@ module c2c_strip #(
     .upper_slot     (upper_slot),
     .lower_live     (lower_live),
     .center_slot    (center_slot),
+    .center_column  (center_column),
+    .head           (head),
     .fraction       (fraction),
     .stat_clamp     (stat_clamp)
   );
@@ -191,6 +193,7 @@ module c2c_strip #(
     .upper_slot    (upper_slot),
     .lower_live    (lower_live),
     .center_slot   (center_slot),
+    .center_column (center_column),
     .fraction      (fraction),
     .taps          (taps),
     .along_weight  (along_weight),

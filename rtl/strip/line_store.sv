@@ -7,7 +7,6 @@ module line_store (
   input  logic             pair_valid,
   input  logic [8:0]       pair_index,
   input  logic [15:0]      pair_data,
-  input  logic [2:0][15:0] recent_pairs,
   input  logic [2:0]       line_slot,
   input  logic             line_open,
   output logic [7:0][15:0] slot_pairs
@@ -22,6 +21,7 @@ module line_store (
   logic                    read_second;
   logic                    write_live;
   logic [63:0]             live_word;
+  logic [2:0][15:0]        recent_pairs;
   logic                    first_captured;
   logic                    second_capture;
   logic [MACROS-1:0]       sram_write;
@@ -37,6 +37,22 @@ module line_store (
   assign read_second = pair_valid & (phase == 2'd1);
   assign write_live  = pair_valid & (phase == 2'd3) & line_open;
   assign live_word   = {pair_data, recent_pairs[2], recent_pairs[1], recent_pairs[0]};
+
+  // Keep the group's earlier pairs, one part a phase
+  for (genvar p = 0; p < 3; p++) begin : g_recent
+    logic recent_clk;
+
+    c2c_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pair_valid & (phase == 2'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (recent_clk)
+    );
+
+    always_ff @(posedge recent_clk) begin
+      recent_pairs[p] <= pair_data;
+    end
+  end
 
   for (genvar m = 0; m < MACROS; m++) begin : g_port
     assign sram_write[m] = write_live & (line_slot[2:1] == 2'(m));

@@ -18,6 +18,8 @@ module offset_accum (
   output logic [7:0][2:0]      upper_slot,
   output logic [7:0]           lower_live,
   output logic [2:0]           center_slot,
+  output logic [3:0]           center_column,
+  output logic [3:0]           head,
   output logic [1:0][3:0][4:0] fraction,
   output logic                 stat_clamp
 );
@@ -25,12 +27,15 @@ module offset_accum (
   localparam int LOAD_PAIR = 10;
   localparam int DX_LIMIT  = 383;
   localparam int DY_LIMIT  = 127;
+  localparam int COLUMNS   = 13;
+  localparam int CENTER    = 6;
 
   logic                        offset_clk;
   logic [3:0][27:0]            offset;
   logic [1:0][3:0][9:0]        rounded;
   logic                        clamped;
   logic                        clamp_seen;
+  logic [3:0]                  head_next;
 
   c2c_clock_gate u_gate (
     .clk         (clk),
@@ -38,6 +43,24 @@ module offset_accum (
     .test_enable (scan_en),
     .gated_clk   (offset_clk)
   );
+
+  // Advance the window's write pointer with each valid pair
+  assign head_next = (head == 4'(COLUMNS - 1)) ? 4'd0 : head + 4'd1;
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head <= head_next;
+    end
+  end
+
+  // Map a window pair onto its pair column
+  function automatic logic [3:0] rotate(input logic [3:0] pair, input logic [3:0] shift);
+    logic [4:0] sum;
+    sum = 5'(pair) + 5'(shift);
+    return (sum >= 5'(COLUMNS)) ? 4'(sum - 5'(COLUMNS)) : 4'(sum);
+  endfunction
 
   // Load S * 1024, then advance by 2D
   always_ff @(posedge offset_clk) begin
@@ -76,9 +99,12 @@ module offset_accum (
     clamped <= any_clamped;
   end
 
-  // Form selects, with rows rotated onto slots
+  // Form selects, with rows rotated onto slots and pairs onto pair columns.
+  // The rotation is the pointer's value after this edge, at which the new pair
+  // is written.
   always_ff @(posedge offset_clk) begin
-    center_slot <= line_slot + 3'd4;
+    center_slot   <= line_slot + 3'd4;
+    center_column <= rotate(4'(CENTER), head_next);
     for (int p = 0; p < 2; p++) begin
       for (int n = 0; n < 4; n++) begin
         logic signed [4:0] column;
@@ -89,8 +115,8 @@ module offset_accum (
         row       = 5'(signed'(n[0] ? -rounded[p][(n & 2) + 1] : rounded[p][(n & 2) + 1]) >>> 5);
         position  = 5'(column + 5'sd12 + 5'(p));
         row_index = 3'(row + 5'sd4);
-        even_column[4*p+n] <= 4'((position + 5'd1) >> 1);
-        odd_column[4*p+n]  <= position[4:1];
+        even_column[4*p+n] <= rotate(4'((position + 5'd1) >> 1), head_next);
+        odd_column[4*p+n]  <= rotate(position[4:1], head_next);
         odd_first[4*p+n]   <= position[0];
         upper_slot[4*p+n]  <= line_slot + row_index;
         lower_live[4*p+n]  <= row == 5'sd3;

@@ -2,13 +2,14 @@
 
 module tap_select (
   input  logic                  clk,
-  input  logic [8:0][25:0][7:0] window,
+  input  logic [8:0][12:0][15:0] window,
   input  logic [7:0][3:0]       even_column,
   input  logic [7:0][3:0]       odd_column,
   input  logic [7:0]            odd_first,
   input  logic [7:0][2:0]       upper_slot,
   input  logic [7:0]            lower_live,
   input  logic [2:0]            center_slot,
+  input  logic [3:0]            center_column,
   input  logic [1:0][3:0][4:0]  fraction,
   output logic [7:0][3:0][7:0]  taps,
   output logic [7:0][5:0]       along_weight,
@@ -20,14 +21,13 @@ module tap_select (
   localparam int ROWS      = 9;
   localparam int LIVE_ROW  = 8;
   localparam int POSITIONS = 13;
-  localparam int CENTER    = 12;
 
-  // Pick one of 13 columns as AND-OR
-  function automatic logic [7:0] pick_column(input logic [25:0][7:0] row, input logic [3:0] index, input int offset);
+  // Pick one pixel of 13 pair columns as AND-OR
+  function automatic logic [7:0] pick_column(input logic [12:0][15:0] row, input logic [3:0] index, input int offset);
     logic [7:0] picked;
     picked = '0;
     for (int i = 0; i < POSITIONS; i++) begin
-      picked = picked | ({8{index == 4'(i)}} & row[2*i + offset]);
+      picked = picked | ({8{index == 4'(i)}} & row[i][8*offset +: 8]);
     end
     return picked;
   endfunction
@@ -66,8 +66,7 @@ module tap_select (
       along_weight[k]  <= odd_first[k] ? 6'd32 - 6'(along) : 6'(along);
       across_weight[k] <= across;
     end
-    center[0] <= window[center_slot][CENTER];
-    center[1] <= window[center_slot][CENTER+1];
+    center <= window[center_slot][center_column];
   end
 
 endmodule
