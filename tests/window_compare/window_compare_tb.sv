@@ -428,7 +428,7 @@ module window_compare_tb;
         end else begin
           blank(pick(8) == 0 ? 100 + pick(500) : 1 + pick(40), last_accept + OPEN_SPACING);
         end
-        send_line(line, sof, commit, line + 1 != early, line == lines ? int'(pick(LINE_PAIRS)) : -1);
+        send_line(line, sof, commit, line != early && line + 1 != early, line == lines ? int'(pick(LINE_PAIRS)) : -1);
       end
       $display("window compare: segment %0d done at cycle %0d, %0d flag pairs, %0d hits, %0d taps cycles, %0d SRAM writes, %0d mismatches",
                segment, drive_cycle, flag_pairs, hit_flags, taps_cycles, sram_writes, mismatches);
