@@ -97,6 +97,7 @@ include $(wildcard flow/*/level.mk)
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/netsim.mk
+-include tools/compare.mk
 -include signoff.mk
 -include ci.mk
 

@@ -5,6 +5,8 @@ This guide describes the project's own checks on the netlists of the layout.
 Sign-off already runs both testbenches on the routed netlists. The checks
 here cover what it does not: that every scan chain shifts, that no control
 output is unknown after reset, and the strip's flag latency as a figure.
+The last section describes a check of the strip's RTL, its comparison with
+release 1.5.
 
 Each check runs in the simulator in four states, on the kit's cell models
 with their timing turned off and the SRAM model in its functional form. The
@@ -157,3 +159,158 @@ What is not checked
 * A stitching report newer than the netlist. The tracer compares with the
   placement log as it stands, so run the checks on a level whose later stages
   were built from that placement.
+
+Comparison with the released strip
+----------------------------------
+
+The comparison runs the working strip RTL beside the strip of release 1.5
+(commit 37012d0) on the same stimulus and fails on any difference. It guards
+changes inside the row window, the selects and the line store that must keep
+the partition's ports, the taps and the SRAM writes cycle for cycle.
+
+The released RTL is kept as a copy in ``tests/window_compare/released``,
+written by ``scripts/released_rtl.sh`` from ``rtl/strip`` and ``rtl/common``
+of that commit. Every module name and instantiation there carries the prefix
+``released_``, so that both strips elaborate in one bench
+(``tests/window_compare/window_compare_tb.sv``). The copy is committed, so the
+comparison also runs in a checkout whose history is shallow. Where the history
+holds commit 37012d0, the targets first generate the copy again and fail if it
+differs from the committed one. Otherwise they print that this check was not
+run. Never edit the copy by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - compared in
+     - rule
+   * - ``flag_valid``, ``flag_hit``, ``flag_diff``, ``flag_eol``,
+       ``stat_clamp``, ``stat_overrun``, ``scan_out``
+     - every cycle
+     - equal in all four states
+   * - ``taps``, ``along_weight``, ``across_weight`` and ``center`` of
+       ``u_taps``
+     - every cycle in which the taps register holds a flag pair, which is
+       when ``stage_valid[1]`` of the released strip is high
+     - each field equal where the released field has no unknown bit
+   * - ``write`` of ``u_sram0`` to ``u_sram3`` in ``u_line_store``, and their
+       ``addr`` and ``wdata`` while ``write`` is high
+     - every cycle
+     - equal in all four states
+
+Each seed gives eight segments of 14 to 18 lines, and each segment starts
+after a reset. A line is 512 pairs on the three pair ports with ``tap_sol`` on
+pair 6. After the lead pairs, one pair in 24 comes after a gap of one to three
+invalid cycles. The lead pairs stay consecutive, since a gap there restarts
+the pair count. Blanking between lines is 1 to 40 cycles and now and then 100
+to 600, and the first lead pair of a line comes at least 514 cycles after the
+last accepted line start. The first line of a segment carries ``tap_sof``
+three times in four, and a later line once in 16. The first segment and about
+half of the others hold one line that starts 513 to 519 cycles after the last
+accepted one and is refused. That line and the one before it have no gaps, so
+that its line start is early. Every segment but the last ends with one more
+line, cut by a reset at a random pair. ``rst_n`` falls between 1/16 and 14/16
+of a period after a falling edge of ``clk``, away from both edges, stays low
+for two to six cycles and rises at a falling edge. Half of the cut lines that
+are past their lead pairs go on after the reset, without a line start.
+
+Recipes are written through ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at
+random cycles, mostly in the blanking, and the first line of every segment and
+one line in three carry ``tap_commit``. A start value or an increment takes
+the full 16-bit range once in eight, which clamps in most cases. Otherwise the start value
+stays within three quarters of the offset limit and the increment within 2,048
+(512 for dy1 and dy2) of 0. The threshold is below 64 three times in four.
+Some writes go to the unused addresses 5 to 15. ``edge_lead`` is drawn once
+for each seed (with zero lead pairs when high), and ``scan_en`` and
+``test_mode`` stay at 0.
+
+A run fails on the first mismatch (it stops after 20), on its watchdog of
+200,000 cycles, and also when it compared too little: fewer than 1,000 flag
+pairs or taps cycles, fewer than 100 SRAM writes, no flag with a hit, no
+cycle of ``stat_clamp``, no overrun pulse or no reset inside a line. It ends
+with a line of counts and ``WINDOW COMPARE PASS`` or ``WINDOW COMPARE FAIL``.
+
+Running the comparison
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+   * - ``make window-compare``
+     - the bench on the working RTL for every seed of ``COMPARE_SEEDS``
+       (1, 2 and 3), and passes only when every run exits 0 and prints
+       ``WINDOW COMPARE PASS``
+   * - ``make window-compare-bad``
+     - the bench for the first seed on a copy of the working RTL in
+       ``build/window_compare/bad``, in which the sed expression
+       ``WINDOW_BAD_SED`` has changed ``WINDOW_BAD_FILE``, and passes only
+       when the bench runs to its report and fails on a mismatch
+
+The bad case defaults to ``s/, head_next)/, head)/`` on
+``rtl/strip/offset_accum.sv``, which rotates the selects by the window's
+pointer one column off, once the selects are rotated by it. The target fails
+when the expression changes nothing, so that a bad case that no longer
+applies is never taken as seen to fail. The RTL of release 1.5 has no
+pointer, so there the default fails for that reason. Give another case on
+the command line, for example::
+
+    make window-compare-bad "WINDOW_BAD_SED=s/5'sd12 + 5'(p)/5'sd13 + 5'(p)/"
+
+Logs go to ``build/window_compare``, and a seed takes about a second. The
+bench takes the seed as ``+seed=N`` and the number of segments as
+``+segments=N`` (8 by default). With one segment a run has no reset inside a
+line and fails as too little compared.
+
+On the RTL of commit 93a96a5, which equals the released RTL, the three seeds
+pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - cycles
+     - flag pairs
+     - with a hit
+     - taps cycles
+     - SRAM writes
+   * - 1
+     - 79,141
+     - 61,813
+     - 7,760
+     - 61,865
+     - 15,858
+   * - 2
+     - 79,864
+     - 62,418
+     - 2,852
+     - 62,466
+     - 16,006
+   * - 3
+     - 77,048
+     - 59,371
+     - 5,868
+     - 59,419
+     - 15,222
+
+The column shift ``s/5'sd12 + 5'(p)/5'sd13 + 5'(p)/`` on
+``rtl/strip/offset_accum.sv`` fails at cycle 436, on ``along_weight`` in
+the first taps cycles of the first line.
+
+What the comparison leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Scan shift. ``scan_en`` and ``test_mode`` stay at 0, so the clock gates'
+  test enables, the chains and capture are not exercised. ``scan_out`` is
+  compared only in function, where it is 0.
+* Taps fields whose released value holds an unknown bit. These come from
+  window columns and SRAM words not yet written after power-up, about 2% of
+  the fields. The run counts them.
+* The taps register in cycles without a flag pair in it, the SRAM reads and
+  the registers inside the window and the selects, whose names change.
+* Streams outside the port protocol, such as a line start during a line, a
+  gap among the lead pairs or two valid inputs at once. The gaps after the
+  lead pairs also go beyond the protocol, which sends a line's 512 pairs on
+  consecutive cycles, but the strip advances with each valid pair and takes
+  them.
