@@ -217,11 +217,11 @@ are past their lead pairs go on after the reset, without a line start.
 Recipes are written through ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at
 random cycles, mostly in the blanking, and the first line of every segment and
 one line in three carry ``tap_commit``. A start value or an increment takes
-the full 16-bit range once in eight, which clamps in most cases. Otherwise the start value
-stays within three quarters of the offset limit and the increment within 2,048
-(512 for dy1 and dy2) of 0. The threshold is below 64 three times in four.
-Some writes go to the unused addresses 5 to 15. ``edge_lead`` is drawn once
-for each seed (with zero lead pairs when high), and ``scan_en`` and
+the full 16-bit range once in eight, which clamps in most cases. Otherwise the
+start value stays within three quarters of the offset limit and the increment
+within 2,048 (512 for dy1 and dy2) of 0. The threshold is below 64 three times
+in four. Some writes go to the unused addresses 5 to 15. ``edge_lead`` is
+drawn once for each seed (with zero lead pairs when high), and ``scan_en`` and
 ``test_mode`` stay at 0.
 
 A run fails on the first mismatch (it stops after 20), on its watchdog of
