@@ -61,8 +61,7 @@ module c2c_strip #(
   logic [7:0]            odd_first;
   logic [7:0][2:0]       upper_slot;
   logic [7:0]            lower_live;
-  logic [2:0]            center_slot;
-  logic [3:0]            center_column;
+  logic [15:0]           center_pair;
   logic [1:0][3:0][4:0]  fraction;
   logic [7:0][3:0][7:0]  taps;
   logic [7:0][5:0]       along_weight;
@@ -134,9 +133,11 @@ module c2c_strip #(
     .scan_en      (scan_en),
     .pair_valid   (pair_valid),
     .head         (head),
+    .line_slot    (line_slot),
     .slot_pairs   (slot_pairs),
     .live_pair    (pair_data),
-    .window       (window)
+    .window       (window),
+    .center_pair  (center_pair)
   );
 
   offset_accum u_offsets (
@@ -156,8 +157,6 @@ module c2c_strip #(
     .odd_first      (odd_first),
     .upper_slot     (upper_slot),
     .lower_live     (lower_live),
-    .center_slot    (center_slot),
-    .center_column  (center_column),
     .head           (head),
     .fraction       (fraction),
     .stat_clamp     (stat_clamp)
@@ -192,8 +191,7 @@ module c2c_strip #(
     .odd_first     (odd_first),
     .upper_slot    (upper_slot),
     .lower_live    (lower_live),
-    .center_slot   (center_slot),
-    .center_column (center_column),
+    .center_pair   (center_pair),
     .fraction      (fraction),
     .taps          (taps),
     .along_weight  (along_weight),

@@ -17,8 +17,6 @@ module offset_accum (
   output logic [7:0]           odd_first,
   output logic [7:0][2:0]      upper_slot,
   output logic [7:0]           lower_live,
-  output logic [2:0]           center_slot,
-  output logic [3:0]           center_column,
   output logic [3:0]           head,
   output logic [1:0][3:0][4:0] fraction,
   output logic                 stat_clamp
@@ -28,7 +26,6 @@ module offset_accum (
   localparam int DX_LIMIT  = 383;
   localparam int DY_LIMIT  = 127;
   localparam int COLUMNS   = 13;
-  localparam int CENTER    = 6;
 
   logic                        offset_clk;
   logic [3:0][27:0]            offset;
@@ -103,8 +100,6 @@ module offset_accum (
   // The rotation is the pointer's value after this edge, at which the new pair
   // is written.
   always_ff @(posedge offset_clk) begin
-    center_slot   <= line_slot + 3'd4;
-    center_column <= rotate(4'(CENTER), head_next);
     for (int p = 0; p < 2; p++) begin
       for (int n = 0; n < 4; n++) begin
         logic signed [4:0] column;

@@ -8,8 +8,7 @@ module tap_select (
   input  logic [7:0]            odd_first,
   input  logic [7:0][2:0]       upper_slot,
   input  logic [7:0]            lower_live,
-  input  logic [2:0]            center_slot,
-  input  logic [3:0]            center_column,
+  input  logic [15:0]           center_pair,
   input  logic [1:0][3:0][4:0]  fraction,
   output logic [7:0][3:0][7:0]  taps,
   output logic [7:0][5:0]       along_weight,
@@ -66,7 +65,7 @@ module tap_select (
       along_weight[k]  <= odd_first[k] ? 6'd32 - 6'(along) : 6'(along);
       across_weight[k] <= across;
     end
-    center <= window[center_slot][center_column];
+    center <= center_pair;
   end
 
 endmodule
