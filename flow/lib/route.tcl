@@ -16,7 +16,15 @@ global_route -congestion_iterations 50 -congestion_report_file $stage_dir/conges
 estimate_parasitics -global_routing
 report_stage global_route_first
 run_hook global_route_first
+
+# Route the design repair's buffers before the setup repair reads them
+# Left unrouted, the setup repair's own steps and its full timing disagreed
+# by about 0.9 ns (strip run 32): it then took its finishing step, which
+# added some 975 buffers and sized 1,000 cells on paths that had met.
+global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing -setup_margin $global_route_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
