@@ -18,9 +18,9 @@ report_stage global_route_first
 run_hook global_route_first
 
 # Route the design repair's buffers before the setup repair reads them
-# Left unrouted, the setup repair's own steps and its full timing disagreed
-# by about 0.9 ns (strip run 32): it then took its finishing step, which
-# added some 975 buffers and sized 1,000 cells on paths that had met.
+# Left unrouted on the partition, they set the setup repair's full timing
+# 0.95 ns below its own steps, and its finishing step then added 975
+# buffers (run record "Design repair on the global routes").
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -end_incremental
