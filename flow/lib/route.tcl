@@ -16,7 +16,15 @@ global_route -congestion_iterations 50 -congestion_report_file $stage_dir/conges
 estimate_parasitics -global_routing
 report_stage global_route_first
 run_hook global_route_first
+
+# Route the design repair's buffers before the setup repair reads them
+# Left unrouted on the partition, they set the setup repair's full timing
+# 0.95 ns below its own steps, and its finishing step then added 975
+# buffers (run record "Design repair on the global routes").
+global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing -setup_margin $global_route_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
