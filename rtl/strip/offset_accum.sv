@@ -52,12 +52,11 @@ module offset_accum (
     end
   end
 
-  // Offset of window column 0 for pixel p, in pixels modulo 26: the pixel's
-  // own 12 plus two pixels a pair column of rotation
-  function automatic logic [4:0] pair_shift(input int p, input logic [3:0] rotation);
-    logic [5:0] sum;
-    sum = 6'(12 + p) + {1'b0, rotation, 1'b0};
-    return (sum >= 6'(2 * COLUMNS)) ? 5'(sum - 6'(2 * COLUMNS)) : 5'(sum);
+  // Map a window pair onto its pair column
+  function automatic logic [3:0] rotate(input logic [3:0] pair, input logic [3:0] shift);
+    logic [4:0] sum;
+    sum = 5'(pair) + 5'(shift);
+    return (sum >= 5'(COLUMNS)) ? 4'(sum - 5'(COLUMNS)) : 4'(sum);
   endfunction
 
   // Load S * 1024, then advance by 2D
@@ -105,16 +104,14 @@ module offset_accum (
       for (int n = 0; n < 4; n++) begin
         logic signed [4:0] column;
         logic signed [4:0] row;
-        logic signed [6:0] sum;
         logic [4:0]        position;
         logic [2:0]        row_index;
         column    = 5'(signed'(n[0] ? -rounded[p][n & 2] : rounded[p][n & 2]) >>> 5);
         row       = 5'(signed'(n[0] ? -rounded[p][(n & 2) + 1] : rounded[p][(n & 2) + 1]) >>> 5);
-        sum       = 7'(column) + 7'(pair_shift(p, head_next));
-        position  = 5'(sum < 0 ? sum + 7'sd26 : (sum >= 7'sd26 ? sum - 7'sd26 : sum));
+        position  = 5'(column + 5'sd12 + 5'(p));
         row_index = 3'(row + 5'sd4);
-        even_column[4*p+n] <= (position == 5'd25) ? 4'd0 : 4'((position + 5'd1) >> 1);
-        odd_column[4*p+n]  <= position[4:1];
+        even_column[4*p+n] <= rotate(4'((position + 5'd1) >> 1), head_next);
+        odd_column[4*p+n]  <= rotate(position[4:1], head_next);
         odd_first[4*p+n]   <= position[0];
         upper_slot[4*p+n]  <= line_slot + row_index;
         lower_live[4*p+n]  <= row == 5'sd3;
