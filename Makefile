@@ -114,7 +114,7 @@ $(error $(filter $(release_goals),$(or $(MAKECMDGOALS),all)) takes the finished 
 endif
 endif
 
-.PHONY: all FORCE area-% check-bad-floorplan check-bad-floorplan-top clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-% power-% power-bad
+.PHONY: all FORCE area-% check-bad-floorplan check-bad-floorplan-top check-bad-utilization clean-% eco-% synth-% floorplan-% place-% cts-% route-% finish-% abstract-% check-% power-% power-bad
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
@@ -227,6 +227,14 @@ check-bad-floorplan: scripts/check_floorplan.tcl tests/cases/c2c_strip_bad_floor
 	  echo "check-bad-floorplan: the check passed a bad floorplan"; exit 1; fi
 	grep "^check:" build/c2c_strip/check/bad.log
 	grep -q "^check: FAIL" build/c2c_strip/check/bad.log
+
+# A utilization over the window stands as a listed miss only up to the
+# figure of its pending row: a row that records less must fail the check
+check-bad-utilization: build/c2c_strip/place/place.odb scripts/check_floorplan.tcl tests/cases/utilization_pending
+	mkdir -p build/c2c_strip/check
+	if $(call layout_command,scripts/check_floorplan.tcl,c2c_strip,check,build/c2c_strip/check/bad_utilization.log,DEF=build/c2c_strip/place/place.def PENDING=tests/cases/utilization_pending); then \
+	  echo "check-bad-utilization: the check passed a utilization over its listed figure"; exit 1; fi
+	grep "^check: FAIL utilization" build/c2c_strip/check/bad_utilization.log
 
 # The top's check must fail on its placed layout with a partition flipped,
 # a channel widened, a queue SRAM moved and scan chains crossed, and fail

@@ -20,9 +20,10 @@ ci-layout:
 
 # Check the lock, the design descriptions, the benches, coverage and
 # mutants, and run the benches in the four-state simulator, for both levels
-# and for the ECOs' patched copies
+# and for the ECOs' patched copies; compare the partition with its released
+# RTL and see that comparison fail on a rotation off by one
 ci-function:
-	$(MAKE) sim-strip sim-top sim-bad
+	$(MAKE) sim-strip sim-top sim-bad window-compare window-compare-bad
 	@echo "ci: function checks of c2c_strip"
 	signoff run signoff/c2c_strip.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/c2c_strip_function
 	@echo "ci: function checks of pienzara_c2c"
@@ -75,7 +76,7 @@ ci-equiv: equiv-c2c_strip equiv-pienzara_c2c equiv-pienzara_c2c_eco1 equiv-pienz
 
 # Hold the placed layouts and the released top's layout to the floorplan
 # and scan targets
-ci-floorplan: check-c2c_strip check-bad-floorplan check-pienzara_c2c check-bad-floorplan-top check-pienzara_c2c_eco2
+ci-floorplan: check-c2c_strip check-bad-floorplan check-bad-utilization check-pienzara_c2c check-bad-floorplan-top check-pienzara_c2c_eco2
 
 # Shift every chain, reset from an unknown state, run the top bench's scans
 # and registers runs and measure the latency on the routed netlists, the

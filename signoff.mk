@@ -38,11 +38,11 @@ signoff-pienzara_c2c_eco2: signoff-build signoff-pienzara_c2c_eco1
 signoff-own: signoff-build
 	$(MAKE) -k flat budgets port-conditions handoff check-handoff tm2-spacing scan-sim reset-x-sim \
 	  netsim-scans netsim-revision netlist-latency sim-strip sim-top sim-top-eco1 sim-top-eco2 check-c2c_strip \
-	  check-pienzara_c2c_eco2 equiv-c2c_strip equiv-pienzara_c2c_eco1 equiv-pienzara_c2c_eco2
+	  check-pienzara_c2c_eco2 equiv-c2c_strip equiv-pienzara_c2c_eco1 equiv-pienzara_c2c_eco2 window-compare
 
 # See each own check fail on its bad case
 signoff-bad:
-	$(MAKE) -k check-bad-floorplan check-bad-floorplan-top check-bad-flat check-bad-budgets \
-	  check-bad-port-conditions check-bad-tm2-spacing check-bad-handoff netsim-bad sim-bad equiv-bad-c2c_strip
+	$(MAKE) -k check-bad-floorplan check-bad-utilization check-bad-floorplan-top check-bad-flat check-bad-budgets \
+	  check-bad-port-conditions check-bad-tm2-spacing check-bad-handoff netsim-bad sim-bad equiv-bad-c2c_strip window-compare-bad
 	@echo "signoff: the flow gate must fail on its bad case"
 	! tclsh scripts/flow_gate.tcl c2c_strip route tests/cases/flow_gate tests/cases/flow_gate/pending

@@ -70,9 +70,35 @@ for {set y [expr {$core_y0 + $step_y / 2}]} {$y < $core_y1} {set y [expr {$y + $
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set free_area [expr {$core_area - $blocked}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-result [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] utilization \
-    [format "%.2f %% (window %.1f %% to %.1f %%): %.0f um2 of cells in %.0f um2 outside the macros and halos" \
-         $utilization $utilization_min $utilization_max $cell_area $free_area]
+set utilization_text [format "%.2f %% (window %.1f %% to %.1f %%): %.0f um2 of cells in %.0f um2 outside the macros and halos" \
+    $utilization $utilization_min $utilization_max $cell_area $free_area]
+
+# Take a utilization over the window as a listed miss only up to the figure
+# that its pending row records, so that any further growth fails again
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set pending_key "floorplan-$level-utilization"
+set listed ""
+set listed_misses 0
+if {[file exists $pending_file]} {
+    set stream [open $pending_file]
+    foreach line [split [read $stream] "\n"] {
+        if {[lindex [split [string trim $line]] 0] eq $pending_key} { set listed $line }
+    }
+    close $stream
+}
+set within [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}]
+if {$listed eq ""} {
+    result $within utilization $utilization_text
+} elseif {$within} {
+    result 0 utilization "$utilization_text, but listed as $pending_key: remove the row"
+} elseif {![regexp {([0-9]+\.[0-9]+) ?%} $listed -> recorded]} {
+    result 0 utilization "$utilization_text; the row $pending_key gives no figure in percent"
+} elseif {$utilization < $utilization_min || $utilization > $recorded + 0.005} {
+    result 0 utilization "$utilization_text, beyond the $recorded % that $pending_key records"
+} else {
+    puts [format "check: %-4s %-14s %s" OPEN utilization "$utilization_text, listed as $pending_key at $recorded %"]
+    incr listed_misses
+}
 
 # Keep-outs: no row and no cell inside a macro or its halo
 set intruders 0
@@ -258,4 +284,8 @@ if {$failures} {
     puts "check: $failures of 7 items failed"
     exit 1
 }
-puts "check: all 7 items passed"
+if {$listed_misses} {
+    puts "check: [expr {7 - $listed_misses}] of 7 items passed, $listed_misses listed miss"
+} else {
+    puts "check: all 7 items passed"
+}
