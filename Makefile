@@ -78,7 +78,7 @@ layout_inputs = $(call level_inputs,$(1)) $(COMMON) $(call level_files,$(1))
 
 inputs_synth     = $(call level_inputs,$(1)) $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl
 inputs_floorplan = $(call layout_inputs,$(1)) flow/lib/floorplan.tcl flow/lib/pdn.tcl scripts/scan_insert.tcl $(call stamp_of,$(1),synth)
-inputs_place     = $(call layout_inputs,$(1)) flow/lib/place.tcl flow/lib/ties.tcl flow/lib/spares.tcl scripts/scan_insert.tcl $(call stamp_of,$(1),floorplan)
+inputs_place     = $(call layout_inputs,$(1)) flow/lib/place.tcl flow/lib/ties.tcl flow/lib/spares.tcl flow/lib/ports.tcl scripts/scan_insert.tcl $(call stamp_of,$(1),floorplan)
 inputs_cts       = $(call layout_inputs,$(1)) flow/lib/cts.tcl $(call stamp_of,$(1),place)
 inputs_route     = $(call layout_inputs,$(1)) flow/lib/route.tcl scripts/corner_parasitics.tcl $(call stamp_of,$(1),cts)
 inputs_finish    = $(call layout_inputs,$(1)) flow/lib/finish.tcl flow/lib/ties.tcl flow/lib/spares.tcl scripts/corner_parasitics.tcl $(call stamp_of,$(1),route)

@@ -37,6 +37,15 @@ set place_density 0.66
 # at most the kit's fanout limit of 8 pins, within a box of 60 um
 set tie_sharing {fanout 8 span 60}
 
+# Input cells at their pins
+# Repairs had moved 35 of the inputs' first cells over 30 um from their
+# pins, up to 177 um, and the router reached some of them over Metal5 alone
+# (one in strip run 39, six in strip run 33). The view then stated those
+# inputs' gates on Metal5, so that the top's flow saw no gate under its
+# Metal4 channel wires while sign-off did, and the top's antenna rule broke
+# (run record "Power 2").
+set hold_input_cells 1
+
 # Spare cells
 # 24 groups of eight, without a flop, spread over the datapath by cell
 # count. They are as many as the utilization target after placement

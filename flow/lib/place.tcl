@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/ties.tcl
 source flow/lib/spares.tcl
+source flow/lib/ports.tcl
 source scripts/scan_insert.tcl
 open_stage floorplan
 
@@ -32,6 +33,11 @@ set_opt_config -keep_port_buffers 1
 global_placement -timing_driven -density $place_density
 run_hook place
 
+# Hold each input's first cell beside its pin, where the level asks
+if {[info exists hold_input_cells] && $hold_input_cells} {
+    hold_input_cells
+}
+
 # Add the spare cells among the logic they may serve, where the level asks
 if {[info exists spare_groups]} {
     insert_spares $spare_cells $spare_groups
@@ -49,6 +55,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 if {[info exists tie_sharing]} { fix_tie_cells }
+if {[info exists hold_input_cells] && $hold_input_cells} { fix_input_cells }
 
 estimate_parasitics -placement
 report_stage place
