@@ -185,15 +185,16 @@ figure = "cells_resized"
 max = 0
 
 # Nets whose wires change
-# Derived from the gate list before its first run on this top: the 13
-# gates' new output nets, at most 10 nets that gain a gate input (the
-# decodes, address bits and handshake copies that the list names), the 4
-# next-state nets that now end at a gate, and at most 20 tie nets that lose
-# a pin, two for each of the ten AXI spare groups. Up to 3 neighbours that
-# the router releases beside a spare's pin make 50.
+# Derived from the gate list before its first run on this top: the 15
+# gates' new output nets, at most 12 nets that gain a gate input (the
+# decodes, address bits, the port net of awaddr[5] and the handshake
+# copies that the list names), the 5 next-state nets that now end at a
+# gate, and at most 20 tie nets that lose a pin, two for each of the ten
+# AXI spare groups. Up to 3 neighbours that the router releases beside a
+# spare's pin make 55.
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 55
 
 # Design rule decks
 # The extra rules run on one core and take over an hour on a die of this size;

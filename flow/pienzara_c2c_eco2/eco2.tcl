@@ -26,6 +26,14 @@ proc net_driver {net} {
     return NULL
 }
 
+# Place of a net's driver, or of its port where a port drives it
+proc driver_xy {net} {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} { return [pin_xy $driver] }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { error "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape" }
@@ -140,11 +148,19 @@ foreach {name master pins} $eco2_gates {
             set register [register_inst [string range $source 2 end]]
             set sink [$register findITerm D]
             set driver [net_driver [$sink getNet]]
+            set next_state [$sink getNet]
             if {$driver ne "NULL" && [string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
                 set sink [[$driver getInst] findITerm A]
+                set next_state [$sink getNet]
+            } elseif {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+                      && [string match hold* [[$driver getInst] getName]] && [llength [[$sink getNet] getITerms]] == 2} {
+                # Take the place of a hold chain's closing buffer, which is
+                # then left without load: the gate's own stage stands for it
+                # at the fast corner, and the chain's delay stays on the path
+                set next_state [[[$driver getInst] findITerm A] getNet]
             }
             dict set sinks $name $sink
-            dict set gates $name $pin [list net [$sink getNet] [pin_xy $sink]]
+            dict set gates $name $pin [list net $next_state [pin_xy $sink]]
         } elseif {[string match P:* $source]} {
             set port [$block findBTerm [string range $source 2 end]]
             if {$port eq "NULL"} { error "eco: no port [string range $source 2 end]" }
@@ -182,7 +198,7 @@ foreach {name master pins} $eco2_gates {
         switch [lindex $source 0] {
             net    { lappend points [lindex $source 2] }
             gate   { lappend points [dict get $spare_at [lindex $source 1]] }
-            copies { lappend points [pin_xy [net_driver [lindex $source 1 0 0]]] }
+            copies { lappend points [driver_xy [lindex $source 1 0 0]] }
         }
     }
     if {[dict exists $sinks $name]} {

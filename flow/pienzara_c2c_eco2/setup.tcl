@@ -14,32 +14,38 @@ source flow/pienzara_c2c/setup.tcl
 # keeps its tie, so that an AND-OR gate with its B1 tied low serves as an
 # AND gate, a MUX2 with A0 tied low as well, and an OR-AND-invert gate with
 # A2 tied low as a NAND gate. The address index is s_axi_*addr[11:2], and
-# REVISION is index 6. Its value, 0x0000_0201, sets read data bits 9 and 0.
-# The nets are those of release 1.5's routed top, whose synthesis and
-# repairs name them otherwise than release 1.4's: each was found again as
-# the net with the same truth table over the same address ports and
-# registers (run record "Power 1"). The ports' budget leaves the
-# paths from the address about 5 ns. The read side takes the upper bits
-# (_01340_) and the decode of index bits 3:0 (_01023_) where they are
-# driven, and buffers carry the match east to the data registers and back
-# west to the response register. The read handshake, the latest input,
-# joins last, from its copy beside each register. The write decode stays
-# beside the write response register. It takes awaddr[4] as the complement
-# of _00493_ (awaddr[4] low), since the port's own net runs on Metal5 in
-# this top, which the fix may not change.
+# REVISION is index 6. Its value, 0x0000_0301, sets read data bits 9, 8
+# and 0. The nets are those of release 1.6's routed top, found as the nets
+# with the same truth table over the same address ports and registers as
+# release 1.5's list named (run record "Power 2"), and taken only where
+# their wires keep below Metal5. The ports' budget leaves the paths from
+# the address about 5 ns. The read decode is a MUX2 with A1 tied low,
+# since this top carries the upper address bits and the index decode only
+# in the polarity that a NOR gate cannot use below Metal5: it passes the
+# index match (_01083_) while the upper bits' flag (_01134_) is low. Buffers
+# carry the match east to the data registers and back west to the response
+# register, and the read handshake, the latest input, joins last, from its
+# copy beside each register. The write decode stays beside the write
+# response register. awaddr[5]'s buffered net runs on Metal5 in this top,
+# which the fix may not change, and no other net carries it below Metal5
+# where awaddr[4] is high, so a spare buffer takes it from the port's own
+# net, beside the port's input buffer.
+
 set eco2_gates {
-    read_revision      sg13g2_nor2_1  {A ~_01340_ B _01023_ near _01023_}
-    read_revision_east sg13g2_buf_2   {A @read_revision near _01023_}
-    read_revision_west sg13g2_buf_2   {A @read_revision near _01023_}
-    read_data_0        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01240_ B1 D:u_axi_regs.s_axi_rdata[0]}
-    read_data_9        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01240_ B1 D:u_axi_regs.s_axi_rdata[9]}
-    read_go_revision   sg13g2_a21o_1  {A1 @read_revision_west A2 ~_01240_ near u_axi_regs.s_axi_rresp[1]}
+    read_revision      sg13g2_mux2_1  {S _01134_ A0 _01083_ near _01083_}
+    read_revision_east sg13g2_buf_2   {A @read_revision near _01083_}
+    read_revision_west sg13g2_buf_2   {A @read_revision near _01083_}
+    read_data_9        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01023_ B1 D:u_axi_regs.s_axi_rdata[9]}
+    read_data_0        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01023_ B1 D:u_axi_regs.s_axi_rdata[0]}
+    read_data_8        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01023_ B1 D:u_axi_regs.s_axi_rdata[8]}
+    read_go_revision   sg13g2_a21o_1  {A1 @read_revision_west A2 ~_01023_ near u_axi_regs.s_axi_rresp[1]}
     read_response      sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_rresp[1] S @read_go_revision}
-    write_decode_far   sg13g2_buf_2   {A _00815_ near _00815_}
-    write_low          sg13g2_nor2_1  {A _00493_ B P:s_axi_awaddr[5] near u_axi_regs.s_axi_bresp[1]}
-    write_middle       sg13g2_a21o_1  {A1 @write_low A2 _00494_ near u_axi_regs.s_axi_bresp[1]}
+    write_address_5    sg13g2_buf_2   {A s_axi_awaddr[5] near net4480}
+    write_decode_far   sg13g2_buf_2   {A _02414_ near _02414_}
+    write_low          sg13g2_nor2_1  {A _01047_ B @write_address_5 near _01047_}
+    write_middle       sg13g2_a21o_1  {A1 @write_low A2 _03405_ near _03405_}
     write_match_n      sg13g2_nand2_1 {A @write_middle B @write_decode_far near u_axi_regs.s_axi_bresp[1]}
-    write_revision     sg13g2_nor2_1  {A @write_match_n B _00491_ near u_axi_regs.s_axi_bresp[1]}
+    write_revision     sg13g2_nor2_1  {A @write_match_n B ~_01042_ near u_axi_regs.s_axi_bresp[1]}
     write_response     sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_bresp[1] S @write_revision}
 }
 
@@ -48,6 +54,6 @@ set eco2_gates {
 # net keeps its wires, so Via4 and the layers above it stay as they are.
 # The write side needs awaddr[2], which in release 1.4's top only nets on
 # Metal4 (the decode of index bits 1:0 equal to 2 with the top address
-# bits, now _00815_) and Metal5 (the port's buffered net) carried.
+# bits, _02414_ in this top) and Metal5 (the port's buffered net) carried.
 set eco2_bottom_layer Metal1
 set eco2_top_layer Metal4
