@@ -12,28 +12,7 @@
 # that its branch starts among them. The placer leaves a gate beside the
 # logic of its enable, which for the window's pair columns stood some 500 um
 # from registers that spread over the datapath.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set moved 0
-foreach gate [instances_of sg13g2_slgcp_1] {
-    set sinks {}
-    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$term isInputSignal] || [[$term getMTerm] getSigType] eq "CLOCK"} {
-            if {[$term getInst] ne $gate} { lappend sinks [$term getInst] }
-        }
-    }
-    if {[llength $sinks] == 0} { continue }
-    set sum_x 0
-    set sum_y 0
-    foreach sink $sinks {
-        set box [$sink getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    $gate setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-    incr moved
-}
-detailed_placement
-puts "flow: $moved clock gates moved to the middle of their registers"
+place_gates_at_registers sg13g2_slgcp_1
 
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \

@@ -185,6 +185,30 @@ proc instances_of {master_name} {
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
+# Move each clock gate to the middle of the registers that it clocks and
+# legalize, so that its branch of the tree starts among them
+proc place_gates_at_registers {gate_master} {
+    set moved 0
+    foreach gate [instances_of $gate_master] {
+        set sinks {}
+        foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$term getInst] ne $gate} { lappend sinks [$term getInst] }
+        }
+        if {[llength $sinks] == 0} continue
+        set sum_x 0
+        set sum_y 0
+        foreach sink $sinks {
+            set box [$sink getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        $gate setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+        incr moved
+    }
+    detailed_placement
+    puts "flow: $moved clock gates moved to the middle of their registers"
+}
+
 # Run a level's own step after a stage, if its ECO file has one
 proc run_hook {name} {
     global level

@@ -15,11 +15,16 @@ foreach inst [get_cells -filter "ref_name == $partition_master" *] {
     $iterm disconnect
 }
 
-# Build both trees with leaves of eight
+# Move each clock gate to the middle of its registers
+# The tap stage's gates stood up to 1 mm from their registers, beside their
+# enables, and their branches ran back along the north band.
+place_gates_at_registers sg13g2_slgcp_1
+
+# Build both trees with leaves of eight within 120 um
 # Inverters are named among the tree's cells: left to choose, the builder
 # kept to buffers, whose two stages are slower and draw more.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-    -useful_skew $clock_useful_skew -buf_list $clock_cells
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew $clock_max_skew -useful_skew $clock_useful_skew -buf_list $clock_cells
 
 # Drive the clk port's net from one buffer beside the pin
 # The builder placed the tree's first two buffers 440 um and 1,080 um from

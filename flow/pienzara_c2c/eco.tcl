@@ -249,11 +249,21 @@ proc balance_partition_clocks {wires} {
             set gap [partition_clock_gap $pin]
             if {$gap <= $::clock_balance_tolerance || $added >= 8} break
             lassign [[[ord::get_db_block] findITerm $name/clk] getAvgXY] found x y
-            insert_buffer -load_pins $pin -buffer_cell $::partition_clock_cell \
+            set delay [insert_buffer -load_pins $pin -buffer_cell $::partition_clock_cell \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10}]] \
-                -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
-            incr added
+                -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay]
             clock_estimate $wires
+
+            # Take the buffer back where it brings the pin past its limit
+            if {[pin_arrival $pin slow] > $::partition_clock_pin_limit} {
+                remove_buffers [get_full_name $delay]
+                clock_estimate $wires
+                set gap [partition_clock_gap $pin]
+                puts [format "clock: %s/clk stops at its limit of %.2f ns, %.3f ns short of balance" \
+                    $name $::partition_clock_pin_limit $gap]
+                break
+            }
+            incr added
         }
         puts [format "clock: %d buffers of %s ahead of %s/clk on %s wires leave the top's registers %.3f ns after its port registers at the slow corner" \
             $added $::partition_clock_cell $name $wires $gap]

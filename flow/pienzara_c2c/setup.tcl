@@ -120,9 +120,16 @@ set top_strap_pitch 36.0
 set feed_length 20.0
 
 # Clock tree
+# A bound of 0.3 ns on skew let the builder take the branch to the south
+# band's middle round the die's west end: 14 to 17 levels and 1.85 to
+# 2.13 ns from the port on placement wires, which the partitions' pins then
+# had to follow to 1.27 to 1.35 ns. At 0.1 ns, with the gates among their
+# registers and leaves within 120 um, the tree took 11 levels and 1.32 to
+# 1.42 ns, as release 1.5's (run record "Power 2").
 set clock_fanout 8
 set clock_cluster_size 8
-set clock_max_skew 0.3
+set clock_cluster_diameter 120
+set clock_max_skew 0.1
 set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
     sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -156,6 +163,13 @@ set partition_repeater_step 1100.0
 # setup.
 set axi_clock_lag 0.3
 set clock_balance_tolerance 0.05
+
+# Latest arrival of clk at the partitions' pins, slow corner
+# The partitions' port registers are balanced against the top's registers
+# only as far as this allows: with the row window held in place the
+# partition brings its port registers 0.06 ns sooner than release 1.5's,
+# and full balance put an inner partition's pin at 0.88 ns.
+set partition_clock_pin_limit 0.87
 
 # Repair margins before routing
 # Estimates before detailed routing read nominal wires at both corners, so
