@@ -22,24 +22,26 @@ source flow/pienzara_c2c/setup.tcl
 # the address about 5 ns. The read decode is a MUX2 with A1 tied low,
 # since this top carries the upper address bits and the index decode only
 # in the polarity that a NOR gate cannot use below Metal5: it passes the
-# index match (_01083_) while the upper bits' flag (_01134_) is low. Buffers
-# carry the match east to the data registers and back west to the response
-# register, and the read handshake, the latest input, joins last, from its
-# copy beside each register. The write decode stays beside the write
-# response register. awaddr[5]'s buffered net runs on Metal5 in this top,
-# which the fix may not change, and no other net carries it below Metal5
-# where awaddr[4] is high, so a spare buffer takes it from the port's own
-# net, beside the port's input buffer.
+# index match (_01083_) while the upper bits' flag (_01134_) is low. A
+# second MUX2 joins the read handshake, taken as its complement (_01023_),
+# whose copies have room for loads where those of the handshake itself do
+# not. Buffers carry the match east to the data registers and back west to
+# the response register, and each data bit's AND-OR gate takes the match
+# on both of its AND inputs, as an OR gate. The write decode stays beside
+# its sources and the write response register. awaddr[5]'s buffered net
+# runs on Metal5 in this top, which the fix may not change, and no other
+# net carries it below Metal5 where awaddr[4] is high, so a spare buffer
+# takes it from the port's own net, beside the port's input buffer.
 
 set eco2_gates {
     read_revision      sg13g2_mux2_1  {S _01134_ A0 _01083_ near _01083_}
-    read_revision_east sg13g2_buf_2   {A @read_revision near _01083_}
-    read_revision_west sg13g2_buf_2   {A @read_revision near _01083_}
-    read_data_9        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01023_ B1 D:u_axi_regs.s_axi_rdata[9]}
-    read_data_0        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01023_ B1 D:u_axi_regs.s_axi_rdata[0]}
-    read_data_8        sg13g2_a21o_1  {A1 @read_revision_east A2 ~_01023_ B1 D:u_axi_regs.s_axi_rdata[8]}
-    read_go_revision   sg13g2_a21o_1  {A1 @read_revision_west A2 ~_01023_ near u_axi_regs.s_axi_rresp[1]}
-    read_response      sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_rresp[1] S @read_go_revision}
+    read_match         sg13g2_mux2_1  {S _01023_ A0 @read_revision near _01083_}
+    read_match_east    sg13g2_buf_2   {A @read_match near _01083_}
+    read_match_west    sg13g2_buf_2   {A @read_match near _01083_}
+    read_data_9        sg13g2_a21o_1  {A1 @read_match_east A2 @read_match_east B1 D:u_axi_regs.s_axi_rdata[9]}
+    read_data_0        sg13g2_a21o_1  {A1 @read_match_east A2 @read_match_east B1 D:u_axi_regs.s_axi_rdata[0]}
+    read_data_8        sg13g2_a21o_1  {A1 @read_match_east A2 @read_match_east B1 D:u_axi_regs.s_axi_rdata[8]}
+    read_response      sg13g2_mux2_1  {A0 D:u_axi_regs.s_axi_rresp[1] S @read_match_west}
     write_address_5    sg13g2_buf_2   {A s_axi_awaddr[5] near net4480}
     write_decode_far   sg13g2_buf_2   {A _02414_ near _02414_}
     write_low          sg13g2_nor2_1  {A _01047_ B @write_address_5 near _01047_}
