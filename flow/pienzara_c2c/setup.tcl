@@ -171,6 +171,11 @@ set clock_balance_tolerance 0.05
 # and full balance put an inner partition's pin at 0.88 ns.
 set partition_clock_pin_limit 0.87
 
+# Part of that limit kept for the routes that follow the last balance: on
+# top run 40 the flow's estimate held u_strip1/clk at the limit, which
+# flat timing then read at 0.883 ns
+set partition_clock_pin_margin 0.03
+
 # Repair margins before routing
 # Estimates before detailed routing read nominal wires at both corners, so
 # they keep in hand what the slow corner's max-RC wires take from the
