@@ -28,6 +28,12 @@ whole source range. The RTL and the repair settings
 stay as they were. Rows P1 to P4 hold the cases worked through those
 changes.
 
+Release 1.6 changes the partition's RTL for power: the row window holds
+each pixel in the register it was written to, behind 13 gated pair
+columns and a write pointer, in place of shifting all of its registers
+with every pair. The plan was reviewed once against the requirements
+before the RTL was written, and rows W1 to W3 hold its findings.
+
 The "covered by" column names the testbench run (``strip:`` for the
 partition's testbench, ``top:`` for the top's) or the run record that shows
 the case. Its status is given in the testbench description and the run
@@ -299,7 +305,7 @@ table.
    * - M4
      - major
      - The ``REVISION`` read and write must answer OKAY and the read return
-       0x0000_0201 from the first cycle after either reset, while 0x01C and
+       0x0000_0301 from the first cycle after either reset, while 0x01C and
        every other unmapped offset keeps SLVERR and 0. A fix that decodes
        the index too loosely would answer OKAY at 0x01C; one that gates the
        response with the wrong handshake would change a response while no
@@ -368,3 +374,33 @@ table.
        partition pin); ``make flat`` (the top's registers within 0.048 ns
        of every partition's port registers); sign-off of the top
        (clocks, electrical)
+   * - W1
+     - minor
+     - An estimate of the window's power must count the D pins that every
+       entering bit still toggles (13 a bit), the master latches of the
+       registers whose gate is off, which stay open to their D inputs, and
+       the selects, which change with every pair.
+     - The layout's power is measured by group on the new layout against
+       release 1.5's, and the window's registers, the clock tree and the
+       selects' logic are given apart.
+     - ``make power-c2c_strip``; run record "Power 2"
+   * - W2
+     - minor
+     - If the rotation's add did not fit the select stage, moving it a
+       stage earlier on the pointer plus two would predict the pointer
+       without knowing whether the pair two edges ahead is valid.
+     - Not taken: the rotation by the pointer's next value fits the
+       select stage, and the specification and microarchitecture state no
+       prediction.
+     - sign-off of the partition (slack); ``make window-compare``
+   * - W3
+     - minor
+     - The pointer and the live word register need clock gates of their own
+       (16 against 9), and the change's net area must fit the partition's
+       utilization bound of 62% after placement.
+     - The window's 13 pair columns, the center row's line and the live
+       word register's three parts take 17 gates against the released
+       window's 9, all in the clock gates table of the strip
+       microarchitecture. The net area does not fit: the partition stands
+       at 63.96% after placement, listed with its causes and trials.
+     - ``make check-c2c_strip``; run record "Power 2" (area table)

@@ -40,6 +40,15 @@ to 62%: the upper bound is the specification's, and the lower one, 5 points
 under it, fails an outline about 9% larger than the cells need at 62% or a
 netlist that has lost logic.
 
+Release 1.6's row window, which holds each pixel in place, needs 18,700
+um2 more after placement than the shifting window of release 1.5: the
+center row's line of 112 registers, the live word's 48-bit register and
+the buffers of the window's entering bits, each of which drives 13
+registers. That takes the partition to 63.96%, over the bound. The
+partition routes clean at 67.3% at the finish, and the miss stands in the
+pending list as ``floorplan-c2c_strip-utilization`` with its figure, which
+the check accepts and no more (run record "Power 2").
+
 The trial synthesis of the committed RTL gave 33,816 cells (31,345 logic
 cells without buffers, 4,224 registers) and 487,510 um2 of cells beside the
 SRAMs. Scan flops (63.5 um2 against 49.0 um2 for a plain flop), port
@@ -73,13 +82,14 @@ strip's width to its height. Together these give:
    * - utilization after placement, planned
      - 61.8%
    * - utilization after placement, measured
-     - 61.94%, 572,931 um2 with 192 spare cells (releases 1.4 and 1.5,
-       strip runs 31 and 32, ``make check-c2c_strip``); 61.7% in release
-       1.3, 64.7% in releases 1.1 and 1.2
+     - 63.96%, 591,654 um2 with 192 spare cells (release 1.6, strip run 40,
+       ``make check-c2c_strip``), over the bound and listed open; 61.94% in
+       releases 1.4 and 1.5, 61.7% in release 1.3, 64.7% in releases 1.1
+       and 1.2
    * - utilization at the finished layout, measured
-     - 64.8%, 599,657 um2 (release 1.5, strip run 32; clock tree, hold
-       buffers and repairs on the routes included); 64.5% in release 1.4,
-       64.7% in release 1.3, 67.4% in release 1.2
+     - 67.3%, 622,054 um2 (release 1.6, strip run 40; clock tree, hold
+       buffers and repairs on the routes included); 64.8% in release 1.5,
+       64.5% in release 1.4, 64.7% in release 1.3, 67.4% in release 1.2
 
 Tie cells
 ~~~~~~~~~
@@ -227,6 +237,18 @@ on the top's tracks.
      - south
      - from x = 40 um at a 2.88 um pitch, below the column
 
+The one cell behind each input (its port buffer, or the cell that a repair
+put in its place) is moved beside its pin after the timing-driven
+placement, kept from the repairs and fixed once legal (``hold_input_cells``
+in the strip's settings). Left to the repairs, 35 of those cells stood
+over 30 um from their pins and up to 177 um, and the router reached some
+of them over Metal5 alone. The view then stated those inputs' gates on
+Metal5, where the top's flow saw no gate under its Metal4 wires while
+sign-off counted one, and the top's antenna rule broke in release 1.5's
+trial. With the cells held, every input's first cell stands within 22 um
+of its pin and the view states each input's gate under Metal4 (strip run
+40). ``clk`` is left to the tree, and ``test_mode`` has no load.
+
 Power grid
 ----------
 
@@ -304,6 +326,24 @@ tree of buffers with leaves within 60 um. ``sg13g2_inv_2`` leaves under a
 six trail inputs their gates on Metal5 alone, and the top's Metal4 wires
 to them then broke the antenna rule in sign-off (run record "Power 1").
 
+Release 1.6 moves every clock gate to the middle of the registers that it
+clocks before the tree is built, so that each gated branch starts among
+its registers (the strip's clock script). The placer had left the
+window's 13 pair-column gates beside the pointer's decode, some 500 um
+from their registers. A pair column's 144 registers spread over the
+datapath with the taps that read them, so that a register's seventh
+nearest register of the same column lies 98 um away at the median and
+160 um at the 90th percentile (strip run 40). Eight of them span about
+200 um, more wire than an ``sg13g2_inv_4`` leaf drives within the aim, so
+the same bound of 120 um serves: the builder gathers 3.4 sinks a leaf on
+those branches (548 leaves for 1,872 registers). Those leaves switch only
+with their column's pairs, one in 13, and the ungated trunk above the
+gates is what the clock power follows. Moving the gates took the skew
+from 306 to 230 ps and the clock power from 5.83 to 5.98 mW in a trial
+(strip runs 37 and 38). Release 1.6's tree draws 5.79 mW (strip run 40),
+against 10.53 mW in release 1.5, since 1,872 of the 4,385 registers now
+see a clock edge only with their pair column's pairs.
+
 The spread of the tree is intended within those bounds. Release 1.0's
 partition (strip run 15) had a slow view whose clock tree path ran from
 1.08 to 1.75 ns. Its earliest end was an SRAM clock pin; the four SRAMs
@@ -346,8 +386,8 @@ and no synchronizer, so neither occurs.
      - flops
      - lengths
    * - 8
-     - 4,224
-     - 528 each
+     - 4,385
+     - 548 and one of 549 (release 1.6)
 
 Placement repair builds a buffer tree on ``scan_en``, since the flow leaves
 it free of case analysis.
@@ -359,6 +399,10 @@ The check
 above: utilization, keep-outs, macro order and orientation, pin edges,
 layers, the mirror rule for pins and straps, and the scan chains (8 chains
 that differ by one flop at most, every scan flop chained, no flop left
-without scan). ``make check-bad-floorplan`` runs the same script on a small
-broken floorplan in ``tests/cases/`` and passes only when the check fails
-there.
+without scan). A utilization over the window that the pending list names
+(``floorplan-c2c_strip-utilization``) is reported as open up to the
+figure that its row records, and fails above it. ``make
+check-bad-floorplan`` runs the same script on a small broken floorplan in
+``tests/cases/`` and passes only when the check fails there, and ``make
+check-bad-utilization`` passes only when a row that records 60.0% fails
+the placed partition.

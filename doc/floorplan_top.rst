@@ -289,11 +289,17 @@ at the slow corner, where a tree over all sinks put its first branch 600 to
 The leaves follow the partition's derivation (floorplan guide of the
 partition, "Clock tree"): the top's registers stand as close as the
 partition's, each within median 18.6 um and at the 90th percentile
-23.4 um of its seventh nearest register, so eight of them fit a leaf of
-the builder's own choice, and the builder fills 443 of its 610 leaves of
-``clk`` and 32 of the 81 of ``axi_clk`` to eight without a bound on their
-span. The top's trees keep the builder's own edge aim, which its leaves
-meet with the cells it picks.
+23.4 um of its seventh nearest register, so eight of them fit a leaf.
+From release 1.6 the leaves are bound to 120 um, as the partition's, and
+each clock gate is moved to the middle of its registers before the tree
+is built; the tap stage's gates had stood up to 1 mm from their
+registers, beside their enables. The builder may spend 0.1 ns of skew.
+At 0.3 ns, on the views of release 1.6's partition, it took the branch to
+the south band's middle round the die's west end, and the tree came to 14
+to 17 levels and 1.85 to 2.13 ns from the port on placement wires (top run
+38); at 0.1 ns it has 11 levels and 1.32 to 1.42 ns, as release 1.5's
+tree had at 0.3 ns (run record "Power 2"). The top's trees keep the
+builder's own edge aim, which its leaves meet with the cells it picks.
 
 The partition views give the mean insertion of the partition's port
 registers, and the top's registers are balanced against the registers
@@ -320,8 +326,21 @@ left. A partition's insertion is read from its view's table at the edge
 that reaches its ``clk`` pin. In release 1.5 the partitions' branch has
 two repeaters, the top's tree two buffers after its root, the ``axi_clk``
 chain 13 buffers, and ``u_strip0`` one buffer ahead of ``clk``,
-``u_strip1`` and ``u_strip2`` three each and ``u_strip3`` none; the top's registers stand within 0.048 ns of every
-partition's port registers at both corners (flat timing).
+``u_strip1`` and ``u_strip2`` three each and ``u_strip3`` none; the top's
+registers stood within 0.048 ns of every partition's port registers at
+both corners (flat timing).
+
+The partitions' pins are balanced only as far as ``clk`` reaches them by
+0.87 ns at the slow corner (``partition_clock_pin_limit``), of which the
+flow keeps 0.03 ns for the routes after its last balance: a buffer that
+would bring a pin past 0.84 ns on the flow's estimate is taken back, and
+so are buffers of an earlier stage while the pin stands past it. Release
+1.6's partition brings its port registers 0.06 to 0.08 ns sooner than
+release 1.5's, so full balance would have put an inner partition's pin at
+0.88 ns. In release 1.6 (top run 41) ``clk`` reaches the pins at 0.77 to
+0.84 ns, and the top's registers trail the partitions' port registers by
+0.06 to 0.13 ns at the slow corner and stand within 0.040 ns of them at
+the fast corner (flat timing).
 
 Partition pins
 --------------

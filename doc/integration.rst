@@ -7,7 +7,7 @@ the Pienzara-C2C interface, and the design in the Pienzara-C2C
 specification. The pin and supply figures below were read from the
 finished top of commit 2e3edb9, whose outline, pins and straps release 1.0
 keeps. The clock figures come from the record runs on the layouts of
-release 1.5 (strip run 32, top run 36 with ECO 1 and ECO 2).
+release 1.6 (strip run 40, top run 41 with ECO 1 and ECO 2).
 
 Camera and taps
 ---------------
@@ -68,7 +68,7 @@ in the table below. The times count from the edge at the input of the clock
 driver that the port conditions give (an ``sg13g2_buf_8``), at the slow
 corner on max-RC wires and at the fast corner on min-RC wires.
 
-.. list-table:: Clock arrival inside the block (ns), release 1.5 layouts
+.. list-table:: Clock arrival inside the block (ns), release 1.6 layouts
    :header-rows: 1
 
    * - corner
@@ -78,43 +78,47 @@ corner on max-RC wires and at the fast corner on min-RC wires.
      - ``clk`` at the partitions' pins
      - ``axi_clk``, registers, mean
    * - slow, 1.08 V, 125 C
-     - 2.070
-     - 2.021 to 2.079
-     - 2.011 to 2.069
-     - 0.779 to 0.829
-     - 2.400
+     - 2.078
+     - 1.945 to 2.018
+     - 1.991 to 2.067
+     - 0.774 to 0.841
+     - 2.452
    * - typical, 1.20 V, 25 C
-     - 1.333
+     - 1.330
      - not timed flat
      - not timed flat
      - not timed flat
-     - 1.505
+     - 1.544
    * - fast, 1.32 V, -40 C
-     - 0.914
-     - 0.926 to 0.963
-     - 0.907 to 0.948
-     - 0.343 to 0.386
-     - 1.023
+     - 0.904
+     - 0.867 to 0.920
+     - 0.907 to 0.959
+     - 0.348 to 0.403
+     - 1.056
 
 Every register at a data pin of the block belongs to the top, except the
 partitions' scan chains.
 
 The top's figures are sign-off's ``clock_arrival_<clock>_func_<corner>_ns``
-of the top's record run on the layouts of release 1.5, the mean arrival at
+of the top's record run on the layouts of release 1.6, the mean arrival at
 the top's own registers; ECO 1 and ECO 2 leave them within 0.2 ps. The
 ``axi_clk`` figure there includes 0.15 ns of source latency, the middle of
-its 0 to 0.3 ns range (2.550, 1.655 and 1.173 ns); the table gives it from
+its 0 to 0.3 ns range (2.602, 1.694 and 1.206 ns); the table gives it from
 the pin. The partitions' columns come from flat timing of the same layouts
 (``build/flat/func_CORNER/ports.tsv`` and ``summary.txt``), which runs at
 the slow and fast corners only. The partitions' ``clk`` pins have a branch
 of their own from the port, and the top's tree is balanced against the
-partitions' port registers, the registers on their functional ports, so
-the top's registers arrive within 0.048 ns of them at both corners.
-Counted from the pins, ``axi_clk`` reaches its registers 0.33 ns (slow
-corner) and 0.11 ns (fast corner) after ``clk`` reaches the top's; with the
-middle of its 0 to 0.3 ns lag at the pins, its mean arrival trails
-``clk``'s by 0.26 to 0.48 ns (the flow aims at 0.3 ns at the fast corner,
-where the crossings' hold is decided). In release 1.4, whose top tree was
+partitions' port registers, the registers on their functional ports, as
+far as ``clk`` reaches the partitions' pins by 0.87 ns at the slow corner.
+The top's registers trail the port registers by 0.06 to 0.13 ns at the
+slow corner, where the pins stop at that limit, and stand within 0.04 ns of
+them at the fast corner. Counted from the pins, ``axi_clk`` reaches its
+registers 0.37 ns (slow corner) and 0.15 ns (fast corner) after ``clk``
+reaches the top's; with the middle of its 0 to 0.3 ns lag at the pins, its
+mean arrival trails ``clk``'s by 0.30 to 0.53 ns (the flow aims at 0.3 ns
+at the fast corner, where the crossings' hold is decided). In release 1.5
+``clk`` reached the partitions' pins at 0.779 to 0.829 ns and the top's
+registers at 2.070 ns (slow). In release 1.4, whose top tree was
 built of buffers over all sinks, ``clk`` reached the partitions' pins at
 1.204 to 1.274 ns and the top's registers at 2.540 ns (slow). Balance your
 tree to the figures of the release that you take.

@@ -514,11 +514,15 @@ about 570,000 um2 of standard cells after placement, scan flops and repair
 included. At the partition utilization of 62% (standard-cell area over the
 core area outside the SRAMs and their halos) that needs about 922,000 um2
 beside the four macros (373,000 um2). The outline that results, on the
-cell-site and row grid, is 1,203.84 um by 1,156.68 um (1.39 mm2). The
-placed partition of releases 1.4 and 1.5 measures 61.94% with its 192
-spare cells (572,931 um2, strip runs 31 and 32), and its finished layout
-64.8% of the same area, with the clock tree and hold buffers (release 1.4:
-64.5%); release 1.3 measured 61.7%
+cell-site and row grid, is 1,203.84 um by 1,156.68 um (1.39 mm2). Release
+1.6's row window, which holds each pixel in place (strip microarchitecture,
+"Window and offsets"), has 4,385 registers and measures 63.96% after
+placement (591,654 um2, strip run 40), over the bound; the miss stands
+open with its causes (run record "Power 2"), and the finished layout
+measures 67.3%. The placed partition of releases 1.4 and 1.5 measured
+61.94% with its 192 spare cells (572,931 um2, strip runs 31 and 32), and
+its finished layout 64.8% of the same area, with the clock tree and hold
+buffers (release 1.4: 64.5%); release 1.3 measured 61.7%
 without spares, and releases 1.1 and 1.2 64.7% after placement, because
 every tied pin had a tie cell of its own (floorplan guides, "Tie cells" and
 "Spare cells"). The four
@@ -569,10 +573,10 @@ Power is judged at the typical corner on the ``workload`` test of each
 level's bench at 150 MHz, from activity without cell delays. The goals
 are 71.0 mW for the partition, 10.0 mW of it in the clock tree, and
 315.0 mW for the block with each partition counted at its own run's
-power. Release 1.5 draws 76.22 mW in the partition, 10.53 mW of it in the
-clock tree, and 333.2 mW in the block; the three stand open with their
-causes (run record "Power 1"). Release 1.4 drew 79.14, 13.36 and
-345.2 mW.
+power. Release 1.6 draws 58.16 mW in the partition, 5.79 mW of it in the
+clock tree, and 260.5 mW in the block, within the goals (run record
+"Power 2"). Release 1.5 drew 76.22, 10.53 and 333.2 mW, and release 1.4
+79.14, 13.36 and 345.2 mW.
 
 Port conditions at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,7 +27,8 @@ interface, and this page describes how the partition produces it.
        serializers, live word register and write
    * - ``row_window``
      - ``u_window``
-     - nine rows of 13 pair columns, written in place
+     - nine rows of 13 pair columns, written in place, and the center
+       row's line
    * - ``offset_accum``
      - ``u_offsets``
      - write pointer ``head``, offset accumulators, rounding and clamping,
@@ -212,9 +213,19 @@ Which of the two comes first changes only the column weight. With E
 and O the even and odd pixel, ``h0 = 32 E + (O - E) w``, where w is the
 fraction when p is even and 32 less the fraction when p is odd. The
 fractions of the neighbors at -v are those of -r, formed from the fractions
-of +v in the tap select. The center pixels are window columns 12 and 13,
-logical pair 6 of the center row. Their pair column, (6 + head) mod 13, is
-registered beside the center row's slot and selected in the tap stage.
+of +v in the tap select.
+
+The center pixels are window columns 12 and 13, logical pair 6 of the
+center row, slot (n + 4) mod 8. A line of seven pair registers takes the
+center row's entering pair with every valid pair, so that its oldest stage
+holds logical pair 6 while the taps are read, and the tap stage registers
+that stage. The center row's slot changes only at a line's first lead
+pair, and the first flag pair is the line's pair 12, so the line holds
+pairs of the live line's center row alone when a flag pair's center is
+read. A select of pair column (6 + head) mod 13 out of the center row
+would be a ninth load on each of 1,664 window bits, and it came out about
+9,000 um2 larger after placement than the line's 112 registers (run record
+"Power 2").
 
 Clock gates
 -----------
@@ -231,6 +242,9 @@ gates are on during shift.
    * - 13 in ``u_window``
      - valid pair while ``head`` equals the column
      - one pair column of all nine rows each (144 registers)
+   * - 1 in ``u_window``
+     - valid pair
+     - the center row's line
    * - 1 in ``u_offsets``
      - valid pair
      - ``head``, accumulators, rounded offsets, selects
@@ -273,7 +287,7 @@ The active registers reset to the same values.
 Resets and test
 ---------------
 
-``rst_n`` clears the control registers and ``head`` asynchronously. The window, the live word register, the
+``rst_n`` clears the control registers and ``head`` asynchronously. The window, the center row's line, the live word register, the
 capture registers, the accumulators and the datapath registers have no
 reset. Their contents reach a flag only on inspected lines, whose rows were
 all written since the reset, and on other lines the flags are forced to 0.

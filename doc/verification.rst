@@ -110,7 +110,7 @@ The top's ``registers`` run with ``REVISION``
 
 ``make netsim-revision`` runs the top testbench's ``registers`` run, as ECO 2
 patches the bench, on the released top's netlist with the strip's netlist in
-each instance. The run reads ``REVISION`` at 0x018 (0x0000_0201 with OKAY),
+each instance. The run reads ``REVISION`` at 0x018 (0x0000_0301 with OKAY),
 writes it (OKAY, no change anywhere), reads 0x01C and other unmapped
 offsets (SLVERR and 0), and reads ``REVISION`` first after an AXI reset and
 after a core reset. It passes only on ECO 2's top.
@@ -250,11 +250,10 @@ Running the comparison
 
 The bad case defaults to ``s/, head_next)/, head)/`` on
 ``rtl/strip/offset_accum.sv``, which rotates the selects by the window's
-pointer one column off, once the selects are rotated by it. The target fails
-when the expression changes nothing, so that a bad case that no longer
-applies is never taken as seen to fail. The RTL of release 1.5 has no
-pointer, so there the default fails for that reason. Give another case on
-the command line, for example::
+pointer one column off. On release 1.6's RTL the bench fails on it with 20
+mismatches, as it must. The target fails when the expression changes
+nothing, so that a bad case that no longer applies is never taken as seen
+to fail. Give another case on the command line, for example::
 
     make window-compare-bad "WINDOW_BAD_SED=s/5'sd12 + 5'(p)/5'sd13 + 5'(p)/"
 
@@ -263,8 +262,9 @@ bench takes the seed as ``+seed=N`` and the number of segments as
 ``+segments=N`` (8 by default). With one segment a run has no reset inside a
 line and fails as too little compared.
 
-On the RTL of commit 93a96a5, which equals the released RTL, the three seeds
-pass:
+On the RTL of commit 93a96a5, which equals the released RTL, and on release
+1.6's RTL, with the row window held in place, the three seeds pass with the
+same counts and no mismatch:
 
 .. list-table::
    :header-rows: 1

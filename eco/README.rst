@@ -71,9 +71,10 @@ ECO 2: the REVISION register in metal
 =====================================
 
 Release 1.4 adds spare cells to the base layers of both levels. ECO 2 uses
-13 of the top's spares to add the read-only register ``REVISION`` at
-AXI4-Lite offset 0x018. From release 1.5 it reads 0x0000_0201, metal
-revision 1 on base-layer revision 2 (0x0000_0101 on release 1.4). Reads and
+the top's spares to add the read-only register ``REVISION`` at AXI4-Lite
+offset 0x018. From release 1.6 it reads 0x0000_0301, metal revision 1 on
+base-layer revision 3, with 15 spares (0x0000_0201 on release 1.5 and
+0x0000_0101 on release 1.4, with 13). Reads and
 writes of it answer OKAY, and a write changes nothing (specification,
 "Revision"; interface description, "Registers"). Only metal and via masks
 change, and no cell is added, removed, moved or resized.
@@ -103,15 +104,17 @@ No tool derives the gates of a metal-only fix, so the gates are listed by
 hand in ``flow/pienzara_c2c_eco2/setup.tcl`` (``eco2_gates``). In this
 netlist a register's response and read data each pass through a
 multiplexer of its enable, so the fix ORs the match into the next states of
-the data registers whose bits the value sets (``s_axi_rdata[0]`` and
-``[9]``) and clears the SLVERR bit of the two responses' next states
+the data registers whose bits the value sets (``s_axi_rdata[0]``, ``[8]``
+and ``[9]``) and clears the SLVERR bit of the two responses' next states
 (``s_axi_rresp[1]`` and ``s_axi_bresp[1]``) on a read or a write of index
-6. Release 1.4's gate list, for 0x0000_0101, took ``[8]`` in place of
-``[9]``. Each gate names a spare cell type and its inputs: nets of the
+6. Release 1.5's list, for 0x0000_0201, set ``[0]`` and ``[9]``, and
+release 1.4's, for 0x0000_0101, ``[0]`` and ``[8]``. Each gate names a spare cell type and its inputs: nets of the
 synthesized netlist or their copies behind buffers and inverters, ports
-after their input buffers, earlier gates, or a register's next state, which
-the gate's output then replaces (ahead of its hold buffer where it has
-one). A spare pin that the list does not name keeps its tie, so an AND-OR
+after their input buffers, a port's own net (which a spare buffer then
+takes beside the port's input buffer), earlier gates, or a register's next
+state, which the gate's output then replaces (ahead of its hold buffer
+where it has one, and in place of a hold chain's closing buffer, which is
+then left without load). A spare pin that the list does not name keeps its tie, so an AND-OR
 gate with B1 tied low serves as an AND gate.
 
 ``make eco2`` runs ``flow/pienzara_c2c_eco2/eco2.tcl`` on the finished DEF of
@@ -153,6 +156,18 @@ with the routed netlist of the top that the list was written for as the
 first netlist. It prints, for each net, the nets of the second netlist
 with the same truth table or its complement (``~``) over the net's
 inputs, and fails where it finds none.
+
+Release 1.6's list was matched in this way against release 1.5's routed
+top, and each candidate's layers were read from ECO 1's DEF, since the fix
+may change Metal1 to Metal4 alone. On its top the upper-address flag and
+the index match stand below Metal5 only in the polarity that a NOR gate
+cannot take, so the read decode is a MUX2 with A1 tied low; the read
+handshake's own copies had no room for loads, so a second MUX2 takes its
+complement; and awaddr[5] runs on Metal5 after its input buffer, with no
+other net carrying it below Metal5 where awaddr[4] is high, so a spare
+buffer takes it from the port's own net beside that input buffer, which
+keeps a buffer behind every port. The runs R11 to R15 of the run table
+record the steps (run record "Power 2").
 
 The ECO is signed off by ``signoff/pienzara_c2c_eco2.toml``. Its ``[frozen]``
 table starts from ECO 1's DEF, keeps the base layers, placement, clock tree,
