@@ -401,7 +401,90 @@ c2c_strip
        the antenna rule on them (top run 37)
      - ``power_1``
 
-The layout picture ``c2c_strip_layout.png`` shows run 32; it is made by
+   * - 34
+     - as 32, the design repair's buffers on the global routes routed
+       before the setup repair reads them
+     - finish
+     - 0.000 (worst +0.584)
+     - 0.000 / 0.000 (0.259)
+     - 0.082
+     - 0
+     - 0
+     - 572,931, 61.94% after placement; 594,577 at the finish
+     - 0.262 / 0.082 (76.20 mW); design repair 2,700 -> 1,819 cells
+     - ``design_repair_trace``
+   * - 35
+     - row window held in place: 13 gated pair columns written at a
+       pointer, the center pair selected out of the window
+     - finish
+     - 0.000 (worst +0.499)
+     - 0.000 / 0.000 (0.022)
+     - 0.038
+     - 0
+     - 0
+     - 600,681, 64.94% after placement; 625,251 at the finish
+     - not run; the center select is a ninth load on 1,664 window bits
+     - ``power_2``
+   * - 36
+     - as 35, the center pixels from a seven-stage line of the center
+       row's pairs
+     - finish
+     - 0.000 (worst +0.562)
+     - 0.000 / 0.000 (0.184)
+     - 0.091
+     - 0
+     - 0
+     - 591,389, 63.94% after placement; 625,075 at the finish
+     - 0.185 / 0.091 (58.37 mW, clock 6.19 mW)
+     - ``power_2``
+   * - 37
+     - as 36, the selects rotated by one add modulo 26 a pixel
+     - finish
+     - 0.000 (worst +0.446)
+     - 0.000 / 0.000 (0.058)
+     - 0.082
+     - 0
+     - 0
+     - 599,911, 64.86% after placement; 623,029 at the finish
+     - 0.058 / 0.082 (56.79 mW, clock 5.83 mW); backed out, 8,500 um2
+       larger after placement
+     - ``power_2``
+   * - 38
+     - as 37, each clock gate moved to the middle of its registers
+     - finish
+     - 0.000 (worst +0.446)
+     - 0.000 / 0.000 (0.098)
+     - 0.101
+     - 0
+     - 0
+     - 599,911, 64.86% after placement; 623,359 at the finish
+     - 0.098 / 0.101 (57.14 mW, clock 5.98 mW); skew 230 ps against 306
+     - ``power_2``
+   * - 39
+     - RTL of 36, gates moved, the design repair's buffers routed first
+     - finish
+     - 0.000 (worst +0.562)
+     - 0.000 / 0.000 (0.051)
+     - 0.088
+     - 0
+     - 0
+     - 591,389, 63.94% after placement; 618,006 at the finish
+     - not run; its view states ``trail_data[3]``'s gate on Metal5 alone
+     - ``power_2``
+   * - 40
+     - as 39, the first cell of each input held beside its pin
+     - finish
+     - 0.000 (worst +0.472)
+     - 0.000 / 0.000 (0.203)
+     - 0.089
+     - 0
+     - 0
+     - 591,654, 63.96% after placement (listed open); 622,054 at the finish
+     - 0.203 / 0.088; record run passes (58.16 mW, clock 5.79 mW); the
+       partition of release 1.6
+     - ``power_2``, ``release_1_6``
+
+The layout picture ``c2c_strip_layout.png`` shows run 40; it is made by
 ``make build/c2c_strip/finish/layout.png``.
 
 pienzara_c2c
@@ -847,12 +930,62 @@ the finished partition's views.
        beside their buffers did not mend it
      - ``power_1``
 
+   * - 38
+     - as 36, on the views of strip run 40
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.501)
+     - 0.065
+     - -
+     - 0
+     - 495,239
+     - sign-off run disturbed by a partition run beside it (not counted);
+       flat timing put ``clk`` at the partitions' pins at 1.27 to 1.35 ns:
+       the tree took 14 to 17 levels round the die's west end
+     - ``power_2``
+   * - 39
+     - as 38, clock gates moved to their registers, leaves within 120 um,
+       skew bound 0.1 ns, the pins balanced only up to 0.87 ns
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.444)
+     - 0.066
+     - -
+     - 0
+     - 480,576
+     - not signed off; flat timing put u_strip1's pin at 0.883 ns, which
+       the flow's estimate had held at the limit
+     - ``power_2``
+   * - 40
+     - as 39, delay taken back while a pin stands past its limit
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.444)
+     - 0.065
+     - -
+     - 0
+     - 479,909
+     - not signed off; u_strip1's pin still 0.883 ns in flat timing
+     - ``power_2``
+   * - 41
+     - as 40, 0.03 ns of the limit kept for the routes after the balance
+     - finish
+     - -
+     - 0.000 / 0.000 (func 0.435)
+     - 0.066
+     - -
+     - 0
+     - 480,359 (365 hold buffers)
+     - 0.452 / 0.065; record run passes (260.5 mW); the top of release 1.6
+       under both ECOs
+     - ``power_2``, ``release_1_6``
+
 Runs 18 to 28 balanced the top's tree against the partitions' port
 registers and buffered every partition pin; ``clock_balance`` and
 ``port_conditions`` tell what each decided. Run 28 is the layout of
 release 1.1, and run 29 the same scripts' top on release 1.3's partition.
 
-The layout picture ``top_layout.png`` shows run 36; it is made by
+The layout picture ``top_layout.png`` shows run 41; it is made by
 ``make build/pienzara_c2c/finish/top.png``.
 
 pienzara_c2c, ECO 1
@@ -950,6 +1083,25 @@ strip run 20 (``eco_1``), and from release 1.3 that of run 29 on strip run
      - 14 / 96, 113
      - 478,088
      - backed out with top run 37
+
+   * - E9
+     - as E6, on top run 38
+     - ECO
+     - 0.000 / 0.000
+     - 0.065
+     - 0
+     - 14 / 96, 113
+     - -
+     - superseded with top run 38
+   * - E10
+     - as E6, on top run 41
+     - ECO
+     - 0.000 / 0.000
+     - 0.066
+     - 0
+     - 14 / 96, 115
+     - 479,800
+     - 0.452 / 0.065; record run passes; ECO 1 of release 1.6
 
 pienzara_c2c, ECO 2
 -------------------
@@ -1051,3 +1203,52 @@ removes, moves or resizes a cell. Slack is the flow's through the new nets.
      - 42, Metal1 to Metal4
      - proof, ``netsim-revision`` and ``frozen`` pass; electrical failed, since
        the port meets logic without its buffer; backed out with top run 37
+   * - R11
+     - the list for 0x0000_0301 (bit 8 joins bits 9 and 0) matched on the
+       routed netlist; the read decode a MUX2, awaddr[5] from its port net
+       through a spare buffer; 15 gates
+     - top run 38 with ECO 1 (E9)
+     - -0.222 / +0.187
+     - 0
+     - 43, Metal1 to Metal4
+     - not run; rdata[9]'s gate stood after a hold chain and 121 um from
+       its register
+   * - R12
+     - R11, rdata[9]'s gate chosen first among the data bits
+     - top run 38 with ECO 1 (E9)
+     - -0.012 / +0.187
+     - 0
+     - 43
+     - not run; the write decode's wire to a spare 430 um from its weak
+       driver cost 0.096 ns on another path of that net
+   * - R13
+     - R12, the gate in place of the hold chain's closing buffer
+     - top run 38 with ECO 1 (E9)
+     - +0.044 / +0.161
+     - 0
+     - 50
+     - not run; the write decode's path as in R12
+   * - R14
+     - R13, the write decode's gates beside their sources
+     - top run 38 with ECO 1 (E9)
+     - +0.036 / +0.162
+     - 0
+     - 50
+     - proof and ``netsim-revision`` pass; superseded with top run 38
+   * - R15
+     - R14
+     - top run 39 with ECO 1
+     - -
+     - -
+     - -
+     - not run: the read handshake's copies below Metal5 had no room for
+       another load
+   * - R16
+     - R15, the handshake joined once, as its complement, through a MUX2;
+       each data bit's AND-OR gate takes the match on both AND inputs
+     - top run 41 with ECO 1 (E10)
+     - +0.039 / +0.176
+     - 0
+     - 42, Metal1 to Metal4
+     - 0.104 / 0.066; record run passes (frozen 13 of 13, goals, 42 nets
+       rerouted of at most 55); the ECO of release 1.6
