@@ -103,6 +103,13 @@ no pending row off the locked list.
 What stays open
 ---------------
 
+The partition's mutant check draws new mutants on the changed RTL. One
+survives that did not stand in release 1.5's draw: mutant 13 inverts bit 0
+of the constant in ``raw < 0`` of the offset rounding, which differs only
+at raw = 0, where both roundings give 0, so no stimulus can catch it. The
+check passes at 90% (at least 85%), and the survivor is listed in the
+pending list for the record.
+
 The partition's utilization after placement is 63.96% against the
 specification's 62.0%, so the release does not meet that target. It
 stands in ``signoff/pending`` as ``floorplan-c2c_strip-utilization`` with
