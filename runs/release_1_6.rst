@@ -123,5 +123,6 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit bd78f91 with an empty home folder
-passed in 2,129 s (35 minutes), run beside this release's sign-off runs;
-alone it took 26 minutes on release 1.5.
+passed in 2,129 s (35 minutes), run beside this release's sign-off runs.
+A fresh clone of commit ef38dc3 (the release record), run alone, passed in
+1,692 s (28 minutes).
