@@ -140,17 +140,20 @@ and release either at any time, with no timing relation to either clock.
      - core (``clk``)
      - 4 cycles of ``clk``
      - from at most 3 cycles of ``clk`` after the pin is sampled low until
-       3 cycles after it is sampled high
+       edge 2 after it is sampled high
    * - ``axi_rst_n``
      - AXI (``axi_clk``)
      - 4 cycles of ``axi_clk``
      - from at most 3 cycles of ``axi_clk`` after the pin is sampled low
-       until 3 cycles after it is sampled high
+       until edge 2 after it is sampled high
 
+The table counts edges of the domain's own clock from the edge that first
+samples the pin high, edge 0, as the Pienzara-C2C specification does
+("Resets"): the domain takes inputs sampled from edge 3 on, so a transfer
+or a line start may start there, and its outputs may change from edge 3.
 Each reset passes through a two-stage synchronizer on assertion and release.
 The block bounds its own path from each pin to its synchronizer at one
-period of that reset's clock. A transfer may start on either interface in
-the first cycle after its domain leaves reset. While the core domain is in
+period of that reset's clock. While the core domain is in
 reset the top ignores the taps and holds ``rec_tvalid`` low. While the AXI
 domain is in reset the AXI4-Lite readies and response valids are low.
 
@@ -174,7 +177,8 @@ Strips 1 and 3 read east to west, so their dx start values and their dy
 increments are given with the opposite sign of the global values. The
 threshold resets to 255, at which no pixel is a defect, and a core reset
 returns every strip to that recipe. A commit that was already waiting in the
-AXI domain is carried out after the core reset. Otherwise the host must
+AXI domain is carried out after the core reset, at the time that the
+Pienzara-C2C specification gives ("Recipes"). Otherwise the host must
 commit a recipe again, and the AXI registers still hold the last one written.
 
 Records

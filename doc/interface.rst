@@ -128,10 +128,11 @@ once both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write
 response is waiting, and ``s_axi_bvalid`` rises in the next cycle.
 ``s_axi_arready`` rises for one cycle once ``s_axi_arvalid`` is high and no
 read data is waiting, and ``s_axi_rvalid`` rises in the next cycle. A
-response stays valid until its ready input is seen high. Every response is
-OKAY (0) for a mapped address and SLVERR (2) for any other. A write to an
-unmapped address or to a read-only register changes nothing, and a read of an
-unmapped address returns 0. Up to release 1.3, 0x018 is unmapped like 0x01C.
+response stays valid until its ready input is seen high. A response counts
+as waiting up to and including the edge at which it is taken. Every
+response is OKAY (0) for a mapped address and SLVERR (2) for any other. A
+write to an unmapped address or to a read-only register changes nothing,
+and a read of an unmapped address returns 0. Up to release 1.3, 0x018 is unmapped like 0x01C.
 
 A read and a write of the same register accepted in the same cycle return
 the value from before the write. ``s_axi_wstrb`` selects the bytes written
@@ -143,7 +144,8 @@ Outputs in reset
 ----------------
 
 Each output below takes its value at the clock edge at which its domain
-enters reset, and keeps it until the first cycle after the reset ends. The
+enters reset, and keeps it until the reset ends at edge 2; it may change
+from edge 3, in the count of the Pienzara-C2C specification, "Resets". The
 other outputs are driven from these or, like ``scan_out``, carry data only
 in ``shift``.
 
@@ -207,7 +209,8 @@ Registers
      - R, W1C
      - 0
      - sticky: strip k clamped an offset; a line start was discarded; a
-       record was dropped; a strip refused a line start
+       record was dropped; a strip refused a line start. ``CLAMP[k]`` is set
+       again in every cycle until the next recipe switch.
    * - 0x008
      - ``THRESHOLD``
      - 7:0
@@ -247,7 +250,8 @@ Registers
      - strip k, component i (0 dx1, 1 dy1, 2 dx2, 3 dy2): start value S and
        increment D
 
-The sticky bits and counters live in the core domain and are read as
+Bits without a function read 0, and writes to them change nothing. The
+sticky bits and counters live in the core domain and are read as
 synchronous values. An event in the same cycle as the write that clears its
 bit or counter may be counted or not; the order is free. A ``COMMIT`` write
 while a commit is waiting in the AXI domain merges with it. ``THRESHOLD`` and
@@ -275,7 +279,8 @@ Requests that meet
      - a copy already made completes; otherwise the commit is dropped
    * - core reset during a commit
      - the strips return to the reset recipe; a commit still waiting in the
-       AXI domain is carried out after the reset
+       AXI domain is carried out after the reset, timed as the specification's
+       "Recipes" states
    * - early line start
      - discarded with its line; its scan start and a pending commit pass to
        the next accepted line start

@@ -318,11 +318,13 @@ The host writes the recipe registers on AXI4-Lite and then writes 1 to
 A line start whose ``tap_sol`` is sampled at the top's pins 16 or more cycles
 after the commit write's data handshake carries the commit, unless an
 earlier commit is still in flight. One sampled less than 8 cycles after never
-does. A commit written while an earlier one is in flight waits until the
-strips have switched to the earlier one, and is then carried out as above.
-Writes to ``COMMIT`` while a commit waits in the AXI domain merge with it.
-Recipe register writes after the copy change only the AXI registers, as does
-an AXI reset.
+does. A commit still waiting in the AXI domain when the core domain leaves
+reset is timed as if its data handshake were at edge 2 after the core reset
+pin is sampled high. A commit written while an earlier one is in flight
+waits until the strips have switched to the earlier one, and is then
+carried out as above. Writes to ``COMMIT`` while a commit waits in the AXI
+domain merge with it. Recipe register writes after the copy change only the
+AXI registers, as does an AXI reset.
 
 The strips switch recipe only at a line start that carries ``tap_commit``.
 The recipe of live line n is used for every flag computed while line n
@@ -389,7 +391,9 @@ domain leaves reset on one cycle.
 Each reset must be held low for at least 4 cycles of its own clock (4 cycles
 of ``clk`` for ``rst_n``, 4 cycles of ``axi_clk`` for ``axi_rst_n``). Its
 domain is in reset from at most 3 cycles of that clock after the pin is
-sampled low until 3 cycles after it is sampled high.
+sampled low until 3 cycles after it is sampled high. Counting the edge that
+first samples the pin high as edge 0, the reset ends at edge 2: inputs
+sampled from edge 3 on are taken, and outputs may change from edge 3.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +406,7 @@ sampled low until 3 cycles after it is sampled high.
        record pipelines, FIFOs, the record queue (its records are lost),
        counters of drops and discards, a commit in progress
      - AXI registers; a commit already in the AXI domain starts again after
-       the reset
+       the reset (timed as in "Recipes")
    * - ``axi_rst_n`` alone
      - AXI registers (recipe registers 0, threshold 255), a commit not yet
        copied, an AXI transfer in progress

@@ -186,8 +186,10 @@ no ``cfg_*`` write starts before every strip has applied the previous
 in-flight bit.
 
 A core reset clears the commit in flight, the shadow write sequence and the
-armed commit, while a request still waiting in the AXI domain is copied after
-the reset. An
+armed commit, while a request still waiting in the AXI domain is copied at
+edge 3 after the core reset pin is sampled high (edges counted as in the
+specification, "Resets"), as at cycle 1 of the table above, and armed at
+edge 14. An
 AXI reset clears the request and the AXI registers, while a copy already made
 completes.
 
@@ -266,8 +268,9 @@ Resets, clock gates and scan
 Each reset passes through a ``c2c_sync`` synchronizer and one distribution
 register of its own clock. The core reset has one distribution register for
 the top and one for each strip, so the whole core domain enters and leaves
-reset three cycles after the pin is sampled. In test mode the pins drive the
-resets directly.
+reset on one edge: edge 2, counting the edge that first samples the pin
+low or high as edge 0 (specification, "Resets"). In test mode the pins drive
+the resets directly.
 
 .. list-table::
    :header-rows: 1
