@@ -653,13 +653,14 @@ open:
      - state
    * - power
      - an estimate at the typical corner from the workload's activity,
-       simulated without cell delays, so glitches are not counted. Sign-off
-       of release 1.5 gave 333.2 mW for the block, each partition counted
-       at the 76.22 mW of its own run (release 1.4: 345.2 and 79.1 mW).
+       simulated without cell delays, so glitches are not counted, with each
+       partition counted at the power of its own run; release 1.6's figures
+       and goals stand in the Pienzara-C2C specification, "Sizes and
+       margins".
    * - IR drop
-     - static only, at most 0.69% at the top and 0.14% in a partition, 0.82%
-       per rail in all against 3% (specification, "Static drop by level"). No
-       dynamic drop was analysed.
+     - static only, with each level fed at its own pins or straps; release
+       1.6's drops by level and rail stand in the specification, "Static
+       drop by level". No dynamic drop was analysed.
    * - design rules
      - the top's sign-off runs the kit's deck without its extra rules, which
        run on one core and take over an hour at this size. The partition's
@@ -681,11 +682,9 @@ open:
        near its logic hold, or a register in the partition, needs new base
        layers.
    * - partition area
-     - from release 1.3 the partition shares each tie cell among up to
-       eight neighbouring pins within 60 um, which took its utilization
-       after placement from 64.7% to 61.7%; with the spare cells of release
-       1.4 it stands at 61.94% (572,931 um2 of cells, strip run 31) against
-       the specification's 62%, and 64.5% at the finished layout. Its
+     - open: release 1.6's partition is over the specification's 62% after
+       placement, and the miss stands in the pending list; its figure and
+       causes are in the c2c_strip floorplan guide, "Outline". Its
        outline, pins, pin order and constraints are release 1.2's, and its
        LEF differs only in the pins' antenna figures, which follow the
        wiring inside (floorplan guide, "Tie cells").

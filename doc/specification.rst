@@ -775,9 +775,10 @@ Static drop by level
 
 The drops of the two levels add on each rail, so the 3% of the
 requirements is shared as 1.5% in the partition and 1.5% in the top. Each
-level's worst static drop comes from its sign-off record run on the
-layouts of release 1.5 (strip run 32, top run 36 with ECO 1 and ECO 2
-on it).
+level's worst static drop comes from its sign-off run on the layouts of
+release 1.6 (strip run 40; top run 41, whose drop ECO 1 and ECO 2 leave as
+it is), run on a clean build of the release commit (run record "Release
+1.6", "Flat timing and static drop").
 The partition is fed over its TopMetal1 pins, and the top
 over its TopMetal2 straps at both ends, with each partition drawing the
 power of its own run.
@@ -790,15 +791,15 @@ power of its own run.
      - VSS
      - limit
    * - ``c2c_strip``
-     - 0.132% (1.59 mV)
-     - 0.139% (1.66 mV)
+     - 0.103% (1.23 mV)
+     - 0.120% (1.44 mV)
      - 1.5%
    * - ``pienzara_c2c``
-     - 0.687% (8.25 mV)
-     - 0.677% (8.13 mV)
+     - 0.573% (6.88 mV)
+     - 0.594% (7.13 mV)
      - 1.5%
    * - sum
-     - 0.820%
-     - 0.816%
+     - 0.676%
+     - 0.714%
      - 3%
 

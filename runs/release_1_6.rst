@@ -119,6 +119,61 @@ on the scan ports alone (21.6 and 31.0 ps), and the top that release 1.1's
 scripts build keeps its listed four-state miss. Sign-off's checks hold none
 of these, so every level is ``SIGNOFF PASS``.
 
+Flat timing and static drop
+---------------------------
+
+The flat timing figures and each level's static drop of release 1.6 come
+from a later clean checkout of c47d89c on 2026-12-27, built again with
+``make signoff-build`` on 8 threads. On that build ``make flat`` ran the
+four flat sessions on ECO 2's top, and ``signoff run signoff/NAME.toml -j
+8`` ran for the four configurations, the partition first. Each gave
+``SIGNOFF PASS``, with its ``record`` check passing against the rows of
+``runs/signoff.csv``, so the build's figures are those recorded above.
+
+``make flat``:
+
+::
+
+    flat: PASS func-slow WNS 0.000 TNS 0.000 worst hold 0.241 | u_strip0 setup 1.862 hold 0.608 | u_strip1 setup 2.277 hold 0.537 | u_strip2 setup 2.001 hold 0.587 | u_strip3 setup 1.458 hold 0.583
+    flat: PASS func-fast WNS 0.000 TNS 0.000 worst hold 0.066 | u_strip0 setup 4.081 hold 0.143 | u_strip1 setup 4.054 hold 0.204 | u_strip2 setup 3.957 hold 0.251 | u_strip3 setup 3.745 hold 0.222
+    flat: PASS shift-slow WNS 0.000 TNS 0.000 worst hold 0.241 | u_strip0 setup 28.919 hold 0.608 | u_strip1 setup 28.610 hold 0.537 | u_strip2 setup 28.334 hold 0.587 | u_strip3 setup 27.791 hold 0.583
+    flat: PASS shift-fast WNS 0.000 TNS 0.000 worst hold 0.066 | u_strip0 setup 30.415 hold 0.143 | u_strip1 setup 30.387 hold 0.204 | u_strip2 setup 30.290 hold 0.251 | u_strip3 setup 30.079 hold 0.222
+
+and from each session's ``summary.txt``:
+
+::
+
+    func-slow   setup_worst_ns 0.037   hold_worst_ns 0.241
+    func-fast   setup_worst_ns 2.552   hold_worst_ns 0.066
+    shift-slow  setup_worst_ns 18.835  hold_worst_ns 0.241
+    shift-fast  setup_worst_ns 19.444  hold_worst_ns 0.066
+
+The worst flat setup, +0.037 ns, is the AXI read from ``s_axi_arvalid`` to
+``u_axi_regs.s_axi_rdata[8]``, through the spare cells that ECO 2 joins.
+The sign-off run of ECO 2 times the same path, cell for cell, at
++0.104 ns. The net into ``spare_axi_03_4`` carries the same 0.1277 pF and
+899 ohm in the finish stage's parasitics and in sign-off's extraction, yet
+the two differ by 63 ps in the delay of that cell (0.570 against 0.507 ns)
+and by 3 ps in the next; this record does not trace the cause. The flat
+figure is the lower of the two. The worst flat hold, +0.066 ns at the fast corner, is
+the AXI write from ``s_axi_wdata[21]`` to ``u_axi_regs.recipe[117]``, as
+in sign-off (+0.0658 ns).
+
+The ``ir`` items of the sign-off runs (the top's three configurations
+give the same figures):
+
+::
+
+    c2c_strip          drop/VDD 0.10275 % (at most 1.5), 1.23 mV at _51971_ (657.601, 1028.58)
+    c2c_strip          drop/VSS 0.11958 % (at most 1.5), 1.44 mV at _52205_ (603.36, 124.446)
+    pienzara_c2c       drop/VDD 0.573 % (at most 1.5), 6.88 mV at input4567 (2422.54, 1405.67)
+    pienzara_c2c       drop/VSS 0.59442 % (at most 1.5), 7.13 mV at input4568 (2426.28, 1402.76)
+    pienzara_c2c_eco1  drop/VDD 0.573 % ..., drop/VSS 0.59442 % ...
+    pienzara_c2c_eco2  drop/VDD 0.573 % ..., drop/VSS 0.59442 % ...
+
+The specification's "Static drop by level" gives them by level and rail,
+with their sums.
+
 CI
 --
 
